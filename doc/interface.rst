@@ -148,8 +148,8 @@ Packet handling
 
 A packet is *admitted* at its start beat when all of these hold: its port is
 enabled, the free list is initialised, the port's header queue has room for a
-full header copy, the port's descriptor queue has room, and the port holds a
-page for the packet's first byte. Otherwise the packet is dropped whole and
+full header copy, the port's descriptor queue has room, and the port's granted pages have room
+for the start beat's bytes. Otherwise the packet is dropped whole and
 counted in ``DROP``. An admitted packet is stored, copied and described as
 below, except in these cases.
 
@@ -173,9 +173,9 @@ below, except in these cases.
      - the first 9,216 bytes are stored and the packet ends with error; the
        rest, to the next start beat, is dropped
      - ``TRUNC``
-   * - no page or no staging space for a byte
-     - the bytes stored so far stand and the packet ends with error; the rest
-       is dropped
+   * - no room in the granted pages or in staging for a beat
+     - the bytes of earlier beats stand and the packet ends with error; the
+       rest is dropped
      - ``TRUNC``
    * - lane reset while in a packet
      - the packet ends with error after the bytes already crossed into the core
@@ -184,7 +184,10 @@ below, except in these cases.
      - the packet is stored whole and its descriptor carries error
      - ``TRUNC``
 
-A packet of exactly 9,216 B with its end beat is good. Each admitted packet that
+A packet of exactly 9,216 B with its end beat is good. A packet whose stored
+part is shorter than 64 B for any reason (a lane reset, a start inside it, or
+no room) is handled as a runt: nothing of it is stored or copied, and it counts
+in ``RUNT`` only. Each admitted packet that
 is not dropped as a runt gets exactly one header copy and one descriptor, with
 the same sequence number. ``PKT`` counts them. The sequence number is 8 bits per
 port, starts at 0 after a core reset and adds one for each such packet.
@@ -252,7 +255,8 @@ Header copies
      - last word of this header copy
    * - ``hdr{p}_bytes[4:0]``
      - out
-     - valid bytes in this word minus one (31 on every word but the last)
+     - valid bytes in this word minus one (31 on every word but the last);
+       bytes above it are undefined
    * - ``hdr{p}_seq[7:0]``
      - out
      - the packet's sequence number, on every word
@@ -306,7 +310,8 @@ Descriptors
    * - 30:22
      - offset
      - byte offset of the first stored byte in that page; in a close, the
-       offset at which the next byte would have gone
+       offset at which the next byte would have gone, modulo 512 (a full
+       128 B page gives 128, a full 512 B page gives 0)
    * - 44:31
      - length
      - stored bytes, 64 to 9,216 (0 in a close)
@@ -544,9 +549,12 @@ Resets
 
 While the core is in reset, ``hdr{p}_valid`` and ``desc_valid`` are low and
 ``rd{k}_addr_ready``, ``lnk_addr_ready`` and ``free_ready`` are low. Ports
-admit packets only after the free list is ready. A beat sampled in the first
-rx_clk cycle after a lane reset ends is taken as usual. An APB access in the
-first pclk cycle after ``presetn`` rises is served.
+admit packets only after the free list is ready. The lane's reset is
+synchronised to its clock, so beats sampled at the first two rising edges of
+``rx_clk[p]`` after ``rx_rst_n[p]`` rises are ignored. A packet whose start
+beat is ignored is ignored whole and counted nowhere. An APB access that
+starts in the first pclk cycle after ``presetn`` rises is served, with wait
+states while the slave leaves reset.
 
 Scan
 ----
