@@ -1,0 +1,33 @@
+# Clavichord-IPW build
+
+THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+BUILD = build
+
+# ASAP7, slow corner (SS, 0.63 V, 100 C), RVT
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+SC_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+SS_LIBS = $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_RVT_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+
+.PHONY: all FORCE
+.DELETE_ON_ERROR:
+
+all: port
+
+# A stage's .inputs file lists the hashes of its inputs and its settings, and
+# is rewritten only when they change, so a stage is redone when the content
+# of its inputs changes, not their dates.
+define input_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); printf '%s\n' '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+include tools/tools.mk
+include flow/ipw_port/rules.mk
