@@ -19,6 +19,9 @@ EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
 SIM = poppy sim
 SIM_VERSION := $(shell poppy --version 2>/dev/null)
 
+# Four-state run of the bench, up to its file list
+FOUR_STATE_SIM = $(SIM) --top ipw_tb --seed 1 --timescale 1ns/1ps --build-threads 2 --threads 1 -f
+
 # $(call synthesize,ENVIRONMENT,LOG): one level, with the settings in the environment
 synthesize = echo "synthesis: $(2)"; env $(1) THREADS=$(THREADS) $(SYNTH) $(SYNTH_SCRIPT) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 
