@@ -31,3 +31,16 @@ endef
 
 include tools/tools.mk
 include flow/ipw_port/rules.mk
+
+# Bench cases from the reference model
+.PHONY: cases xcheck ci
+cases:
+	python3 model/make_cases.py tests/cases
+
+# No control output unknown after reset, in a four-state run
+xcheck:
+	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" sh tests/xcheck.sh
+
+# The test command of CI
+ci:
+	bash scripts/ci.sh
