@@ -31,6 +31,7 @@ endef
 
 include tools/tools.mk
 include flow/ipw_port/rules.mk
+include flow/ipw_top/rules.mk
 
 # Bench cases from the reference model
 .PHONY: cases xcheck ci

@@ -1,0 +1,581 @@
+Design plan
+===========
+
+Clavichord-IPW is the ingress page writer of a deep-buffer router. Eight
+200 Gb/s receive lanes, each a 256-bit MAC bus on its own forwarded clock,
+are captured at the west edge and crossed into ``core_clk``. From there each
+packet goes two ways: its first 128 B leave as a header copy to the packet
+processor, which sits in the north-east notch of the block, and the whole
+packet is packed byte-contiguously into pages, staged per port and burst into
+a 128 KB shared buffer of sixteen banks. The top keeps the free list and the
+page links, collects packet descriptors for the queue manager, and serves
+eight read channels to the egress reader. What is seen at the pins is given
+in the interface specification. This document gives the structure, the
+pipelines, the floorplan and the clocks, and derives their sizes.
+
+The design is built in ASAP7 and timed at SS, 0.63 V, 100 C, with
+``core_clk`` at 1.0625 GHz (941.18 ps) and 5% on-chip variation. Figures
+marked (est.) are estimates that rest on an abstract or on the SRAMs'
+typical-only views.
+
+Structure
+---------
+
+The block has two levels. The port logic of one lane is hardened once as the
+partition ``ipw_port`` and placed eight times, all in orientation R0. The top
+``ipw_top`` holds the eight partitions, the shared buffer and the logic that
+the lanes share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Instances
+     - Units
+     - SRAMs
+   * - ``ipw_port``
+     - ``u_port0`` to ``u_port7``
+     - ``rx_capture``, ``rx_fifo``, framing, ``hdr_split``, ``pack_shift``,
+       ``page_build``, ``port_ctrl``
+     - four ``fakeregfile_64x64`` (staging)
+   * - ``ipw_top``
+     - one
+     - slot allocator, eight bank pairs, eight read channels, page manager,
+       descriptor collector, APB registers, clock and reset logic, spine
+       pipelines
+     - sixteen ``fakeram7_256x256`` (banks), four ``fakeram7_256x32`` (page
+       links), two ``fakeram7_256x32`` (free lists)
+
+Port p owns bank pair (p + t) mod 8 in core cycle t, so every port writes
+every pair, at most one word a cycle, and a page is burst at one word per
+cycle in rotation. Writes go west to east: from the partitions, down or
+along the spine, through one 8:1 write mux per pair at the west end of the
+banks, into the pair. Reads go east to west and back: a request enters at
+the east edge, the request register drives the bank address directly, and
+the data returns east to the output register.
+
+Pipelines
+---------
+
+The header copy must be on the notch pins at most 14 core cycles after the
+rx_clk edge that samples the beat completing the word. The stages below are
+counted from that edge, in core cycles, with one rx_clk period taken as
+1.36 core cycles.
+
+.. list-table:: Header path
+   :header-rows: 1
+
+   * - Stage
+     - Level
+     - Clock
+     - Cycles
+   * - capture flop
+     - partition
+     - rx_clk
+     - 0 (the sampling edge)
+   * - FIFO entry and write pointer
+     - partition
+     - rx_clk
+     - 1.36
+   * - pointer synchroniser, two flops and up to one cycle of phase
+     - partition
+     - core_clk
+     - 3
+   * - FIFO read register
+     - partition
+     - core_clk
+     - 1
+   * - framing and realignment into the header queue
+     - partition
+     - core_clk
+     - 1
+   * - partition output register
+     - partition
+     - core_clk
+     - 1
+   * - spine stage 1
+     - top
+     - core_clk
+     - 1
+   * - spine stage 2
+     - top
+     - core_clk
+     - 1
+   * - output register at the notch pins
+     - top
+     - core_clk
+     - 1
+   * - total (est.)
+     -
+     -
+     - 10.4
+
+That leaves about 3.6 cycles. The first word of a packet is held in the
+header queue until the packet is known to reach 64 B, which can take up to
+two more rx_clk beats (2.7 cycles); the queue must release a word as soon
+as that is known, or the first word misses the limit. The bench measures
+the figure on every header word.
+
+A read request on the pins in cycle c returns its data on the pins in cycle
+c + 5 when its bank is not being written.
+
+.. list-table:: Read path
+   :header-rows: 1
+
+   * - Register
+     - Place
+     - Cycle
+   * - request register (``rd_chan``), which drives the bank address
+     - east edge
+     - c + 1
+   * - SRAM output
+     - bank pair
+     - c + 2
+   * - pair output register, after the 2:1 bank mux
+     - pair channel
+     - c + 3
+   * - return register, in request order
+     - pair channel
+     - c + 4
+   * - data output register (``rd_chan``)
+     - east edge
+     - c + 5
+
+Two of these paths cross the south arm: the request register drives up to
+350 um of wire to the westmost pairs, and the return register drives the same
+distance back. Each has a whole cycle for wire and buffers alone.
+
+Partition outline
+-----------------
+
+The partition is sized from its synthesized netlist, not from the estimate of
+22,000 cells, which the first synthesis exceeds by about two thirds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Estimate
+     - First synthesis
+   * - cells
+     - 22,000
+     - 36,932, of which 10,006 flops
+   * - cell area
+     - 
+     - 5,877 um2
+   * - growth of the flops into scan flops
+     - 
+     - 729 um2
+   * - staging SRAMs
+     - 
+     - 936 um2
+   * - total
+     - 4,440 um2
+     - 7,543 um2
+   * - core at 55% and 4:1
+     - 180 x 45 um
+     - 234.1 x 58.6 um
+   * - outline, with a 0.54 um margin
+     - 184 x 46 um
+     - 235.2 x 59.7 um
+
+The partition keeps its rx pins and capture flops on its west edge, its bank
+write bus on the east part of its south edge (M5), and all other pins on its
+east edge (M4 and M6). Its supply pins are M6 straps.
+
+Top outline
+-----------
+
+The top is an L. Its size follows from the partition and the banks, by the
+rules below, and the flow computes it the same way from the partition's
+abstract.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Size
+     - Rule
+     - From the estimate
+     - From the first synthesis
+   * - height
+     - eight partitions, each above a 10 um channel, and 2 um at the north edge
+     - 450 um
+     - 560 um
+   * - notch west edge
+     - 4 um of pin wiring, the partition, and an 80 um spine
+     - 268 um
+     - 320 um
+   * - width
+     - notch west edge plus the 436 um south arm
+     - 704 um
+     - 756 um
+   * - notch south edge
+     - south strip of 52 um, two rows of 84 um banks, gaps of 6, 18 and 16 um
+     - 260 um
+     - 260 um
+   * - notch
+     - the packet processor's corner, blocked for cells, wires and the grid
+     - 26% of the box
+     - 31% of the box
+
+The L is set by the partitions and the banks, not by the top's own logic.
+At its first synthesis that logic is 142,614 cells (38,843 of them flops,
+21,700 um2), far above the estimate of 20,000 cells, and with the buffers of
+placement it fills about an eighth of the rows that the macros leave.
+
+The die is a rectilinear polygon with its notch cut out. The router's grid
+still covers the bounding box, so the notch also carries routing
+obstructions on M1 to M7 and a placement blockage. They stand 50 nm off
+the notch edges, so that the header pins there keep their spacing while no
+wire fits in the gap.
+
+The south arm is 436 um wide: a 54 um zone for the write muxes, four pairs of
+2 x 33.25 um banks around a 12 um channel each, 8 um between pairs, and a
+44 um zone for the read channels' registers at the east edge. The write-mux
+zone takes all eight port buses (2,152 wires) and gives out eight pair buses,
+so it is the busiest place of the arm. It was 34 um at first, and it and the
+notch corner above it overflowed the global route until the zone was widened
+and the header pins left the corner (see the cut counts below).
+
+Floorplan
+---------
+
+.. list-table:: Placement at the first synthesis (lower-left corners, um)
+   :header-rows: 1
+
+   * - Object
+     - Position
+     - Orientation
+   * - ``u_port0`` to ``u_port7``
+     - x 4.03; y 498.15 for lane 0 and 69.66 lower for each further lane,
+       down to 10.53 for lane 7
+     - R0
+   * - channels between partitions
+     - 9.99 um (37 rows)
+     -
+   * - spine
+     - x 239.2 to 320, full height
+     -
+   * - write-mux zone
+     - x 320 to 374, y 52 to 260
+     -
+   * - bank pairs 0 to 3 (north row)
+     - y 159.84; bank 0 of pair k at x 374.0 + 86.5 k, bank 1 45.25 further
+       east
+     - bank 0 MY, bank 1 R0
+   * - bank pairs 4 to 7 (south row)
+     - y 57.78; bank 0 of pair k at x 374.0 + 86.5 (k - 4)
+     - bank 0 MY, bank 1 R0
+   * - read-channel zone
+     - x 716 to 756, channel k from y 260 - 32.5 (k + 1) to 260 - 32.5 k
+     -
+   * - free lists 0 and 1, then link banks 0 to 3
+     - y 1.89; x 356, then every 46 um
+     - R270
+
+The kit's SRAMs have every signal pin on their west edge. Bank 0 of each pair
+is mirrored, so that the two banks face the pair's channel, where the read
+queues, the reorder buffer and the 2:1 read mux of the pair sit between the
+pins. The six list SRAMs lie along the bottom of the south strip, turned so
+that their pins face north to the page manager, with the free lists nearest
+the spine because the partitions' releases and idle flags end there. Standing
+upright they walled off M1 to M4 across most of the strip, and the global
+route overflowed there. No row lies within 2 um of a macro.
+
+The registers of two units are fenced to the zones that the data flow gives
+them: each read channel's registers to the 40 um at the east edge beside its
+own pins, and the write muxes' input registers to the write-mux zone. The
+muxes' output registers stay free, so that the placer can draw them toward
+their pairs. Synthesis keeps only the names of registers, so the logic
+between them is placed freely.
+
+The partitions sit at the west edge in lane order, lane 0 at the north, so
+each lane's 268 receive pins face the capture flops of their own partition.
+Lanes 0 to 3 lie beside the notch: their header buses run straight east across
+the spine to the notch's west edge, and their bank-write buses run south in
+the spine. Lanes 4 to 7 lie south of the notch corner: their header buses run
+north in the spine to the lower part of the notch's west edge, and their
+bank-write buses run east from their channels to the write muxes. No header
+wire crosses the banks.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layers
+     - Count
+   * - ``rx_clk[p]``, ``rx_rst_n[p]``, ``rx{p}_ctl``, ``rx{p}_data``
+     - west, in front of partition p, in the order of its pins
+     - M4, M6
+     - 2,144
+   * - ``hdr{p}*``
+     - notch west edge, 37 um a lane: lanes 4 to 7 from the corner up, then
+       lanes 3 to 0
+     - M4, M6
+     - 2,176
+   * - ``rd{k}*``
+     - east, channel 0 at the top, 32.5 um per channel, beside its pair's
+       row
+     - M4, M6
+     - 2,144
+   * - ``scan_in``, ``scan_out`` of the partitions' chains
+     - south, under the partition column
+     - M5, M7
+     - 128
+   * - ``core_clk``, ``core_rst_n``, ``scan_clk``, ``scan_mode``,
+       ``scan_en``
+     - south, under the spine, ``core_clk`` in the middle
+     - M5
+     - 5
+   * - ``scan_in``, ``scan_out`` of the top's chains
+     - south, east of the clock pins
+     - M5, M7
+     - 16
+   * - ``lnk*``, ``free*``
+     - south, beside the page manager
+     - M5, M7
+     - 57
+   * - ``desc*``
+     - south, east of the page manager
+     - M5, M7
+     - 258
+   * - APB, ``pclk``, ``presetn``
+     - south, at the east end
+     - M5, M7
+     - 83
+
+Pins stand on their layer's tracks and skip every track that a supply strap
+touches at the edge.
+
+Cut counts
+----------
+
+About 2,100 write and read wires cross the south arm from west to east. The
+banks block M1 to M4, so over them only M6 runs east-west; elsewhere M2, M4
+and M6 do. Before the floorplan was fixed, every vertical cut through the
+south arm was counted against these tracks, with the pitches of the kit's
+technology LEF (M2 36 nm, of which one track in seven lies under a rail; M4
+48 nm; M6 64 nm, less 14% for the supply straps).
+
+.. list-table:: Usable tracks per micron across a cut
+   :header-rows: 1
+
+   * - Layer
+     - Tracks per um
+   * - M2
+     - 22.2
+   * - M4
+     - 20.8
+   * - M6
+     - 13.5
+   * - all three, outside the banks
+     - 56.6
+
+A pair's write bus is 266 wires (valid, 9 address bits, 256 data bits), and
+its read side 269 (request valid and address west, two room flags, return
+valid and 256 data bits east). At a cut through bank b of the pairs in
+column j, each row carries the writes of the pairs still to the east and the
+reads of the pairs already to the west. The south strip adds the partitions'
+grants, releases, descriptors and counters (696 wires at its west end, fewer
+as they reach the page manager and the descriptor collector).
+
+.. list-table:: Vertical cuts through the south arm
+   :header-rows: 1
+
+   * - Cut
+     - Row wires
+     - Row wires against M6 over the banks (2,267)
+     - All wires
+     - Usable tracks
+     - Share
+   * - spine edge (x 320): port write buses and the strip
+     - 
+     - 
+     - 2,848
+     - 14,703
+     - 19%
+   * - write muxes (x 372), over a free list
+     - 
+     - 
+     - 2,824
+     - 14,343
+     - 20%
+   * - pair column 0, bank 0
+     - 2,128
+     - 94%
+     - 2,824
+     - 7,110
+     - 40%
+   * - pair column 0, bank 1
+     - 2,134
+     - 94%
+     - 2,830
+     - 7,110
+     - 40%
+   * - pair column 1, bank 1
+     - 2,140
+     - 94%
+     - 2,700
+     - 7,110
+     - 38%
+   * - pair column 2, bank 1
+     - 2,146
+     - 95%
+     - 2,570
+     - 7,110
+     - 36%
+   * - pair column 3, bank 1
+     - 2,152
+     - 95%
+     - 2,252
+     - 7,470
+     - 30%
+   * - read registers (x 736)
+     - 
+     - 
+     - 2,212
+     - 14,703
+     - 15%
+
+The row traffic alone would fill M6 over the banks to 95%, which the router
+will not reach. That is why the south arm has 40 um of gaps between and
+beside the bank rows: with M2, M4 and M6 there they add 2,262 tracks, and a
+cut through the banks then runs at 30 to 40%. Where a cut also crosses one of
+the list SRAMs lying in the south strip, the strip loses M2 and M4 over
+8.4 um of its height, which the table counts. The notch south edge moved from
+230 to 260 um to make room for them.
+
+The spine is 80.8 um wide. At the notch corner it carries lanes 0 to 3's
+bank-write buses south (1,076 wires), lanes 4 to 7's header buses north
+(1,088) and lanes 0 to 3's grants, releases and descriptors (360), in all
+2,524 wires against 4,928 usable vertical tracks on M3, M5 and M7 (51%).
+Each 10 um channel carries its partition's 269-wire bank-write bus on 565
+horizontal tracks (48%). The header wires turn east onto the notch's west
+edge over its whole height (294 um of M4 and M6, 10,084 tracks, 22%).
+
+The global-route congestion map of the placed top was read against these
+counts. With lanes 4 to 7's header pins on the notch's south edge next to the
+corner, as first planned, all 1,088 of those wires had to turn into a 16 um
+gap above the north bank row that offers 549 tracks on M4 and M6, on top of
+the write-mux zone below it; the global route overflowed there by up to 17
+times a gcell's capacity. Spreading all header pins along the west edge
+removed that turn. With that, the wider write-mux zone and the list SRAMs
+lying down, the global route of the placed top leaves two gcell edges over
+capacity, both at the notch corner.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Uncertainty, setup and hold
+     - Mode
+   * - ``core_clk``
+     - ``core_clk``
+     - 941.18 ps
+     - 28 and 8 ps
+     - func
+   * - ``rx_clk0`` to ``rx_clk7``
+     - ``rx_clk[p]``
+     - 1,280 ps
+     - 38 and 8 ps
+     - func
+   * - ``pclk``
+     - ``pclk``
+     - 10 ns
+     - 300 and 8 ps
+     - func
+   * - ``scan_clk``
+     - ``scan_clk``
+     - 10 ns
+     - 300 and 8 ps
+     - shift
+
+All functional clocks are asynchronous to each other. In shift mode a clock
+mux at every domain root selects ``scan_clk``, which is then the only clock.
+
+The ``core_clk`` pin is on the south edge under the middle of the spine. A
+trunk runs north in the spine to the middle of the partition column, and
+branches from there to the eight partitions' ``core_clk`` pins on their east
+edges at equal delay; the short branches to lanes 3 and 4 are padded to the
+long ones to lanes 0 and 7 (about 245 um each way). The top's own registers
+are balanced to the arrival at the partitions' registers (the top's share
+plus the partition's own insertion), not to the partition pins. The SRAM
+clock pins are the stated exception: each SRAM is clocked about 50 ps ahead
+of its input registers, because its 50 ps hold time (55 ps with the derate)
+would otherwise need buffers on every input.
+
+Each lane's ``rx_clk[p]`` runs straight from its west pin into its own
+partition. The capture flops hang on a short branch of their own, since the
+data reaches them about 30 ps after the pin and hold needs the clock there
+early; the partition's paths from them into the FIFO take hold buffers where
+the branches differ.
+
+.. list-table:: Shares of the clock and supply limits
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Top
+     - Partition
+   * - ``core_clk`` insertion, pin to every sink
+     - 595 ps
+     - 380 ps to each partition's ``core_clk`` pin
+     - 180 ps
+   * - ``core_clk`` skew, flat
+     - 100 ps
+     - 40 ps between partition pins and top sinks
+     - 40 ps
+   * - ``rx_clk`` insertion to the capture flops
+     - 350 ps
+     - 40 ps
+     - 110 ps
+   * - ``rx_clk`` insertion to other rx sinks
+     - 350 ps
+     - 40 ps
+     - 280 ps
+   * - capture skew per lane
+     - 80 ps
+     -
+     - 60 ps
+   * - data-minus-clock spread per lane
+     - 120 ps
+     - 20 ps
+     - 80 ps
+   * - clock-minus-data at every capture flop
+     - about -180 to +230 ps
+     -
+     - -35 to +85 ps at SS, checked at FF
+   * - static IR drop
+     - 3%
+     - 2%
+     - 1%
+
+With the shares above, a top register is due at about 560 ps and an SRAM
+clock pin at about 510 ps. The trunk and branches are some 570 um of wire
+from the pin to the farthest partition pin, which a buffered tree on M5 and
+M7 covers in well under the 380 ps share (est.).
+
+Supply grid
+-----------
+
+The top's grid has rails on M1 and M2 along the rows, straps on M5 (5.4 um
+pitch, vertical), M6 (5.4 um, horizontal) and M7 (10.8 um, vertical), and its
+supply pins on M7. The partitions bring their supply on M6 straps, which the
+top's M7 straps join over them; the SRAMs bring theirs on M4, which the M5
+straps join. The grid is drawn only inside the L. The top's share of the
+static drop is 2% of the supply, the partitions' 1%.
+
+Status
+------
+
+The top has been placed at full size from its first synthesis, with the
+partitions as abstracts taken from their placed layout, and timed at SS with
+ideal clocks and estimated wires. Clock trees, routing, scan stitching of the
+top's chains and the IR analysis have not been run, so the figures for the
+clocks and the grid above are budgets, not measurements.

@@ -1,0 +1,134 @@
+# Partitions on the west edge, bank pairs in the south arm, lists on the south strip
+source $::env(FLOW_DIR)/common/stage.tcl
+source $::env(FLOW_DIR)/ipw_top/outline.tcl
+open_stage $::env(RESULTS)/2_floorplan.odb
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+lassign [outline] width height notch_x notch_y
+
+proc instances_of {master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  lmap pair [lsort -dictionary -index 0 $found] { lindex $pair 1 }
+}
+
+proc indices {inst} {
+  regexp -all -inline {\d+} [$inst getName]
+}
+
+proc place {inst x y orientation} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+}
+
+# positions on the row grid, so that no channel comes out wider than planned
+set row_height 0.27
+proc on_rows {value} {
+  expr {floor($value / $::row_height + 1e-6) * $::row_height}
+}
+
+# partitions: lane 0 at the north, each above a channel of 37 rows (9.99 um)
+set ports [instances_of ipw_port]
+if {[llength $ports] != 8} {
+  error "expected 8 ipw_port partitions, found [llength $ports]"
+}
+set port_master [[lindex $ports 0] getMaster]
+set port_height [expr {double([$port_master getHeight]) / $dbu}]
+set channel [expr {37 * $row_height}]
+set port_x 4.032
+set top_y [on_rows [expr {$height - 2.0 - $port_height}]]
+foreach inst $ports {
+  set lane [lindex [indices $inst] end]
+  place $inst $port_x [on_rows [expr {$top_y - $lane * ($port_height + $channel)}]] R0
+}
+
+# Bank pairs: pairs 0 to 3 in the north row and 4 to 7 in the south row,
+# west to east after the write muxes. The west bank is mirrored so that
+# both banks of a pair face the shared channel with their pins.
+set banks [instances_of fakeram7_256x256]
+if {[llength $banks] != 16} {
+  error "expected 16 banks, found [llength $banks]"
+}
+set bank_master [[lindex $banks 0] getMaster]
+set bank_width [expr {double([$bank_master getWidth]) / $dbu}]
+set write_mux_width 54.0
+set pair_channel 12.0
+set pair_gap 8.0
+set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
+set strip_top 52.0
+set south_row [expr {$strip_top + 6.0}]
+set row_y [list [expr {$south_row + $bank_height + 18.0}] $south_row]
+foreach inst $banks {
+  lassign [lrange [indices $inst] end-1 end] pair bank
+  set column [expr {$pair % 4}]
+  set x [expr {$notch_x + $write_mux_width + $column * (2 * $bank_width + $pair_channel + $pair_gap)}]
+  if {$bank == 1} {
+    set x [expr {$x + $bank_width + $pair_channel}]
+  }
+  place $inst [expr {round($x / 0.054) * 0.054}] [on_rows [lindex $row_y [expr {$pair / 4}]]] [expr {$bank == 0 ? "MY" : "R0"}]
+}
+
+# The two free lists, then the link banks, lying in one row along the
+# bottom of the south strip with their pins facing north to the page
+# manager. The free lists come first, nearest the spine, because the
+# partitions' releases and idle flags end there. Upright the SRAMs would
+# wall off M1 to M4 across most of the strip, through which the partitions'
+# grants and descriptors run east.
+set lists [instances_of fakeram7_256x32]
+set links [lmap inst $lists { expr {[string match *link* [$inst getName]] ? $inst : [continue]} }]
+set frees [lmap inst $lists { expr {[string match *link* [$inst getName]] ? [continue] : $inst} }]
+if {[llength $links] != 4 || [llength $frees] != 2} {
+  error "expected 4 link banks and 2 free lists, found [llength $links] and [llength $frees]"
+}
+set list_height [expr {double([[[lindex $lists 0] getMaster] getHeight]) / $dbu}]
+set x [expr {$notch_x + 36.0}]
+foreach inst [concat $frees $links] {
+  place $inst [expr {round($x / 0.054) * 0.054}] [on_rows 2.0] R270
+  set x [expr {$x + $list_height + 4.0}]
+}
+
+# Fences for the registers of the units that the data flow pins to an
+# edge: the read channels at the east edge beside their own pins, and the
+# write muxes' input registers at the west end of the banks. The muxes'
+# output registers stay free, so that they settle between mux and pair.
+# Synthesis keeps only the registers' names, so the logic between them
+# follows freely.
+proc fence {name prefix x0 y0 x1 y1 {except ""}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region {*}[lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $dbu)} }]
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [$block getInsts] {
+    set name_plain [string map {\\ {}} [$inst getName]]
+    if {[string first $prefix $name_plain] == 0 && ($except eq "" || [string first $except $name_plain] != 0)} {
+      $group addInst $inst
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "fence $name: no instance starts with $prefix"
+  }
+  puts "fence $name: $count registers in ($x0 $y0) ($x1 $y1)"
+}
+
+set channel_span [expr {$notch_y / 8}]
+for {set channel 0} {$channel < 8} {incr channel} {
+  set top [expr {$notch_y - $channel * $channel_span}]
+  fence read_channel$channel "gen_pair\[$channel\].u_rd_chan." \
+    [expr {$width - 40.0}] [expr {$top - $channel_span}] $width $top
+}
+fence write_muxes "u_slot_alloc." $notch_x $strip_top [expr {$notch_x + $write_mux_width}] $notch_y "u_slot_alloc.pair_"
+
+# taps; no rows within 2 um of a macro
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x 2 -halo_width_y 2
+
+save_stage 3_macro_place
