@@ -1,0 +1,59 @@
+// Clock roots, reset synchronisers and the core reset pipeline
+module clk_rst_test
+  import ipw_pkg::*;
+(
+  input  logic                 core_clk,
+  input  logic                 pclk,
+  input  logic                 scan_clk,
+  input  logic                 scan_mode,
+  input  logic                 core_rst_n,
+  input  logic                 presetn,
+
+  output logic                 core_clk_root,
+  output logic                 pclk_root,
+  output logic                 core_sync_n,
+  output logic                 core_top_rst_n,
+  output logic [NUM_PORTS-1:0] core_port_rst_n,
+  output logic                 apb_rst_n
+);
+
+  logic core_stage_n;
+
+  // clock roots
+  ipw_clock_mux u_core_clock_mux (
+    .func_clk  (core_clk),
+    .scan_clk  (scan_clk),
+    .scan_mode (scan_mode),
+    .clk_out   (core_clk_root)
+  );
+
+  ipw_clock_mux u_pclk_mux (
+    .func_clk  (pclk),
+    .scan_clk  (scan_clk),
+    .scan_mode (scan_mode),
+    .clk_out   (pclk_root)
+  );
+
+  // reset synchronisers
+  ipw_reset_sync u_core_reset_sync (
+    .clk       (core_clk_root),
+    .rst_n_in  (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (core_sync_n)
+  );
+
+  ipw_reset_sync u_apb_reset_sync (
+    .clk       (pclk_root),
+    .rst_n_in  (presetn),
+    .scan_mode (scan_mode),
+    .rst_n_out (apb_rst_n)
+  );
+
+  // The top's own logic and every port leave reset in the same cycle.
+  always_ff @(posedge core_clk_root) begin
+    core_stage_n    <= core_sync_n;
+    core_top_rst_n  <= core_stage_n;
+    core_port_rst_n <= {NUM_PORTS{core_stage_n}};
+  end
+
+endmodule

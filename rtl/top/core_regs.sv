@@ -1,0 +1,161 @@
+// Core side of the register block.
+// It answers one APB request at a time over a four-phase request and
+// acknowledge handshake whose data stays still while the request is up.
+// The page size, the counters and their snapshots live here and are
+// cleared only by a core reset.
+module core_regs
+  import ipw_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+
+  // from the APB side, still while the request is up
+  input  logic                 request,
+  input  logic                 request_write,
+  input  logic [11:0]          request_addr,
+  input  logic [31:0]          request_wdata,
+  output logic                 acknowledge,
+  output logic [31:0]          response_rdata,
+  output logic                 response_error,
+  input  logic [NUM_PORTS-1:0] apb_port_en,
+  input  logic                 apb_in_reset,
+
+  // configuration to the ports
+  output logic [NUM_PORTS-1:0] port_en,
+  output logic                 page_512,
+  output logic                 rebuild,
+
+  // status
+  input  logic                 list_ready,
+  input  logic [10:0]          pages_out,
+  input  logic [NUM_PORTS-1:0] port_idle,
+  input  logic [1:0]           refused,
+  input  logic [NUM_PORTS-1:0] count_pkt,
+  input  logic [NUM_PORTS-1:0] count_drop,
+  input  logic [NUM_PORTS-1:0] count_runt,
+  input  logic [NUM_PORTS-1:0] count_trunc
+);
+
+  localparam int COUNTERS = 4 * NUM_PORTS;
+
+  logic                 request_sync;
+  logic [NUM_PORTS-1:0] port_en_sync;
+  logic                 apb_reset_sync;
+  logic [NUM_PORTS-1:0] count_pulse [4];
+  logic [31:0]          counter [COUNTERS];
+  logic [31:0]          counter_snap [COUNTERS];
+  logic [31:0]          refused_count;
+  logic [31:0]          refused_snap;
+  logic [31:0]          status_snap;
+  logic                 serve;
+  logic                 size_change;
+  logic                 size_allowed;
+  logic [31:0]          read_value;
+
+  // crossings from pclk
+  ipw_sync #(
+    .WIDTH (NUM_PORTS + 2)
+  ) u_sync (
+    .clk (clk),
+    .d   ({apb_in_reset, request, apb_port_en}),
+    .q   ({apb_reset_sync, request_sync, port_en_sync})
+  );
+
+  // a port admits packets only with its enable, the list and APB out of reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_en <= '0;
+    end else begin
+      port_en <= port_en_sync & {NUM_PORTS{list_ready & ~apb_reset_sync}};
+    end
+  end
+
+  // counters
+  assign count_pulse[0] = count_pkt;
+  assign count_pulse[1] = count_drop;
+  assign count_pulse[2] = count_runt;
+  assign count_pulse[3] = count_trunc;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int i = 0; i < COUNTERS; i++) begin
+        counter[i] <= '0;
+      end
+      refused_count <= '0;
+    end else begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        for (int k = 0; k < 4; k++) begin
+          counter[4 * p + k] <= counter[4 * p + k] + 32'(count_pulse[k][p]);
+        end
+      end
+      refused_count <= refused_count + 32'(refused[0]) + 32'(refused[1]);
+    end
+  end
+
+  // request handling
+  assign serve        = request_sync & ~acknowledge;
+  assign size_change  = request_wdata[0] != page_512;
+  assign size_allowed = (port_en == '0) & (port_idle == '1) & (pages_out == '0) & list_ready;
+
+  always_comb begin
+    read_value = '0;
+    if (request_addr == REG_PAGE_SIZE) begin
+      read_value = {31'd0, page_512};
+    end else if (request_addr == REG_STATUS) begin
+      read_value = status_snap;
+    end else if (request_addr == REG_RET_REFUSED) begin
+      read_value = refused_snap;
+    end else if (request_addr[11:7] == 5'b0001_0 && request_addr[1:0] == 2'b00) begin
+      read_value = counter_snap[request_addr[6:2]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      acknowledge    <= 1'b0;
+      response_error <= 1'b0;
+      page_512       <= 1'b0;
+      rebuild        <= 1'b0;
+    end else begin
+      rebuild <= 1'b0;
+      if (serve) begin
+        acknowledge    <= 1'b1;
+        response_error <= 1'b0;
+        if (request_write && request_addr == REG_PAGE_SIZE && size_change) begin
+          if (size_allowed) begin
+            page_512 <= request_wdata[0];
+            rebuild  <= 1'b1;
+          end else begin
+            response_error <= 1'b1;
+          end
+        end
+      end else if (!request_sync) begin
+        acknowledge <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (serve) begin
+      response_rdata <= read_value;
+    end
+  end
+
+  // snapshots
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int i = 0; i < COUNTERS; i++) begin
+        counter_snap[i] <= '0;
+      end
+      refused_snap <= '0;
+      status_snap  <= '0;
+    end else if (serve && request_write && request_addr == REG_SNAPSHOT && request_wdata[0]) begin
+      for (int i = 0; i < COUNTERS; i++) begin
+        counter_snap[i] <= counter[i];
+      end
+      refused_snap <= refused_count;
+      status_snap  <= {5'd0, pages_out, port_idle, 7'd0, list_ready};
+    end
+  end
+
+endmodule

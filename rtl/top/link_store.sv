@@ -1,0 +1,201 @@
+// Page link banks with their write queues and the link read port.
+// Link writes from the page manager queue per bank and go first at their
+// bank. The head read takes its bank anyway once it has waited two cycles,
+// which bounds the read latency. A read of an entry that still has a
+// write queued gets that write's data, so every write goes first.
+module link_store
+  import ipw_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst_n,
+
+  // writes: link[page] = data, with a tag that comes back once written
+  input  logic [2:0]         write_valid,
+  input  logic [PAGE_W-1:0]  write_page [3],
+  input  logic [LINK_W-1:0]  write_data [3],
+  input  logic [3:0]         write_tag,
+  output logic [2:0]         queue_count [4],
+  output logic [3:0]         done_valid,
+  output logic [3:0]         done_tag [4],
+
+  // read port
+  input  logic [PAGE_W-1:0]  lnk_addr,
+  input  logic               lnk_addr_valid,
+  output logic               lnk_addr_ready,
+  output logic [LINK_W-1:0]  lnk_data,
+  output logic               lnk_data_valid
+);
+
+  localparam int DEPTH = 4;
+  localparam int ENTRY_W = 4 + 8 + LINK_W;
+  localparam int ROW_LSB = LINK_W;
+  localparam int ROW_MSB = LINK_W + 7;
+
+  logic [2:0]         push_valid [4];
+  logic [ENTRY_W-1:0] push_data [3];
+  logic [3:0]         write_issue;
+  logic [ENTRY_W-1:0] queue_entry [4][DEPTH];
+  logic [ENTRY_W-1:0] queue_head [4];
+  logic [1:0]         queue_age [4][DEPTH];
+  logic [DEPTH-1:0]   queue_valid [4];
+  logic [1:0]         forward_age;
+  logic [3:0]         bank_match;
+  logic [LINK_W-1:0]  bank_forward [4];
+  logic [PAGE_W-1:0]  read_behind;
+
+  logic               accept;
+  logic [PAGE_W-1:0]  read_head;
+  logic [1:0]         read_count;
+  logic [1:0]         read_wait;
+  logic               read_issue;
+  logic [1:0]         read_bank;
+  logic [7:0]         read_row;
+  logic               read_blocked;
+  logic               read_same_entry;
+  logic [LINK_W-1:0]  read_forward;
+  logic               read_forward_q;
+  logic [LINK_W-1:0]  read_forward_data;
+  logic               read_valid_q;
+  logic [1:0]         read_bank_q;
+
+  logic [3:0]         bank_enable;
+  logic [7:0]         bank_addr [4];
+  logic [31:0]        bank_wdata [4];
+  logic [31:0]        bank_rdata [4];
+
+  // write queues
+  for (genvar i = 0; i < 3; i++) begin : gen_push
+    assign push_data[i] = {write_tag, write_page[i][9:2], write_data[i]};
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : gen_queue
+    for (genvar i = 0; i < 3; i++) begin : gen_valid
+      assign push_valid[b][i] = write_valid[i] & (write_page[i][1:0] == 2'(b));
+    end
+
+    link_queue #(
+      .WIDTH (ENTRY_W),
+      .DEPTH (DEPTH)
+    ) u_queue (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .push_valid (push_valid[b]),
+      .push_data  (push_data),
+      .pop         (write_issue[b]),
+      .head        (queue_head[b]),
+      .entry       (queue_entry[b]),
+      .entry_age   (queue_age[b]),
+      .entry_valid (queue_valid[b]),
+      .count       (queue_count[b])
+    );
+  end
+
+  // read queue: the head register and one entry behind it
+  assign accept = lnk_addr_valid & lnk_addr_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_count <= '0;
+    end else begin
+      read_count <= read_count + 2'(accept) - 2'(read_issue);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_count == 2'd0 || (read_count == 2'd1 && read_issue)) begin
+      read_head <= lnk_addr;
+    end else if (read_issue) begin
+      read_head <= read_behind;
+    end
+    if ((read_count == 2'd1 && !read_issue) || (read_count == 2'd2 && read_issue)) begin
+      read_behind <= lnk_addr;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lnk_addr_ready <= 1'b0;
+    end else begin
+      lnk_addr_ready <= (read_count + 2'(accept) - 2'(read_issue)) <= 2'd1;
+    end
+  end
+
+  // bank arbitration
+  always_comb begin
+    read_bank       = read_head[1:0];
+    read_row        = read_head[9:2];
+    // The newest queued write to the entry wins. Every queue is compared
+    // at once, and the head's bank picks the result.
+    read_same_entry = 1'b0;
+    read_forward    = '0;
+    for (int b = 0; b < 4; b++) begin
+      bank_match[b] = 1'b0;
+      bank_forward[b] = '0;
+      forward_age     = '0;
+      for (int i = 0; i < DEPTH; i++) begin
+        if (queue_valid[b][i] && queue_entry[b][i][ROW_MSB:ROW_LSB] == read_row &&
+            (!bank_match[b] || queue_age[b][i] > forward_age)) begin
+          bank_match[b]   = 1'b1;
+          bank_forward[b] = queue_entry[b][i][LINK_W-1:0];
+          forward_age     = queue_age[b][i];
+        end
+      end
+      if (read_bank == 2'(b)) begin
+        read_same_entry = bank_match[b];
+        read_forward    = bank_forward[b];
+      end
+    end
+    read_blocked = (queue_count[read_bank] != 3'd0) & (read_wait < 2'd2) & ~read_same_entry;
+    read_issue   = (read_count != 2'd0) & ~read_blocked;
+    for (int b = 0; b < 4; b++) begin
+      write_issue[b] = (queue_count[b] != 3'd0) & ~(read_issue & ~read_same_entry & (read_bank == 2'(b)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || read_issue || read_count == 2'd0) begin
+      read_wait <= '0;
+    end else if (read_wait != 2'd3) begin
+      read_wait <= read_wait + 2'd1;
+    end
+  end
+
+  // banks
+  for (genvar b = 0; b < 4; b++) begin : gen_bank
+    assign bank_enable[b] = write_issue[b] | (read_issue & ~read_same_entry & (read_bank == 2'(b)));
+    assign bank_addr[b]   = write_issue[b] ? queue_head[b][ROW_MSB:ROW_LSB] : read_row;
+    assign done_valid[b]  = write_issue[b];
+    assign done_tag[b]    = queue_head[b][ENTRY_W-1:ROW_MSB+1];
+    assign bank_wdata[b]  = {{(32 - LINK_W){1'b0}}, queue_head[b][LINK_W-1:0]};
+
+    ipw_list_ram u_link (
+      .clk    (clk),
+      .enable (bank_enable[b]),
+      .write  (write_issue[b]),
+      .addr   (bank_addr[b]),
+      .wdata  (bank_wdata[b]),
+      .rdata  (bank_rdata[b])
+    );
+  end
+
+  // read data register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid_q   <= 1'b0;
+      lnk_data_valid <= 1'b0;
+    end else begin
+      read_valid_q   <= read_issue;
+      lnk_data_valid <= read_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_bank_q      <= read_bank;
+    read_forward_q   <= read_same_entry;
+    read_forward_data <= read_forward;
+    if (read_valid_q) begin
+      lnk_data <= read_forward_q ? read_forward_data : bank_rdata[read_bank_q][LINK_W-1:0];
+    end
+  end
+
+endmodule

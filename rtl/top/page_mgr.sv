@@ -1,0 +1,597 @@
+// Page manager: free list, page-out bits, page pair grants, page returns
+// and the link port.
+// Each grant is one page from each half of the free list, and a port has
+// up to two pairs prepared ahead. Before a pair is offered its chain links
+// are queued with a tag of the port, and the offer waits until each of them
+// has been written to its bank. Returned pages are checked against the
+// page-out bits and against the prepared pairs, two a cycle.
+module page_mgr
+  import ipw_pkg::*;
+(
+  input  logic                               clk,
+  input  logic                               rst_n,
+
+  // configuration
+  input  logic                               page_512,
+  input  logic                               rebuild,
+  output logic                               list_ready,
+  output logic [10:0]                        pages_out,
+  output logic [1:0]                         refused,
+
+  // ports
+  input  logic [NUM_PORTS-1:0]               port_want,
+  input  logic [NUM_PORTS-1:0]               chain_restart,
+  output logic [NUM_PORTS-1:0]               grant_valid,
+  output logic [NUM_PORTS-1:0][PAGE_W-1:0]   grant_first,
+  output logic [NUM_PORTS-1:0][PAGE_W-1:0]   grant_second,
+  input  logic [NUM_PORTS-1:0]               grant_ready,
+  input  logic [NUM_PORTS-1:0]               rel_valid,
+  input  logic [NUM_PORTS-1:0][PAGE_W-1:0]   rel_page,
+  output logic [NUM_PORTS-1:0]               rel_ready,
+
+  // page returns
+  input  logic [1:0]                         free_valid,
+  input  logic [PAGE_W-1:0]                  free_page0,
+  input  logic [PAGE_W-1:0]                  free_page1,
+  output logic                               free_ready,
+
+  // link reads
+  input  logic [PAGE_W-1:0]                  lnk_addr,
+  input  logic                               lnk_addr_valid,
+  output logic                               lnk_addr_ready,
+  output logic [LINK_W-1:0]                  lnk_data,
+  output logic                               lnk_data_valid
+);
+
+  localparam int PAGES = 1024;
+
+  // list state
+  logic [1:0]              init_count;
+  logic                    init;
+  logic [PAGES-1:0]        page_out;
+  logic                    set_valid_q;
+  logic [PAGE_W-1:0]       set_page_q [2];
+
+  // returns
+  logic [1:0]              return_valid;
+  logic [PAGE_W-1:0]       return_page [2];
+  logic                    return_internal;
+  logic [1:0]              return_legal;
+  logic [1:0]              return_offered;
+  logic [1:0]              return_accept;
+  logic [1:0]              push_valid_q;
+  logic [PAGE_W-1:0]       push_page_q [2];
+  logic [1:0]              half_push [2];
+  logic [1:0]              half_near_full;
+
+  // releases
+  logic [2:0]              release_pointer;
+  logic                    release_pick;
+  logic [2:0]              release_port;
+  logic                    release_taken;
+  logic [PAGE_W-1:0]       release_page;
+
+  // halves
+  logic [1:0]              half_head_valid;
+  logic [PAGE_W-1:0]       half_head [2];
+  logic                    pop;
+
+  // offers and chains
+  logic [NUM_PORTS-1:0]    offer_busy;
+  logic [NUM_PORTS-1:0]    offer_busy_next;
+  logic [NUM_PORTS-1:0]    offer_parity;
+  logic [NUM_PORTS-1:0]    offer_parity_next;
+  logic [NUM_PORTS-1:0]    offer_load_spare;
+  logic [NUM_PORTS-1:0]    offer_load_new;
+  logic [NUM_PORTS-1:0]    spare_busy;
+  logic [NUM_PORTS-1:0]    spare_busy_next;
+  logic [NUM_PORTS-1:0]    spare_load_new;
+  logic [NUM_PORTS-1:0]    spare_parity;
+  logic [NUM_PORTS-1:0][PAGE_W-1:0] spare_first;
+  logic [NUM_PORTS-1:0][PAGE_W-1:0] spare_second;
+  logic [NUM_PORTS-1:0]    prep_parity;
+  logic [NUM_PORTS-1:0]    grant_valid_next;
+  logic [NUM_PORTS-1:0]    chain_valid;
+  logic [NUM_PORTS-1:0]    first_returned;
+  logic [NUM_PORTS-1:0]    second_returned;
+  logic [NUM_PORTS-1:0]    second_back;
+  logic [NUM_PORTS-1:0][PAGE_W-1:0] last_first;
+  logic [NUM_PORTS-1:0][PAGE_W-1:0] last_second;
+  logic [NUM_PORTS-1:0]    first_back;
+  logic [NUM_PORTS-1:0]    handover;
+  logic [10:0]             handed_pages;
+  logic [NUM_PORTS-1:0]    handed_q;
+  logic [NUM_PORTS-1:0][PAGE_W-1:0] handed_first;
+  logic [NUM_PORTS-1:0][PAGE_W-1:0] handed_second;
+  logic [1:0]              pending [NUM_PORTS][2];
+  logic [1:0]              pending_next [NUM_PORTS][2];
+  logic [3:0]              done_valid;
+  logic [3:0]              done_tag [4];
+  logic [3:0]              done_valid_q;
+  logic [3:0]              done_tag_q [4];
+
+  // preparation
+  logic [2:0]              prep_pointer;
+  logic                    select_valid;
+  logic [2:0]              select_port;
+  logic                    prep_valid;
+  logic [2:0]              prep_port;
+  logic                    prep_first_valid;
+  logic                    prep_second_valid;
+  logic [PAGE_W-1:0]       prep_last_first;
+  logic [PAGE_W-1:0]       prep_last_second;
+  logic                    prep_fire;
+  logic [PAGE_W-1:0]       new_first;
+  logic [PAGE_W-1:0]       new_second;
+  logic [2:0]              link_valid;
+  logic [PAGE_W-1:0]       link_page [3];
+  logic [LINK_W-1:0]       link_data [3];
+  logic [2:0]              link_count [4];
+  logic                    link_room;
+
+  function automatic logic half_of(input logic [PAGE_W-1:0] page, input logic big_pages);
+    return big_pages ? page[2] : page[0];
+  endfunction
+
+  // rebuild after reset and after a page size change
+  always_ff @(posedge clk) begin
+    if (!rst_n || rebuild) begin
+      init_count <= 2'd2;
+    end else if (init_count != 2'd0) begin
+      init_count <= init_count - 2'd1;
+    end
+  end
+
+  assign init = init_count != 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      list_ready <= 1'b0;
+    end else begin
+      list_ready <= ~rebuild & (init_count <= 2'd1);
+    end
+  end
+
+  // releases borrow the return register while free_ready is low
+  always_comb begin
+    logic [2:0] port;
+    release_pick = 1'b0;
+    release_port = '0;
+    for (int i = NUM_PORTS - 1; i >= 0; i--) begin
+      port = release_pointer + 3'(i);
+      if (rel_valid[port]) begin
+        release_pick = 1'b1;
+        release_port = port;
+      end
+    end
+    release_pick = release_pick & (rel_ready == '0) & list_ready & (half_near_full == 2'b00);
+    release_taken = |(rel_valid & rel_ready);
+    release_page  = '0;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (rel_ready[p]) begin
+        release_page = rel_page[p];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || init) begin
+      rel_ready       <= '0;
+      release_pointer <= '0;
+      free_ready      <= 1'b0;
+    end else begin
+      rel_ready <= '0;
+      if (release_pick) begin
+        rel_ready[release_port] <= 1'b1;
+        release_pointer         <= release_port + 3'd1;
+      end
+      free_ready <= list_ready & ~release_pick & (half_near_full == 2'b00);
+    end
+  end
+
+  // return register
+  always_ff @(posedge clk) begin
+    if (!rst_n || init) begin
+      return_valid    <= '0;
+      return_internal <= 1'b0;
+    end else if (free_ready) begin
+      return_valid    <= free_valid;
+      return_internal <= 1'b0;
+    end else begin
+      return_valid    <= {1'b0, release_taken};
+      return_internal <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (free_ready) begin
+      return_page[0] <= free_page0;
+      return_page[1] <= free_page1;
+    end else begin
+      return_page[0] <= release_page;
+    end
+  end
+
+  // A page may come back only while it is out and not held in an offer.
+  // An offer handed over at the edge that took the return still counts,
+  // since the page was not out before that edge, so the pages of each
+  // hand-over are kept for a cycle. Two returns of one page in one cycle
+  // take slot 0.
+  always_ff @(posedge clk) begin
+    if (!rst_n || init) begin
+      handed_q <= '0;
+    end else begin
+      handed_q <= handover;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (handover[p]) begin
+        handed_first[p]  <= grant_first[p];
+        handed_second[p] <= grant_second[p];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      return_offered[i] = 1'b0;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        if (offer_busy[p] && (return_page[i] == grant_first[p] || return_page[i] == grant_second[p])) begin
+          return_offered[i] = 1'b1;
+        end
+        if (spare_busy[p] && (return_page[i] == spare_first[p] || return_page[i] == spare_second[p])) begin
+          return_offered[i] = 1'b1;
+        end
+        if (handed_q[p] && (return_page[i] == handed_first[p] || return_page[i] == handed_second[p])) begin
+          return_offered[i] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      return_legal[i]  = ~page_512 | (return_page[i][1:0] == 2'b00);
+      return_accept[i] = return_valid[i] & return_legal[i] & page_out[return_page[i]] & ~return_offered[i] &
+                         ~(push_valid_q[0] && push_page_q[0] == return_page[i]) &
+                         ~(push_valid_q[1] && push_page_q[1] == return_page[i]);
+    end
+    if (return_valid[0] && return_page[0] == return_page[1]) begin
+      return_accept[1] = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || init) begin
+      refused <= '0;
+    end else begin
+      refused <= return_valid & ~return_accept & {2{~return_internal}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || init) begin
+      push_valid_q <= '0;
+    end else begin
+      push_valid_q <= return_accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    push_page_q[0] <= return_page[0];
+    push_page_q[1] <= return_page[1];
+  end
+
+  // free list halves
+  for (genvar h = 0; h < 2; h++) begin : gen_half
+    for (genvar i = 0; i < 2; i++) begin : gen_push
+      assign half_push[h][i] = push_valid_q[i] & (half_of(push_page_q[i], page_512) == 1'(h));
+    end
+
+    free_half #(
+      .HALF (1'(h))
+    ) u_half (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .init       (init),
+      .page_512   (page_512),
+      .push_valid (half_push[h]),
+      .push_page  (push_page_q),
+      .pop        (pop),
+      .head_valid (half_head_valid[h]),
+      .head_page  (half_head[h]),
+      .near_full  (half_near_full[h])
+    );
+  end
+
+  // Page-out bits are set and cleared a cycle after the decision, to keep
+  // the bit lookup and the decoders apart. A return of a page accepted in
+  // the cycle before is refused by the compare with the clear in flight.
+  always_ff @(posedge clk) begin
+    if (!rst_n || init) begin
+      set_valid_q <= 1'b0;
+    end else begin
+      set_valid_q <= prep_fire;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    set_page_q[0] <= new_first;
+    set_page_q[1] <= new_second;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || init) begin
+      page_out <= '0;
+    end else begin
+      for (int i = 0; i < PAGES; i++) begin
+        if (set_valid_q && (PAGE_W'(i) == set_page_q[0] || PAGE_W'(i) == set_page_q[1])) begin
+          page_out[i] <= 1'b1;
+        end else if ((push_valid_q[0] && PAGE_W'(i) == push_page_q[0]) ||
+                     (push_valid_q[1] && PAGE_W'(i) == push_page_q[1])) begin
+          page_out[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // pages handed to ports and not yet back
+  always_comb begin
+    handed_pages = '0;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      handed_pages = handed_pages + (handover[p] ? 11'd2 : 11'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || init) begin
+      pages_out <= '0;
+    end else begin
+      pages_out <= pages_out + handed_pages - 11'(push_valid_q[0]) - 11'(push_valid_q[1]);
+    end
+  end
+
+  // The next port for a pair is picked a cycle ahead, with its last pair
+  // (K, L), and checked again when the pair is prepared. A port is not
+  // picked while it is being prepared, so K and L are never stale.
+  always_comb begin
+    logic [2:0] port;
+    select_valid = 1'b0;
+    select_port  = '0;
+    for (int i = NUM_PORTS - 1; i >= 0; i--) begin
+      port = prep_pointer + 3'(i);
+      if (port_want[port] && !spare_busy[port] && !(prep_valid && prep_port == port)) begin
+        select_valid = 1'b1;
+        select_port  = port;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || init) begin
+      prep_valid   <= 1'b0;
+      prep_pointer <= '0;
+    end else begin
+      prep_valid <= select_valid;
+      if (select_valid) begin
+        prep_pointer <= select_port + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    prep_port        <= select_port;
+    prep_first_valid <= chain_valid[select_port] & ~first_returned[select_port];
+    prep_second_valid <= chain_valid[select_port] & ~second_returned[select_port];
+    prep_last_first  <= last_first[select_port];
+    prep_last_second <= last_second[select_port];
+  end
+
+  // Ports 0 to 3 use the even page first, ports 4 to 7 the odd one. The
+  // write to link[K] is left out once page K has come back, because it may
+  // already be in another chain. The same holds for link[L], which only a
+  // return against the rules can bring about. A return seen too late for
+  // this is harmless: the page reaches a new chain no earlier than the next
+  // cycle, and that chain's write to the same entry queues behind ours.
+  always_comb begin
+    if (prep_port[2]) begin
+      new_first  = half_head[1];
+      new_second = half_head[0];
+    end else begin
+      new_first  = half_head[0];
+      new_second = half_head[1];
+    end
+
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      first_back[p] = chain_valid[p] &
+        ((push_valid_q[0] && push_page_q[0] == last_first[p]) ||
+         (push_valid_q[1] && push_page_q[1] == last_first[p]));
+      second_back[p] = chain_valid[p] &
+        ((push_valid_q[0] && push_page_q[0] == last_second[p]) ||
+         (push_valid_q[1] && push_page_q[1] == last_second[p]));
+    end
+
+    link_valid[0] = prep_first_valid;
+    link_page[0]  = prep_last_first;
+    link_data[0]  = {1'b1, new_first, prep_last_second};
+    link_valid[1] = prep_second_valid;
+    link_page[1]  = prep_last_second;
+    link_data[1]  = {1'b1, new_second, new_first};
+    link_valid[2] = 1'b1;
+    link_page[2]  = new_first;
+    link_data[2]  = {1'b0, {PAGE_W{1'b0}}, new_second};
+
+    link_room = 1'b1;
+    for (int b = 0; b < 4; b++) begin
+      if (link_count[b] + 3'(link_valid[0] && link_page[0][1:0] == 2'(b))
+                        + 3'(link_valid[1] && link_page[1][1:0] == 2'(b))
+                        + 3'(link_page[2][1:0] == 2'(b)) > 3'd4) begin
+        link_room = 1'b0;
+      end
+    end
+
+    prep_fire = list_ready & prep_valid & port_want[prep_port] & ~spare_busy[prep_port] &
+                (half_head_valid == 2'b11) & link_room;
+    pop       = prep_fire;
+  end
+
+  link_store u_link (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .write_valid    (link_valid & {3{prep_fire}}),
+    .write_page     (link_page),
+    .write_data     (link_data),
+    .write_tag      ({prep_port, prep_parity[prep_port]}),
+    .queue_count    (link_count),
+    .done_valid     (done_valid),
+    .done_tag       (done_tag),
+    .lnk_addr       (lnk_addr),
+    .lnk_addr_valid (lnk_addr_valid),
+    .lnk_addr_ready (lnk_addr_ready),
+    .lnk_data       (lnk_data),
+    .lnk_data_valid (lnk_data_valid)
+  );
+
+  // Each port holds up to two prepared pairs: the offer on grant_* and one
+  // behind it. Link writes carry the port and the parity of its pair count,
+  // so each pair knows when its own writes are done. The report of a write
+  // is registered, which only makes the offer a cycle later.
+  always_ff @(posedge clk) begin
+    if (!rst_n || init) begin
+      done_valid_q <= '0;
+    end else begin
+      done_valid_q <= done_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    done_tag_q <= done_tag;
+  end
+
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int q = 0; q < 2; q++) begin
+        pending_next[p][q] = pending[p][q];
+        for (int b = 0; b < 4; b++) begin
+          if (done_valid_q[b] && done_tag_q[b] == {3'(p), 1'(q)}) begin
+            pending_next[p][q] = pending_next[p][q] - 2'd1;
+          end
+        end
+        if (prep_fire && prep_port == 3'(p) && prep_parity[p] == 1'(q)) begin
+          pending_next[p][q] = 2'(link_valid[0]) + 2'(link_valid[1]) + 2'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (!rst_n || init) begin
+        pending[p] <= '{2'd0, 2'd0};
+      end else begin
+        pending[p] <= pending_next[p];
+      end
+    end
+  end
+
+  assign handover = grant_valid & grant_ready;
+
+  // next state of the two places of each port
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      offer_busy_next[p]   = offer_busy[p];
+      offer_parity_next[p] = offer_parity[p];
+      spare_busy_next[p]   = spare_busy[p];
+      offer_load_spare[p]  = 1'b0;
+      offer_load_new[p]    = 1'b0;
+      spare_load_new[p]    = 1'b0;
+      if (handover[p]) begin
+        offer_busy_next[p]   = spare_busy[p];
+        offer_parity_next[p] = spare_parity[p];
+        offer_load_spare[p]  = spare_busy[p];
+        spare_busy_next[p]   = 1'b0;
+      end
+      if (prep_fire && prep_port == 3'(p)) begin
+        if (!offer_busy_next[p]) begin
+          offer_busy_next[p]   = 1'b1;
+          offer_parity_next[p] = prep_parity[p];
+          offer_load_new[p]    = 1'b1;
+        end else begin
+          spare_busy_next[p] = 1'b1;
+          spare_load_new[p]  = 1'b1;
+        end
+      end
+      // offer once the last link write of the pair has reached its bank
+      grant_valid_next[p] = offer_busy_next[p] & (pending_next[p][offer_parity_next[p]] == 2'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || init) begin
+      offer_busy   <= '0;
+      spare_busy   <= '0;
+      grant_valid  <= '0;
+      prep_parity  <= '0;
+    end else begin
+      offer_busy  <= offer_busy_next;
+      spare_busy  <= spare_busy_next;
+      grant_valid <= grant_valid_next;
+      if (prep_fire) begin
+        prep_parity[prep_port] <= ~prep_parity[prep_port];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      offer_parity[p] <= offer_parity_next[p];
+      if (offer_load_new[p]) begin
+        grant_first[p]  <= new_first;
+        grant_second[p] <= new_second;
+      end else if (offer_load_spare[p]) begin
+        grant_first[p]  <= spare_first[p];
+        grant_second[p] <= spare_second[p];
+      end
+      if (spare_load_new[p]) begin
+        spare_first[p]  <= new_first;
+        spare_second[p] <= new_second;
+        spare_parity[p] <= prep_parity[p];
+      end
+    end
+    if (prep_fire) begin
+      last_first[prep_port]  <= new_first;
+      last_second[prep_port] <= new_second;
+    end
+  end
+
+  // A close or a release starts a new chain, unless an offer is already
+  // prepared: that pair then begins the new chain, and its link[N] is written.
+  always_ff @(posedge clk) begin
+    if (!rst_n || init) begin
+      chain_valid     <= '0;
+      first_returned  <= '0;
+      second_returned <= '0;
+    end else begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        if (prep_fire && prep_port == 3'(p)) begin
+          chain_valid[p]     <= 1'b1;
+          first_returned[p]  <= 1'b0;
+          second_returned[p] <= 1'b0;
+        end else begin
+          if ((chain_restart[p] || (rel_valid[p] && rel_ready[p])) && !offer_busy[p]) begin
+            chain_valid[p] <= 1'b0;
+          end
+          if (first_back[p]) begin
+            first_returned[p] <= 1'b1;
+          end
+          if (second_back[p]) begin
+            second_returned[p] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+endmodule
