@@ -49,13 +49,26 @@ set_input_delay -clock rx_clk -min 250 $lane_inputs
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 
-set east_inputs [get_ports {core_rst_n port_en page_512 wr_pair[*] grant_valid grant_first[*] grant_second[*] rel_ready hdr_ready desc_ready}]
+set east_inputs [get_ports {core_rst_n port_en page_512 wr_pair[*] grant_valid grant_first[*] grant_second[*] rel_ready desc_ready}]
 set_input_delay {*}$core_outside -max 160 $east_inputs
 set_input_delay {*}$core_outside -min 0 $east_inputs
 
-set east_outputs [get_ports {grant_ready rel_valid rel_page[*] hdr_valid hdr_data[*] hdr_last hdr_bytes[*] hdr_seq[*] desc_valid desc_data[*] port_idle count_pkt count_drop count_runt count_trunc}]
+set east_outputs [get_ports {grant_ready rel_valid rel_page[*] desc_valid desc_data[*] port_idle count_pkt count_drop count_runt count_trunc}]
 set_output_delay {*}$core_outside -max 120 $east_outputs
 set_output_delay {*}$core_outside -min 0 $east_outputs
+
+# Header pins are wired to the top's header pins through buffers only. The
+# specification gives them 380 ps at the top's pins. The longest route, from
+# lane 7's east edge to the notch corner, is about 280 um, or 170 ps of
+# buffered wire at 0.6 ps/um, so each side sees 550 ps. That leaves hdr_ready
+# 941 - 550 - 28 = 363 ps, less setup and derate, inside the partition.
+set header_input [get_ports hdr_ready]
+set_input_delay {*}$core_outside -max 550 $header_input
+set_input_delay {*}$core_outside -min 0 $header_input
+
+set header_outputs [get_ports {hdr_valid hdr_data[*] hdr_last hdr_bytes[*] hdr_seq[*]}]
+set_output_delay {*}$core_outside -max 550 $header_outputs
+set_output_delay {*}$core_outside -min 0 $header_outputs
 
 set south_outputs [get_ports {wr_valid wr_addr[*] wr_data[*]}]
 set_output_delay {*}$core_outside -max 180 $south_outputs
@@ -77,6 +90,12 @@ set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 set_max_delay 941.18 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks core_clk]
 # No hold relation exists between the asynchronous rx_clk and core_clk.
 set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks core_clk]
+# The Gray write pointer into its synchroniser is bounded by name as well, so
+# that its bound stays if the clock-wide one is ever split. The timer has no
+# bus-skew check: the skew between its bits (300 ps at most) is measured by
+# the project's own Gray skew report.
+set_max_delay 941.18 -ignore_clock_latency \
+  -from [get_pins {u_fifo.write_gray*/CLK}] -to [get_pins {u_fifo.u_write_pointer_sync.stage1*/D}]
 # The core-in-reset level and the read side cross back to the lane.
 set_max_delay 1280 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk]
 # No hold relation exists between the asynchronous core_clk and rx_clk.

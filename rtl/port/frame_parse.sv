@@ -123,8 +123,11 @@ module frame_parse
   logic       one_beat_runt;
   logic       shared_runt;
 
-  assign b_start       = beat && start && (in_packet ? (!stop || shared_ok) : !stop);
-  assign one_beat_runt = beat && start && stop && !in_packet;
+  // Outside a packet, a start and end with the start lane above the count
+  // can only be a shared beat whose first packet began before a reset, so
+  // its end is stray and its start is real.
+  assign b_start       = beat && start && (!stop || shared_ok);
+  assign one_beat_runt = beat && start && stop && !in_packet && !shared_ok;
   assign shared_runt   = beat && start && stop && in_packet && !shared_ok;
   assign b_admit       = b_start && admit_enable && hdr_room && desc_room && space_ok;
   assign b_lane        = lane;
@@ -154,7 +157,7 @@ module frame_parse
           if (!start && stop) begin
             in_packet <= 1'b0;
           end
-        end else if (start && !stop) begin
+        end else if (start && (!stop || shared_ok)) begin
           in_packet <= 1'b1;
         end
       end
@@ -194,28 +197,56 @@ module frame_parse
 
   // Page space and staging use. A beat is taken only with 32 B of space
   // ahead, which covers both segments of a shared beat, so the check is one
-  // flop instead of a compare on the beat's byte count.
+  // flop instead of a compare on the beat's byte count. A runt's bytes come
+  // back a cycle late, which keeps the runt decision off the space adder and
+  // only makes the check more careful for that cycle.
   logic [15:0] consumed;
-  logic [15:0] returned;
+  logic [5:0]  returned;
   logic [15:0] granted;
+  logic [15:0] space_base;
+  logic [12:0] accepted_base;
   logic [12:0] accepted_next;
   logic [15:0] space_next;
+  logic [7:0]  lead_base;
+  logic [5:0]  low_sum;
+  logic [5:0]  consumed_bound;
+  logic [6:0]  space_small;
+  logic        room_pages;
+  logic        room_staging;
 
-  assign consumed = {10'd0, take} + (b_admit ? {10'd0, start_bytes} : 16'd0);
-  assign returned = a_runt ? {2'd0, length_after} : 16'd0;
-  assign granted  = grant_taken ? (page_512 ? 16'd1024 : 16'd256) : 16'd0;
-  assign accepted_next = accepted + consumed[12:0] - returned[12:0];
-  assign space_next    = space + granted - consumed + returned;
+  assign consumed      = {10'd0, take} + (b_admit ? {10'd0, start_bytes} : 16'd0);
+  assign granted       = grant_taken ? (page_512 ? 16'd1024 : 16'd256) : 16'd0;
+  assign space_base    = space + granted + {10'd0, returned};
+  assign accepted_base = accepted - {7'd0, returned};
+  assign space_next    = space_base - consumed;
+  assign accepted_next = accepted_base + consumed[12:0];
+
+  // A beat consumes at most 32 B, so both checks are split into a wide part
+  // without this beat and a narrow compare against its byte count. The
+  // count takes every start as admitted, which keeps the header queue's
+  // room off this path and errs only toward a careful check. Below 64 B the
+  // space with a runt's return is a short sum, and a grant alone gives a
+  // pair of pages. The staging lead leaves out the runt's return, which only
+  // holds for the cycle before it is counted.
+  assign consumed_bound = take + (b_start ? start_bytes : 6'd0);
+  assign space_small    = {1'b0, space[5:0]} + {1'b0, returned};
+  assign lead_base      = accepted[12:5] - burst_word;
+  assign low_sum        = {1'b0, accepted[4:0]} + consumed_bound;
+  assign room_pages     = (space >= 16'd64) || grant_taken || space_small[6]
+                       || (space_small[5] && (consumed_bound <= {1'b0, space_small[4:0]}));
+  assign room_staging   = (lead_base < 8'd47) || ((lead_base == 8'd47) && !low_sum[5]);
 
   always_ff @(posedge clk) begin
     if (reset || restart) begin
       space      <= '0;
       accepted   <= '0;
       space_ok   <= 1'b0;
+      returned   <= '0;
     end else begin
       space      <= space_next;
       accepted   <= accepted_next;
-      space_ok   <= (space_next >= 16'd32) && ((accepted_next[12:5] - burst_word) < 8'd48);
+      space_ok   <= room_pages && room_staging;
+      returned   <= a_runt ? length_after[5:0] : 6'd0;
     end
   end
 

@@ -32,10 +32,11 @@ module hdr_split
   input  logic              hdr_ready
 );
 
-  // Twelve entries: a new packet reserves four while the words of the two
-  // packets before it can still be queued at line rate, and one stays free
-  // so that a full queue differs from an empty one.
-  localparam int QUEUE_DEPTH = 12;
+  // Ten entries and the two output slots: a new packet reserves four while
+  // the words of the two packets before it can still be queued at line
+  // rate, and one entry stays free so that a full queue differs from an
+  // empty one.
+  localparam int QUEUE_DEPTH = 10;
   localparam int HEADER_RESERVE = 4;
 
   function automatic logic [3:0] advance(input logic [3:0] pointer, input logic [1:0] steps);
@@ -227,30 +228,122 @@ module hdr_split
     end
   end
 
-  // output register
-  logic load;
+  // Output stage: two slots filled from the queue head, and the output
+  // register filled from the slots. The pin ready comes late from the top,
+  // so it only picks hold or load at the output register, from a slot that
+  // is already a flop. The slots refill without the pin ready, a cycle after
+  // a word leaves them. A slot takes a word in the cycle that commits it, and
+  // straight from the realigned beat when the queue is empty, so the slots
+  // add no cycle to a word's way out.
+  localparam int WORD_W = DATA_W + 1 + 5 + SEQ_W;
 
-  assign load = (read_ptr != commit_ptr) && (!hdr_valid || hdr_ready);
+  logic [WORD_W-1:0] slot_word [2];
+  logic [1:0]        slot_valid;
+  logic              slot_read;
+  logic              slot_write;
+  logic              refill;
+  logic              bypass;
+  logic              slot_load;
+  logic [WORD_W-1:0] push_word;
+  logic [WORD_W-1:0] head_word;
+  logic [WORD_W-1:0] next_word;
+  logic              head_last;
+  logic              next_valid;
+  logic [WORD_W-1:0] out_word_q;
+
+  assign refill    = (read_ptr != write_ptr) && (read_ptr != commit_next) && !slot_valid[slot_write];
+  assign bypass    = (write_ptr == read_ptr) && !slot_valid[slot_write] && live && resolved_after
+                  && (a_pushes != 2'd0) && !(hold_newest && (a_pushes == 2'd1));
+  assign slot_load = refill || bypass;
+  assign push_word = pair_push ? {seq, pair_bytes, pair_last, pair_word} : {seq, cur_bytes, cur_last, cur_word};
+  assign head_last = entry_last[read_ptr] || (fix_last && (retreat(write_ptr) == read_ptr));
+  assign head_word = {entry_seq[read_ptr], entry_bytes[read_ptr], head_last, entry_data[read_ptr]};
+
+  // The pin ready comes too late for one select to reach all 270 output
+  // flops through a buffer tree, so the output is cut into groups, each with
+  // its own copies of the valid and reset flops. The ready then meets one
+  // gate per group, and each group's select drives only its own bits.
+  localparam int GROUPS  = 18;
+  localparam int GROUP_W = WORD_W / GROUPS;
+
+  logic [WORD_W-1:0] out_word;
+  logic              out_take;
+  logic              reset_held;
+  logic              valid_next;
+  logic [1:0]        slot_valid_next;
+  logic              slot_read_next;
+  logic              next_valid_next;
+  logic [GROUPS-1:0] valid_copy;
+  logic [GROUPS-1:0] next_copy;
+  logic [GROUPS-1:0] reset_copy;
+
+  assign next_word  = slot_word[slot_read];
+  assign next_valid = slot_valid[slot_read];
+  assign out_take   = (hdr_ready || !hdr_valid) && next_valid && !reset_held;
+  assign out_word   = {hdr_seq, hdr_bytes, hdr_last, hdr_data};
+
+  always_comb begin
+    valid_next     = (hdr_ready || !hdr_valid) ? (next_valid && !reset_held) : hdr_valid;
+    slot_read_next = out_take ? !slot_read : slot_read;
+    for (int i = 0; i < 2; i++) begin
+      if (slot_load && slot_write == 1'(i)) begin
+        slot_valid_next[i] = 1'b1;
+      end else if (out_take && slot_read == 1'(i)) begin
+        slot_valid_next[i] = 1'b0;
+      end else begin
+        slot_valid_next[i] = slot_valid[i];
+      end
+    end
+    next_valid_next = slot_valid_next[slot_read_next];
+  end
+
+  always_ff @(posedge clk) begin
+    if (slot_load) begin
+      slot_word[slot_write] <= bypass ? push_word : head_word;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    reset_held <= reset;
+    reset_copy <= {GROUPS{reset}};
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      read_ptr  <= '0;
-      hdr_valid <= 1'b0;
-    end else if (load) begin
-      read_ptr  <= advance(read_ptr, 2'd1);
-      hdr_valid <= 1'b1;
-    end else if (hdr_ready) begin
-      hdr_valid <= 1'b0;
+      read_ptr   <= '0;
+      slot_valid <= '0;
+      slot_read  <= 1'b0;
+      slot_write <= 1'b0;
+      hdr_valid  <= 1'b0;
+      valid_copy <= '0;
+      next_copy  <= '0;
+    end else begin
+      if (slot_load) begin
+        read_ptr   <= advance(read_ptr, 2'd1);
+        slot_write <= !slot_write;
+      end
+      slot_valid <= slot_valid_next;
+      slot_read  <= slot_read_next;
+      hdr_valid  <= valid_next;
+      valid_copy <= {GROUPS{valid_next}};
+      next_copy  <= {GROUPS{next_valid_next}};
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      hdr_data  <= entry_data[read_ptr];
-      hdr_last  <= entry_last[read_ptr];
-      hdr_bytes <= entry_bytes[read_ptr];
-      hdr_seq   <= entry_seq[read_ptr];
+  // cleared at reset so that no output is unknown while valid is low
+  for (genvar g = 0; g < GROUPS; g++) begin : g_out
+    logic load;
+    logic keep;
+
+    assign load = (hdr_ready || !valid_copy[g]) && next_copy[g] && !reset_copy[g];
+    assign keep = !((hdr_ready || !valid_copy[g]) && next_copy[g]) && !reset_copy[g];
+
+    always_ff @(posedge clk) begin
+      out_word_q[g*GROUP_W +: GROUP_W] <= ({GROUP_W{load}} & next_word[g*GROUP_W +: GROUP_W])
+                                        | ({GROUP_W{keep}} & out_word[g*GROUP_W +: GROUP_W]);
     end
   end
+
+  assign {hdr_seq, hdr_bytes, hdr_last, hdr_data} = out_word_q;
 
 endmodule

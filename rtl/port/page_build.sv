@@ -209,6 +209,7 @@ module page_build
       desc_ptr   <= '0;
       reserved   <= '0;
       desc_valid <= 1'b0;
+      desc_data  <= '0;
       close_done <= 1'b0;
     end else begin
       record_ptr <= record_ptr + 4'(record_push);
@@ -271,6 +272,7 @@ module page_build
       sent_position <= '0;
       read_valid    <= 1'b0;
       wr_valid      <= 1'b0;
+      wr_addr       <= '0;
     end else begin
       read_valid <= send;
       if (send) begin
@@ -292,7 +294,9 @@ module page_build
   end
 
   always_ff @(posedge clk) begin
-    if (read_valid) begin
+    if (reset) begin
+      wr_data <= '0;
+    end else if (read_valid) begin
       wr_data <= read_data;
     end
   end
@@ -303,6 +307,7 @@ module page_build
       ring_head    <= '0;
       ring_tail    <= '0;
       rel_valid    <= 1'b0;
+      rel_page     <= '0;
     end else begin
       if (take) begin
         ring_tail <= ring_tail + 4'd2;

@@ -71,6 +71,9 @@ module rx_fifo
   logic [INDEX_W-1:0] write_index;
   logic               start;
   logic               stop;
+  logic               shared_start;
+  logic               rx_reset_held;
+  logic               lane_quiet;
 
   ipw_sync u_core_reset_sync (
     .clk (rx_clk),
@@ -80,18 +83,27 @@ module rx_fifo
 
   assign start = capture_ctl[CTL_START];
   assign stop  = capture_ctl[CTL_END];
-  assign write = !rx_reset && !core_in_reset && (start || in_packet);
+  assign shared_start = {capture_ctl[CTL_LANE_LSB +: 2], 3'b000} > capture_ctl[CTL_COUNT_LSB +: 5];
+  assign lane_quiet = rx_reset || rx_reset_held;
+  assign write = !lane_quiet && !core_in_reset && (start || in_packet);
   assign write_binary_next = next_binary(write_binary);
 
-  // lane framing: a start opens a packet, an end alone closes it
+  // The synchroniser drops the beat of the first edge after the lane reset
+  // ends, and this flop the beat of the second one.
   always_ff @(posedge rx_clk) begin
-    if (rx_reset || core_in_reset) begin
+    rx_reset_held <= rx_reset;
+  end
+
+  // lane framing: a start opens a packet, an end alone closes it, and a
+  // start and end open one only when they can be a shared beat
+  always_ff @(posedge rx_clk) begin
+    if (lane_quiet || core_in_reset) begin
       in_packet <= 1'b0;
     end else if (in_packet) begin
       if (!start && stop) begin
         in_packet <= 1'b0;
       end
-    end else if (start && !stop) begin
+    end else if (start && (!stop || shared_start)) begin
       in_packet <= 1'b1;
     end
   end

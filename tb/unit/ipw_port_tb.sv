@@ -309,6 +309,28 @@ module ipw_port_tb;
     end
   end
 
+  // Header backpressure: with stall set, the ready drops in about one cycle
+  // of eight, and a word that was not taken must stay on the pins as it was.
+  bit                stall;
+  bit                held;
+  logic [DATA_W-1:0] held_data;
+  logic [13:0]       held_side;
+
+  always @(posedge core_clk) begin
+    hdr_ready <= !stall || ($urandom_range(0, 7) != 0);
+  end
+
+  always @(negedge core_clk) begin
+    if (core_rst_n && held && (!hdr_valid || hdr_data != held_data
+                               || {hdr_last, hdr_bytes, hdr_seq} != held_side)) begin
+      $error("header word changed before it was taken");
+      errors++;
+    end
+    held      = core_rst_n && hdr_valid && !hdr_ready;
+    held_data = hdr_data;
+    held_side = {hdr_last, hdr_bytes, hdr_seq};
+  end
+
   // descriptor checks: read each packet back through the page chain
   int desc_count;
   int close_count;
@@ -494,6 +516,8 @@ module ipw_port_tb;
   initial begin
     int seed;
     errors = 0;
+    stall = 1'b0;
+    held = 1'b0;
     lane_running = 1'b0;
     worst_latency = 0.0;
     repeat (8) @(posedge core_clk);
@@ -506,6 +530,10 @@ module ipw_port_tb;
     run_traffic(300, 1, 1'b0);
     released.delete();
     run_traffic(200, 1, 1'b1);
+    released.delete();
+    stall = 1'b1;
+    run_traffic(300, 1, 1'b0);
+    stall = 1'b0;
     if (errors == 0) begin
       $display("PASS");
     end else begin
