@@ -18,22 +18,19 @@
     "rtl/port/port_ctrl.sv",
     "rtl/port/rx_capture.sv",
     "rtl/port/rx_fifo.sv",
-    "rtl/top/apb_regs.sv",
-    "rtl/top/bank_pair.sv",
-    "rtl/top/clk_rst_test.sv",
-    "rtl/top/core_regs.sv",
-    "rtl/top/desc_collect.sv",
-    "rtl/top/flop_fifo.sv",
     "rtl/top/free_half.sv",
-    "rtl/top/hdr_spine.sv",
-    "rtl/top/ipw_top.sv",
     "rtl/top/link_queue.sv",
     "rtl/top/link_store.sv",
     "rtl/top/page_mgr.sv",
-    "rtl/top/rd_chan.sv",
-    "rtl/top/shift_fifo.sv",
     "rtl/top/slot_alloc.sv",
-    "rtl/top/wr_spine.sv"
+    "rtl/top/bank_pair.sv",
+    "rtl/top/rd_chan.sv",
+    "rtl/top/port_pipe.sv",
+    "rtl/top/desc_collect.sv",
+    "rtl/top/core_regs.sv",
+    "rtl/top/apb_regs.sv",
+    "rtl/top/clk_rst_test.sv",
+    "rtl/top/ipw_top.sv"
   ],
   "inc": [],
   "clocks": [

@@ -47,20 +47,18 @@
     "files": [
       "rtl/common/ipw_bank_ram.sv",
       "rtl/common/ipw_list_ram.sv",
-      "rtl/top/apb_regs.sv",
-      "rtl/top/bank_pair.sv",
-      "rtl/top/clk_rst_test.sv",
-      "rtl/top/core_regs.sv",
-      "rtl/top/desc_collect.sv",
-      "rtl/top/flop_fifo.sv",
       "rtl/top/free_half.sv",
-      "rtl/top/hdr_spine.sv",
       "rtl/top/link_queue.sv",
       "rtl/top/link_store.sv",
       "rtl/top/page_mgr.sv",
-      "rtl/top/rd_chan.sv",
       "rtl/top/slot_alloc.sv",
-      "rtl/top/wr_spine.sv",
+      "rtl/top/bank_pair.sv",
+      "rtl/top/rd_chan.sv",
+      "rtl/top/port_pipe.sv",
+      "rtl/top/desc_collect.sv",
+      "rtl/top/core_regs.sv",
+      "rtl/top/apb_regs.sv",
+      "rtl/top/clk_rst_test.sv",
       "rtl/top/ipw_top.sv",
       "tb/ipw_tb_pkg.sv",
       "tb/ipw_tb.sv"
@@ -68,8 +66,21 @@
     "inc": [],
     "instance": "dut.u_port0",
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=core_reset",
+      "+test=rx_reset",
+      "+test=apb_reset",
+      "+test=dry_list",
+      "+test=framing",
+      "+test=returns",
+      "+test=page_size",
+      "+test=short_packets",
+      "+test=backpressure"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": null,

@@ -1,191 +1,254 @@
-// Two buffer banks of one pair with their write and read scheduling.
-// The write register from the slot allocator owns its bank for the cycle,
-// and one read a cycle issues to a bank that is not being written, taking
-// the older of the two bank queue heads. Reads carry a tag in request order
-// and may issue only within four tags of the oldest one still out, so each
-// lands in its own data slot and leaves in tag order.
+// Two buffer banks of one pair, with read scheduling and in-order return.
+// Reads wait in a queue per bank, and each bank that the write register leaves
+// idle issues its queue head, so both banks can read in one cycle. Each read
+// lands in one of three data slots, which are also the pair's output register,
+// and issues only if its slot is free when its data arrives. The banks hold
+// every word inverted, so that the write register and the read channel's
+// output register drive banks and pins from their flops' inverting outputs.
 module bank_pair (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // write register
-  input  logic         write_valid,
-  input  logic [8:0]   write_addr,
+  input  logic [1:0]   write_bank,
+  input  logic [7:0]   write_row,
   input  logic [255:0] write_data,
 
-  // read requests and returns
+  // requests from the read channel
   input  logic         request_valid,
   input  logic [8:0]   request_addr,
-  output logic         room_for_one,
-  output logic         room_for_two,
+  output logic [1:0]   issued,
+
+  // return, in request order, inverted
   output logic         return_valid,
-  output logic [255:0] return_data
+  output logic [255:0] return_data_n
 );
 
-  localparam int OUTSTANDING = 8;
-  localparam int SLOTS       = 4;
-  localparam int TAG_W       = 4;
-  localparam int SLOT_W      = $clog2(SLOTS);
+  localparam int SLOTS   = 3;
+  localparam int DEPTH   = 5;
+  localparam int TAGS    = 15;
+  localparam int ENTRY_W = 4 + 8;
 
-  logic [TAG_W-1:0] next_tag;
-  logic [TAG_W-1:0] head_tag;
-  logic [3:0]   outstanding;
-  logic [3:0]   outstanding_next;
+  // Tags count modulo 15, a multiple of the slot count above the 14 reads
+  // that can be queued or in flight at once, so a tag also names its slot.
+  function automatic logic [3:0] tag_after(input logic [3:0] tag);
+    return (tag == 4'(TAGS - 1)) ? 4'd0 : tag + 4'd1;
+  endfunction
 
-  logic [1:0]   queue_push;
-  logic [1:0]   queue_pop;
-  logic [TAG_W+7:0] queue_head [2];
-  logic [$clog2(OUTSTANDING+1)-1:0] queue_count [2];
-  logic [1:0]   queue_busy;
+  function automatic logic [1:0] slot_of(input logic [3:0] tag);
+    return 2'(tag % 4'(SLOTS));
+  endfunction
 
-  logic [1:0]   candidate_valid;
-  logic [7:0]   candidate_row [2];
-  logic [TAG_W-1:0] candidate_tag [2];
-  logic [1:0]   bank_written;
-  logic [1:0]   eligible;
-  logic         issue;
-  logic         issue_bank;
-  logic         request_issued;
+  function automatic logic [1:0] slot_after(input logic [1:0] slot);
+    return (slot == 2'(SLOTS - 1)) ? 2'd0 : slot + 2'd1;
+  endfunction
 
-  logic [1:0]   bank_enable;
-  logic [1:0]   bank_write;
-  logic [7:0]   bank_addr [2];
-  logic [255:0] bank_rdata [2];
+  logic [3:0]         next_tag;
+  logic [3:0]         head_tag;
+  logic [1:0]         head_slot;
 
-  logic         read_valid_q;
-  logic         read_bank_q;
-  logic [TAG_W-1:0] read_tag_q;
+  logic [1:0]         queue_push;
+  logic [1:0]         queue_busy;
+  logic [ENTRY_W-1:0] queue_head [2];
+  logic [3:0]         head_distance [2];
+  logic [2:0]         window;
+  logic [1:0]         issue;
 
-  logic [255:0] slot_data [SLOTS];
-  logic [SLOTS-1:0] slot_valid;
-  logic         return_load;
+  logic [1:0]         bank_enable;
+  logic [7:0]         bank_addr [2];
+  logic [255:0]       bank_rdata [2];
 
-  // read queue per bank
+  logic [1:0]         read_valid_q;
+  logic [1:0]         read_slot_q [2];
+
+  logic [255:0]       slot_data [SLOTS];
+  logic [SLOTS-1:0]   slot_load;
+  logic [SLOTS-1:0]   slot_from_one;
+  logic [SLOTS-1:0]   slot_clk;
+  logic [SLOTS-1:0]   slot_valid;
+  logic [SLOTS-1:0]   head_select [4];
+  logic               head_ready;
+  logic               second_ready;
+
+  // read queue per bank, a ring whose entries have clock gates of their own
   for (genvar b = 0; b < 2; b++) begin : gen_queue
-    shift_fifo #(
-      .WIDTH (TAG_W + 8),
-      .DEPTH (OUTSTANDING)
-    ) u_queue (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .push      (queue_push[b]),
-      .push_data ({next_tag, request_addr[7:0]}),
-      .pop       (queue_pop[b]),
-      .head      (queue_head[b]),
-      .not_empty (queue_busy[b]),
-      .count     (queue_count[b])
-    );
-  end
+    logic [ENTRY_W-1:0] entry [DEPTH];
+    logic [2:0]         write_ptr;
+    logic [2:0]         read_ptr;
+    logic [2:0]         count;
 
-  // issue candidates
-  always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      if (queue_busy[b]) begin
-        candidate_valid[b] = 1'b1;
-        candidate_row[b]   = queue_head[b][7:0];
-        candidate_tag[b]   = queue_head[b][TAG_W+7:8];
-      end else begin
-        candidate_valid[b] = request_valid & (request_addr[8] == 1'(b));
-        candidate_row[b]   = request_addr[7:0];
-        candidate_tag[b]   = next_tag;
+    assign queue_push[b] = request_valid & (request_addr[8] == 1'(b));
+
+    for (genvar i = 0; i < DEPTH; i++) begin : gen_entry
+      logic entry_clk;
+
+      ipw_clock_gate u_entry_gate (
+        .clk       (clk),
+        .enable    (queue_push[b] & (write_ptr == 3'(i))),
+        .test_en   (scan_en),
+        .gated_clk (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry[i] <= {next_tag, request_addr[7:0]};
       end
-      bank_written[b] = write_valid & (write_addr[8] == 1'(b));
-      eligible[b]     = candidate_valid[b] & ~bank_written[b] & ((candidate_tag[b] - head_tag) < TAG_W'(SLOTS));
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        write_ptr <= '0;
+        read_ptr  <= '0;
+        count     <= '0;
+      end else begin
+        if (queue_push[b]) begin
+          write_ptr <= (write_ptr == 3'(DEPTH - 1)) ? 3'd0 : write_ptr + 3'd1;
+        end
+        if (issue[b]) begin
+          read_ptr <= (read_ptr == 3'(DEPTH - 1)) ? 3'd0 : read_ptr + 3'd1;
+        end
+        count <= count + 3'(queue_push[b]) - 3'(issue[b]);
+      end
+    end
+
+    assign queue_busy[b] = count != 3'd0;
+    assign queue_head[b] = entry[read_ptr];
+
+    // the read channel's credits keep each queue within its depth
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        assert (!(queue_push[b] && count == 3'(DEPTH) && !issue[b]))
+          else $error("bank_pair: read queue overflow");
+      end
     end
   end
 
-  // the older eligible head goes first
-  always_comb begin
-    issue = |eligible;
-    if (eligible == 2'b11) begin
-      issue_bank = (candidate_tag[1] - head_tag) < (candidate_tag[0] - head_tag);
-    end else begin
-      issue_bank = eligible[1];
-    end
-    request_issued = issue & (~queue_busy[issue_bank]) & request_valid & (request_addr[8] == issue_bank);
-  end
+  // Slots free by the capture edge: the head leaves now if it is ready, and
+  // the one after it leaves next cycle if it is ready too.
+  assign head_ready   = slot_valid[head_slot];
+  assign second_ready = slot_valid[slot_after(head_slot)];
+  assign window       = 3'(SLOTS) + 3'(head_ready) + 3'(head_ready & second_ready);
 
-  always_comb begin
-    queue_pop = '0;
-    queue_pop[issue_bank] = issue & (queue_busy[issue_bank]);
-    queue_push = '0;
-    queue_push[request_addr[8]] = request_valid & ~request_issued;
+  // issue
+  for (genvar b = 0; b < 2; b++) begin : gen_issue
+    assign head_distance[b] = 4'((queue_head[b][ENTRY_W-1 -: 4] >= head_tag) ? {1'b0, queue_head[b][ENTRY_W-1 -: 4]} - {1'b0, head_tag}
+                                                                              : {1'b0, queue_head[b][ENTRY_W-1 -: 4]} + 5'(TAGS) - {1'b0, head_tag});
+    assign issue[b]         = queue_busy[b] & ~write_bank[b] & ({1'b0, head_distance[b]} < {2'b00, window});
   end
 
   // banks
   for (genvar b = 0; b < 2; b++) begin : gen_bank
-    assign bank_write[b]  = bank_written[b];
-    assign bank_enable[b] = bank_written[b] | (issue & (issue_bank == 1'(b)));
-    assign bank_addr[b]   = bank_written[b] ? write_addr[7:0] : candidate_row[b];
+    assign bank_enable[b] = write_bank[b] | issue[b];
+    assign bank_addr[b]   = write_bank[b] ? write_row : queue_head[b][7:0];
 
     ipw_bank_ram u_bank (
-      .clk   (clk),
-      .enable(bank_enable[b]),
-      .write (bank_write[b]),
-      .addr  (bank_addr[b]),
-      .wdata (write_data),
-      .rdata (bank_rdata[b])
+      .clk    (clk),
+      .enable (bank_enable[b]),
+      .write  (write_bank[b]),
+      .addr   (bank_addr[b]),
+      .wdata  (~write_data),
+      .rdata  (bank_rdata[b])
     );
   end
 
-  // tags
+  // tags and slots in request order
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      next_tag     <= '0;
-      head_tag     <= '0;
-      outstanding  <= '0;
-      read_valid_q <= 1'b0;
+      next_tag  <= '0;
+      head_tag  <= '0;
+      head_slot <= '0;
     end else begin
-      next_tag     <= next_tag + TAG_W'(request_valid);
-      head_tag     <= head_tag + TAG_W'(return_load);
-      outstanding  <= outstanding_next;
+      if (request_valid) begin
+        next_tag <= tag_after(next_tag);
+      end
+      if (head_ready) begin
+        head_tag  <= tag_after(head_tag);
+        head_slot <= slot_after(head_slot);
+      end
+    end
+  end
+
+  // reads in flight
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid_q <= '0;
+      issued       <= '0;
+    end else begin
       read_valid_q <= issue;
+      issued       <= issue;
     end
   end
 
   always_ff @(posedge clk) begin
-    read_bank_q <= issue_bank;
-    read_tag_q  <= candidate_tag[issue_bank];
+    read_slot_q[0] <= slot_of(queue_head[0][ENTRY_W-1 -: 4]);
+    read_slot_q[1] <= slot_of(queue_head[1][ENTRY_W-1 -: 4]);
   end
 
-  assign outstanding_next = outstanding + 4'(request_valid) - 4'(return_load);
-  assign room_for_one     = outstanding_next < 4'(OUTSTANDING);
-  assign room_for_two     = outstanding_next < 4'(OUTSTANDING - 1);
-
-  // data slots, one per tag in the window
-  assign return_load = slot_valid[head_tag[SLOT_W-1:0]];
-
+  // data slots
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_valid <= '0;
     end else begin
       for (int s = 0; s < SLOTS; s++) begin
-        if (read_valid_q && read_tag_q[SLOT_W-1:0] == SLOT_W'(s)) begin
+        if (slot_load[s]) begin
           slot_valid[s] <= 1'b1;
-        end else if (return_load && head_tag[SLOT_W-1:0] == SLOT_W'(s)) begin
+        end else if (head_ready && head_slot == 2'(s)) begin
           slot_valid[s] <= 1'b0;
         end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_valid_q) begin
-      slot_data[read_tag_q[SLOT_W-1:0]] <= read_bank_q ? bank_rdata[1] : bank_rdata[0];
+  // Each slot has a clock gate of its own, so its flops need no hold path.
+  for (genvar s = 0; s < SLOTS; s++) begin : gen_slot
+    assign slot_load[s]     = (read_valid_q[0] && read_slot_q[0] == 2'(s)) || (read_valid_q[1] && read_slot_q[1] == 2'(s));
+    assign slot_from_one[s] = ~(read_valid_q[0] && read_slot_q[0] == 2'(s));
+
+    ipw_clock_gate u_slot_gate (
+      .clk       (clk),
+      .enable    (slot_load[s]),
+      .test_en   (scan_en),
+      .gated_clk (slot_clk[s])
+    );
+
+    always_ff @(posedge slot_clk[s]) begin
+      slot_data[s] <= slot_from_one[s] ? bank_rdata[1] : bank_rdata[0];
     end
   end
 
-  // return register
+  // The return mux is steered by four copies of the head slot, one-hot, so
+  // that its select takes nothing from the wire to the east edge.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      return_valid <= 1'b0;
-    end else begin
-      return_valid <= return_load;
+    for (int g = 0; g < 4; g++) begin
+      if (!rst_n) begin
+        head_select[g] <= SLOTS'(1);
+      end else if (head_ready) begin
+        head_select[g] <= {head_select[g][SLOTS-2:0], head_select[g][SLOTS-1]};
+      end
     end
   end
 
+  always_comb begin
+    return_data_n = '0;
+    for (int g = 0; g < 4; g++) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        return_data_n[64*g +: 64] = return_data_n[64*g +: 64] | ({64{head_select[g][s]}} & slot_data[s][64*g +: 64]);
+      end
+    end
+  end
+
+  assign return_valid = head_ready;
+
+  // a slot is never taken twice
   always_ff @(posedge clk) begin
-    return_data <= slot_data[head_tag[SLOT_W-1:0]];
+    if (rst_n) begin
+      for (int b = 0; b < 2; b++) begin
+        if (read_valid_q[b]) begin
+          assert (!slot_valid[read_slot_q[b]] || (head_ready && head_slot == read_slot_q[b]))
+            else $error("bank_pair: read data into a slot still in use");
+        end
+      end
+    end
   end
 
 endmodule

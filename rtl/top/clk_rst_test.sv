@@ -1,4 +1,4 @@
-// Clock roots, reset synchronisers and the core reset pipeline
+// Clock roots, reset synchronisers and the core reset tree
 module clk_rst_test
   import ipw_pkg::*;
 (
@@ -12,12 +12,17 @@ module clk_rst_test
   output logic                 core_clk_root,
   output logic                 pclk_root,
   output logic                 core_sync_n,
-  output logic                 core_top_rst_n,
-  output logic [NUM_PORTS-1:0] core_port_rst_n,
+  output logic [NUM_PORTS-1:0] port_rst_n,
+  output logic                 write_rst_n,
+  output logic [NUM_PORTS-1:0] pair_rst_n,
+  output logic [NUM_PORTS-1:0] read_rst_n,
+  output logic                 page_rst_n,
+  output logic                 desc_rst_n,
+  output logic                 regs_rst_n,
   output logic                 apb_rst_n
 );
 
-  logic core_stage_n;
+  logic trunk_rst_n;
 
   // clock roots
   ipw_clock_mux u_core_clock_mux (
@@ -49,11 +54,20 @@ module clk_rst_test
     .rst_n_out (apb_rst_n)
   );
 
-  // The top's own logic and every port leave reset in the same cycle.
+  // Every group gets its own copy one stage after the trunk, so all of the
+  // core leaves reset in the same cycle and no copy drives far.
   always_ff @(posedge core_clk_root) begin
-    core_stage_n    <= core_sync_n;
-    core_top_rst_n  <= core_stage_n;
-    core_port_rst_n <= {NUM_PORTS{core_stage_n}};
+    trunk_rst_n <= core_sync_n;
+  end
+
+  always_ff @(posedge core_clk_root) begin
+    port_rst_n  <= {NUM_PORTS{trunk_rst_n}};
+    write_rst_n <= trunk_rst_n;
+    pair_rst_n  <= {NUM_PORTS{trunk_rst_n}};
+    read_rst_n  <= {NUM_PORTS{trunk_rst_n}};
+    page_rst_n  <= trunk_rst_n;
+    desc_rst_n  <= trunk_rst_n;
+    regs_rst_n  <= trunk_rst_n;
   end
 
 endmodule

@@ -1,6 +1,7 @@
 // Core side of the register block.
 // It answers one APB request at a time over a four-phase request and
 // acknowledge handshake whose data stays still while the request is up.
+// The request is copied into core flops first and served a cycle later.
 // The page size, the counters and their snapshots live here and are
 // cleared only by a core reset.
 module core_regs
@@ -8,6 +9,7 @@ module core_regs
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   // from the APB side, still while the request is up
   input  logic                 request,
@@ -39,6 +41,12 @@ module core_regs
   localparam int COUNTERS = 4 * NUM_PORTS;
 
   logic                 request_sync;
+  logic                 capture;
+  logic                 pending;
+  logic                 command_write;
+  logic [11:0]          command_addr;
+  logic [31:0]          command_wdata;
+  logic [NUM_PORTS-1:0] idle_q;
   logic [NUM_PORTS-1:0] port_en_sync;
   logic                 apb_reset_sync;
   logic [NUM_PORTS-1:0] count_pulse [4];
@@ -51,6 +59,8 @@ module core_regs
   logic                 size_change;
   logic                 size_allowed;
   logic [31:0]          read_value;
+  logic                 snapshot;
+  logic                 snap_clk;
 
   // crossings from pclk
   ipw_sync #(
@@ -70,11 +80,24 @@ module core_regs
     end
   end
 
+  // counter pulses and idle flags from the ports
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_pulse[0] <= '0;
+      count_pulse[1] <= '0;
+      count_pulse[2] <= '0;
+      count_pulse[3] <= '0;
+      idle_q         <= '0;
+    end else begin
+      count_pulse[0] <= count_pkt;
+      count_pulse[1] <= count_drop;
+      count_pulse[2] <= count_runt;
+      count_pulse[3] <= count_trunc;
+      idle_q         <= port_idle;
+    end
+  end
+
   // counters
-  assign count_pulse[0] = count_pkt;
-  assign count_pulse[1] = count_drop;
-  assign count_pulse[2] = count_runt;
-  assign count_pulse[3] = count_trunc;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -92,21 +115,38 @@ module core_regs
     end
   end
 
-  // request handling
-  assign serve        = request_sync & ~acknowledge;
-  assign size_change  = request_wdata[0] != page_512;
-  assign size_allowed = (port_en == '0) & (port_idle == '1) & (pages_out == '0) & list_ready;
+  // request handling: copy the request, then serve it
+  assign capture      = request_sync & ~acknowledge & ~pending;
+  assign serve        = pending;
+  assign size_change  = command_wdata[0] != page_512;
+  assign size_allowed = (port_en == '0) & (idle_q == '1) & (pages_out == '0) & list_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending <= 1'b0;
+    end else begin
+      pending <= capture;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      command_write <= request_write;
+      command_addr  <= request_addr;
+      command_wdata <= request_wdata;
+    end
+  end
 
   always_comb begin
     read_value = '0;
-    if (request_addr == REG_PAGE_SIZE) begin
+    if (command_addr == REG_PAGE_SIZE) begin
       read_value = {31'd0, page_512};
-    end else if (request_addr == REG_STATUS) begin
+    end else if (command_addr == REG_STATUS) begin
       read_value = status_snap;
-    end else if (request_addr == REG_RET_REFUSED) begin
+    end else if (command_addr == REG_RET_REFUSED) begin
       read_value = refused_snap;
-    end else if (request_addr[11:7] == 5'b0001_0 && request_addr[1:0] == 2'b00) begin
-      read_value = counter_snap[request_addr[6:2]];
+    end else if (command_addr[11:7] == 5'b0001_0 && command_addr[1:0] == 2'b00) begin
+      read_value = counter_snap[command_addr[6:2]];
     end
   end
 
@@ -121,9 +161,9 @@ module core_regs
       if (serve) begin
         acknowledge    <= 1'b1;
         response_error <= 1'b0;
-        if (request_write && request_addr == REG_PAGE_SIZE && size_change) begin
+        if (command_write && command_addr == REG_PAGE_SIZE && size_change) begin
           if (size_allowed) begin
-            page_512 <= request_wdata[0];
+            page_512 <= command_wdata[0];
             rebuild  <= 1'b1;
           end else begin
             response_error <= 1'b1;
@@ -141,21 +181,24 @@ module core_regs
     end
   end
 
-  // snapshots
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int i = 0; i < COUNTERS; i++) begin
-        counter_snap[i] <= '0;
-      end
-      refused_snap <= '0;
-      status_snap  <= '0;
-    end else if (serve && request_write && request_addr == REG_SNAPSHOT && request_wdata[0]) begin
-      for (int i = 0; i < COUNTERS; i++) begin
-        counter_snap[i] <= counter[i];
-      end
-      refused_snap <= refused_count;
-      status_snap  <= {5'd0, pages_out, port_idle, 7'd0, list_ready};
+  // Snapshots, behind a clock gate. The gate is also open during a reset,
+  // when the counters and the status are already zero, so the snapshots
+  // clear without a reset path of their own.
+  assign snapshot = serve & command_write & (command_addr == REG_SNAPSHOT) & command_wdata[0];
+
+  ipw_clock_gate u_snap_gate (
+    .clk       (clk),
+    .enable    (snapshot | ~rst_n),
+    .test_en   (scan_en),
+    .gated_clk (snap_clk)
+  );
+
+  always_ff @(posedge snap_clk) begin
+    for (int i = 0; i < COUNTERS; i++) begin
+      counter_snap[i] <= counter[i];
     end
+    refused_snap <= refused_count;
+    status_snap  <= {5'd0, pages_out, idle_q, 7'd0, list_ready};
   end
 
 endmodule

@@ -1,21 +1,20 @@
 // Descriptor collector.
-// Each port's descriptors wait in a small queue of their own, sent against
-// credits so that the port's ready comes from a flop. Slot s of the output
-// register serves ports s and s + 4 in turn, one descriptor per port and
-// cycle, so up to four descriptors leave in a cycle.
+// Each port's descriptors land in a two-entry queue straight from the port's
+// output flops, against a ready that the collector sends through a register
+// beside the port and takes back as credits. Slot s of the output serves
+// ports s and s + 4 in turn. The queues move on only while the skid entry is
+// empty, so desc_ready steers nothing but the output and skid registers.
 module desc_collect
   import ipw_pkg::*;
-#(
-  // ports whose descriptor bus has a spine stage ahead of this unit
-  parameter logic [NUM_PORTS-1:0] SPINE_STAGE = 8'h0F
-) (
+(
   input  logic                                   clk,
   input  logic                                   rst_n,
+  input  logic                                   scan_en,
 
   // ports
   input  logic [NUM_PORTS-1:0]                   in_valid,
   input  logic [NUM_PORTS-1:0][PORT_DESC_W-1:0]  in_data,
-  output logic [NUM_PORTS-1:0]                   in_ready,
+  output logic [NUM_PORTS-1:0]                   send_ready,
   output logic [NUM_PORTS-1:0]                   close_seen,
 
   // pins
@@ -24,122 +23,164 @@ module desc_collect
   input  logic                                   desc_ready
 );
 
-  localparam int DEPTH   = 3;
-  localparam int SLOT_W  = 64;
-  localparam int CLOSE   = DESC_CLOSE - DESC_SEQ_LSB;
+  localparam int DEPTH  = 2;
+  localparam int SLOT_W = PORT_DESC_W + 2;
+  localparam int CLOSE  = DESC_CLOSE - DESC_SEQ_LSB;
 
-  logic [NUM_PORTS-1:0]                  take;
-  logic [NUM_PORTS-1:0]                  queue_push;
-  logic [NUM_PORTS-1:0][PORT_DESC_W-1:0] queue_data;
-  logic [NUM_PORTS-1:0]                  queue_pop;
-  logic [PORT_DESC_W-1:0]                queue_head [NUM_PORTS];
-  logic [1:0]                            queue_count [NUM_PORTS];
-  logic [NUM_PORTS-1:0]                  request;
-  logic [2:0]                            credits [NUM_PORTS];
-  logic [NUM_PORTS-1:0]                  pop_q;
+  logic [PORT_DESC_W-1:0]   entry [NUM_PORTS][DEPTH];
+  logic [NUM_PORTS-1:0]     valid_q;
+  logic [NUM_PORTS-1:0]     ready_copy;
+  logic [NUM_PORTS-1:0]     ready_copy_d;
+  logic [NUM_PORTS-1:0]     commit;
+  logic [NUM_PORTS-1:0]     refund;
+  logic [NUM_PORTS-1:0]     write_ptr;
+  logic [NUM_PORTS-1:0]     write_pos;
+  logic [NUM_PORTS-1:0]     read_ptr;
+  logic [1:0]               count [NUM_PORTS];
+  logic [1:0]               used [NUM_PORTS];
+  logic [1:0]               used_left [NUM_PORTS];
+  logic [NUM_PORTS-1:0]     has;
+  logic [PORT_DESC_W-1:0]   head [NUM_PORTS];
+  logic [NUM_PORTS-1:0]     pop;
 
-  logic [3:0]                            turn;
-  logic                                  out_load;
-  logic [3:0]                            slot_valid;
-  logic [2:0]                            slot_port [4];
-  logic [NUM_PORTS-1:0]                  chosen;
+  logic [3:0]               turn;
+  logic [3:0]               pick_valid;
+  logic [3:0]               pick_high;
+  logic                     pick_any;
+  logic [SLOT_W-1:0]        pick_slot [4];
+  logic                     skid_valid;
+  logic [SLOT_W-1:0]        skid_slot [4];
+  logic                     out_load;
+  logic                     out_clk;
+  logic                     skid_clk;
+  logic [SLOT_W-1:0]        out_slot [4];
 
-  assign take = in_valid & in_ready;
-
+  // port queues
   for (genvar p = 0; p < NUM_PORTS; p++) begin : gen_port
-    // spine stage for the far ports
-    if (SPINE_STAGE[p]) begin : gen_spine
-      always_ff @(posedge clk) begin
-        if (!rst_n) begin
-          queue_push[p] <= 1'b0;
-        end else begin
-          queue_push[p] <= take[p];
-        end
-      end
+    // A ready the port saw a cycle ago either brought a descriptor, which
+    // then stays, or comes back as a credit.
+    assign commit[p]    = ready_copy_d[p] & valid_q[p];
+    assign refund[p]    = ready_copy_d[p] & ~valid_q[p];
+    assign write_pos[p] = write_ptr[p] ^ commit[p];
+    assign used_left[p] = used[p] - 2'(refund[p]) - 2'(pop[p]);
+    assign has[p]       = count[p] != 2'd0;
+    assign head[p]      = entry[p][read_ptr[p]];
 
-      always_ff @(posedge clk) begin
-        queue_data[p] <= in_data[p];
+    // The entry at the write position takes whatever the port shows while
+    // the port sees ready. Each entry has a clock gate of its own.
+    for (genvar i = 0; i < DEPTH; i++) begin : gen_entry
+      logic entry_clk;
+
+      ipw_clock_gate u_entry_gate (
+        .clk       (clk),
+        .enable    (ready_copy[p] & (write_pos[p] == 1'(i))),
+        .test_en   (scan_en),
+        .gated_clk (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry[p][i] <= in_data[p];
       end
-    end else begin : gen_direct
-      assign queue_push[p] = take[p];
-      assign queue_data[p] = in_data[p];
     end
 
-    flop_fifo #(
-      .WIDTH (PORT_DESC_W),
-      .DEPTH (DEPTH)
-    ) u_queue (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .push      (queue_push[p]),
-      .push_data (queue_data[p]),
-      .pop       (queue_pop[p]),
-      .head      (queue_head[p]),
-      .count     (queue_count[p])
-    );
-
-    assign request[p]    = queue_count[p] != 2'd0;
-    assign close_seen[p] = take[p] & in_data[p][CLOSE];
-
-    // Credits cover the queue and the spine stage. A credit comes back a
-    // cycle after its pop, to keep desc_ready off the adders.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        pop_q[p]    <= 1'b0;
-        credits[p]  <= 3'(DEPTH);
-        in_ready[p] <= 1'b0;
+        valid_q[p]      <= 1'b0;
+        send_ready[p]   <= 1'b0;
+        ready_copy[p]   <= 1'b0;
+        ready_copy_d[p] <= 1'b0;
+        write_ptr[p]    <= 1'b0;
+        read_ptr[p]     <= 1'b0;
+        count[p]        <= '0;
+        used[p]         <= '0;
+        close_seen[p]   <= 1'b0;
       end else begin
-        pop_q[p]    <= queue_pop[p];
-        credits[p]  <= credits[p] - 3'(take[p]) + 3'(pop_q[p]);
-        in_ready[p] <= (credits[p] - 3'(take[p]) + 3'(pop_q[p])) != 3'd0;
+        valid_q[p]      <= in_valid[p];
+        send_ready[p]   <= used_left[p] < 2'(DEPTH);
+        ready_copy[p]   <= send_ready[p];
+        ready_copy_d[p] <= ready_copy[p];
+        write_ptr[p]    <= write_pos[p];
+        read_ptr[p]     <= read_ptr[p] ^ pop[p];
+        count[p]        <= count[p] + 2'(commit[p]) - 2'(pop[p]);
+        used[p]         <= used_left[p] + 2'(used_left[p] < 2'(DEPTH));
+        close_seen[p]   <= commit[p] & entry[p][write_ptr[p]][CLOSE];
       end
     end
   end
 
   // round robin between the two ports of each slot
-  for (genvar k = 0; k < 4; k++) begin : gen_slot
-    always_comb begin
-      if (request[k] && (!request[k + 4] || !turn[k])) begin
-        slot_valid[k] = 1'b1;
-        slot_port[k]  = 3'(k);
-      end else begin
-        slot_valid[k] = request[k + 4];
-        slot_port[k]  = 3'(k + 4);
+  for (genvar k = 0; k < 4; k++) begin : gen_pick
+    assign pick_valid[k] = has[k] | has[k + 4];
+    assign pick_high[k]  = has[k + 4] & (~has[k] | turn[k]);
+    assign pick_slot[k]  = {pick_high[k] ? head[k + 4] : head[k], pick_high[k], pick_valid[k]};
+    assign pop[k]        = ~skid_valid & has[k] & ~pick_high[k];
+    assign pop[k + 4]    = ~skid_valid & pick_high[k];
+  end
+
+  assign pick_any = |pick_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      turn <= '0;
+    end else if (!skid_valid) begin
+      for (int k = 0; k < 4; k++) begin
+        if (pick_valid[k]) begin
+          turn[k] <= ~pick_high[k];
+        end
       end
-      chosen[k]     = slot_valid[k] & (slot_port[k] == 3'(k));
-      chosen[k + 4] = slot_valid[k] & (slot_port[k] == 3'(k + 4));
     end
   end
 
-  // output register
-  assign out_load  = ~desc_valid | desc_ready;
-  assign queue_pop = chosen & {NUM_PORTS{out_load}};
+  // output register and skid entry
+  assign out_load = ~desc_valid | desc_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       desc_valid <= 1'b0;
-      turn       <= '0;
-    end else if (out_load) begin
-      desc_valid <= |slot_valid;
-      for (int k = 0; k < 4; k++) begin
-        if (slot_valid[k]) begin
-          turn[k] <= (slot_port[k] == 3'(k));
-        end
+      skid_valid <= 1'b0;
+    end else begin
+      if (out_load) begin
+        desc_valid <= skid_valid | pick_any;
+      end
+      if (skid_valid) begin
+        skid_valid <= ~out_load;
+      end else begin
+        skid_valid <= pick_any & ~out_load;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_load) begin
-      for (int s = 0; s < 4; s++) begin
-        if (slot_valid[s]) begin
-          desc_data[SLOT_W*s +: SLOT_W] <= {{(SLOT_W - PORT_DESC_W - 4){1'b0}},
-                                            queue_head[slot_port[s]], slot_port[s], 1'b1};
-        end else begin
-          desc_data[SLOT_W*s +: SLOT_W] <= '0;
-        end
-      end
+  // Both registers sit behind clock gates, so desc_ready drives one gate
+  // enable instead of a load mux on every output bit.
+  ipw_clock_gate u_out_gate (
+    .clk       (clk),
+    .enable    (out_load),
+    .test_en   (scan_en),
+    .gated_clk (out_clk)
+  );
+
+  ipw_clock_gate u_skid_gate (
+    .clk       (clk),
+    .enable    (~skid_valid & ~out_load),
+    .test_en   (scan_en),
+    .gated_clk (skid_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    for (int k = 0; k < 4; k++) begin
+      out_slot[k] <= skid_valid ? skid_slot[k] : pick_slot[k];
     end
+  end
+
+  always_ff @(posedge skid_clk) begin
+    for (int k = 0; k < 4; k++) begin
+      skid_slot[k] <= pick_slot[k];
+    end
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : gen_out
+    assign desc_data[64*k +: 64] = {{(64 - PORT_DESC_W - 4){1'b0}}, out_slot[k][SLOT_W-1:2],
+                                    out_slot[k][1], 2'(k), out_slot[k][0]};
   end
 
 endmodule

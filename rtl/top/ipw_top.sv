@@ -159,8 +159,13 @@ module ipw_top
   logic                                  clk;
   logic                                  pclk_root;
   logic                                  core_sync_n;
-  logic                                  rst_n;
   logic [NUM_PORTS-1:0]                  port_rst_n;
+  logic                                  write_rst_n;
+  logic [NUM_PORTS-1:0]                  pair_rst_n;
+  logic [NUM_PORTS-1:0]                  read_rst_n;
+  logic                                  page_rst_n;
+  logic                                  desc_rst_n;
+  logic                                  regs_rst_n;
   logic                                  apb_rst_n;
 
   // configuration and status
@@ -191,12 +196,6 @@ module ipw_top
   logic [NUM_PORTS-1:0]                  rel_valid;
   logic [NUM_PORTS-1:0][PAGE_W-1:0]      rel_page;
   logic [NUM_PORTS-1:0]                  rel_ready;
-  logic [NUM_PORTS-1:0]                  port_hdr_valid;
-  logic [NUM_PORTS-1:0][DATA_W-1:0]      port_hdr_data;
-  logic [NUM_PORTS-1:0]                  port_hdr_last;
-  logic [NUM_PORTS-1:0][4:0]             port_hdr_bytes;
-  logic [NUM_PORTS-1:0][SEQ_W-1:0]       port_hdr_seq;
-  logic [NUM_PORTS-1:0]                  port_hdr_ready;
   logic [NUM_PORTS-1:0]                  port_desc_valid;
   logic [NUM_PORTS-1:0][PORT_DESC_W-1:0] port_desc_data;
   logic [NUM_PORTS-1:0]                  port_desc_ready;
@@ -206,49 +205,49 @@ module ipw_top
   logic [NUM_PORTS-1:0]                  count_runt;
   logic [NUM_PORTS-1:0]                  count_trunc;
 
-  // bank writes after the spine
-  logic [NUM_PORTS-1:0]                  alloc_valid;
-  logic [NUM_PORTS-1:0][WORD_ADDR_W-1:0] alloc_addr;
-  logic [NUM_PORTS-1:0][DATA_W-1:0]      alloc_data;
-  logic [NUM_PORTS-1:0]                  pair_valid;
-  logic [NUM_PORTS-1:0][8:0]             pair_addr;
-  logic [NUM_PORTS-1:0][DATA_W-1:0]      pair_data;
-
-  // header pins
-  logic [NUM_PORTS-1:0]                  hdr_valid_q;
-  logic [NUM_PORTS-1:0][DATA_W-1:0]      hdr_data_q;
-  logic [NUM_PORTS-1:0]                  hdr_last_q;
-  logic [NUM_PORTS-1:0][4:0]             hdr_bytes_q;
-  logic [NUM_PORTS-1:0][SEQ_W-1:0]       hdr_seq_q;
-  logic [NUM_PORTS-1:0]                  hdr_ready_pin;
-
-  // read channels
-  logic [NUM_PORTS-1:0][8:0]             rd_addr_pin;
-  logic [NUM_PORTS-1:0]                  rd_addr_valid_pin;
-  logic [NUM_PORTS-1:0]                  rd_addr_ready_q;
-  logic [NUM_PORTS-1:0][DATA_W-1:0]      rd_data_q;
-  logic [NUM_PORTS-1:0]                  rd_data_valid_q;
-
-  // other outputs before the reset gate
-  logic                                  desc_valid_q;
-  logic                                  free_ready_q;
-  logic                                  lnk_addr_ready_q;
+  // south strip to the registers beside the ports
+  logic [NUM_PORTS-1:0]                  port_pipe_en;
+  logic [NUM_PORTS-1:0]                  port_page_512;
+  logic [NUM_PORTS-1:0]                  send_grant;
+  logic                                  withdraw;
+  logic [NUM_PORTS-1:0]                  send_rel_ready;
+  logic [NUM_PORTS-1:0]                  send_desc_ready;
   logic [NUM_PORTS-1:0]                  close_seen;
 
+  // pair write registers
+  logic [NUM_PORTS-1:0][1:0]             pair_bank;
+  logic [NUM_PORTS-1:0][7:0]             pair_row;
+  logic [NUM_PORTS-1:0][DATA_W-1:0]      pair_data;
+
+  // read channel pins
+  logic [NUM_PORTS-1:0][8:0]             rd_addr_pin;
+  logic [NUM_PORTS-1:0]                  rd_addr_valid_pin;
+  logic [NUM_PORTS-1:0]                  rd_addr_ready_pin;
+  logic [NUM_PORTS-1:0][DATA_W-1:0]      rd_data_pin;
+  logic [NUM_PORTS-1:0]                  rd_data_valid_pin;
+
   clk_rst_test u_clk_rst_test (
-    .core_clk        (core_clk),
-    .pclk            (pclk),
-    .scan_clk        (scan_clk),
-    .scan_mode       (scan_mode),
-    .core_rst_n      (core_rst_n),
-    .presetn         (presetn),
-    .core_clk_root   (clk),
-    .pclk_root       (pclk_root),
-    .core_sync_n     (core_sync_n),
-    .core_top_rst_n  (rst_n),
-    .core_port_rst_n (port_rst_n),
-    .apb_rst_n       (apb_rst_n)
+    .core_clk      (core_clk),
+    .pclk          (pclk),
+    .scan_clk      (scan_clk),
+    .scan_mode     (scan_mode),
+    .core_rst_n    (core_rst_n),
+    .presetn       (presetn),
+    .core_clk_root (clk),
+    .pclk_root     (pclk_root),
+    .core_sync_n   (core_sync_n),
+    .port_rst_n    (port_rst_n),
+    .write_rst_n   (write_rst_n),
+    .pair_rst_n    (pair_rst_n),
+    .read_rst_n    (read_rst_n),
+    .page_rst_n    (page_rst_n),
+    .desc_rst_n    (desc_rst_n),
+    .regs_rst_n    (regs_rst_n),
+    .apb_rst_n     (apb_rst_n)
   );
+
+  // The header copy runs from the partition's output stage to the pins
+  // without a register, and the pin ready goes straight back.
 
   ipw_port u_port0 (
     .rx_clk       (rx_clk[0]),
@@ -257,8 +256,8 @@ module ipw_top
     .rx_ctl       (rx0_ctl),
     .core_clk     (clk),
     .core_rst_n   (port_rst_n[0]),
-    .port_en      (port_en[0]),
-    .page_512     (page_512),
+    .port_en      (port_pipe_en[0]),
+    .page_512     (port_page_512[0]),
     .wr_pair      (wr_pair[0]),
     .wr_valid     (wr_valid[0]),
     .wr_addr      (wr_addr[0]),
@@ -270,12 +269,12 @@ module ipw_top
     .rel_valid    (rel_valid[0]),
     .rel_page     (rel_page[0]),
     .rel_ready    (rel_ready[0]),
-    .hdr_valid    (port_hdr_valid[0]),
-    .hdr_data     (port_hdr_data[0]),
-    .hdr_last     (port_hdr_last[0]),
-    .hdr_bytes    (port_hdr_bytes[0]),
-    .hdr_seq      (port_hdr_seq[0]),
-    .hdr_ready    (port_hdr_ready[0]),
+    .hdr_valid    (hdr0_valid),
+    .hdr_data     (hdr0_data),
+    .hdr_last     (hdr0_last),
+    .hdr_bytes    (hdr0_bytes),
+    .hdr_seq      (hdr0_seq),
+    .hdr_ready    (hdr0_ready),
     .desc_valid   (port_desc_valid[0]),
     .desc_data    (port_desc_data[0]),
     .desc_ready   (port_desc_ready[0]),
@@ -298,8 +297,8 @@ module ipw_top
     .rx_ctl       (rx1_ctl),
     .core_clk     (clk),
     .core_rst_n   (port_rst_n[1]),
-    .port_en      (port_en[1]),
-    .page_512     (page_512),
+    .port_en      (port_pipe_en[1]),
+    .page_512     (port_page_512[1]),
     .wr_pair      (wr_pair[1]),
     .wr_valid     (wr_valid[1]),
     .wr_addr      (wr_addr[1]),
@@ -311,12 +310,12 @@ module ipw_top
     .rel_valid    (rel_valid[1]),
     .rel_page     (rel_page[1]),
     .rel_ready    (rel_ready[1]),
-    .hdr_valid    (port_hdr_valid[1]),
-    .hdr_data     (port_hdr_data[1]),
-    .hdr_last     (port_hdr_last[1]),
-    .hdr_bytes    (port_hdr_bytes[1]),
-    .hdr_seq      (port_hdr_seq[1]),
-    .hdr_ready    (port_hdr_ready[1]),
+    .hdr_valid    (hdr1_valid),
+    .hdr_data     (hdr1_data),
+    .hdr_last     (hdr1_last),
+    .hdr_bytes    (hdr1_bytes),
+    .hdr_seq      (hdr1_seq),
+    .hdr_ready    (hdr1_ready),
     .desc_valid   (port_desc_valid[1]),
     .desc_data    (port_desc_data[1]),
     .desc_ready   (port_desc_ready[1]),
@@ -339,8 +338,8 @@ module ipw_top
     .rx_ctl       (rx2_ctl),
     .core_clk     (clk),
     .core_rst_n   (port_rst_n[2]),
-    .port_en      (port_en[2]),
-    .page_512     (page_512),
+    .port_en      (port_pipe_en[2]),
+    .page_512     (port_page_512[2]),
     .wr_pair      (wr_pair[2]),
     .wr_valid     (wr_valid[2]),
     .wr_addr      (wr_addr[2]),
@@ -352,12 +351,12 @@ module ipw_top
     .rel_valid    (rel_valid[2]),
     .rel_page     (rel_page[2]),
     .rel_ready    (rel_ready[2]),
-    .hdr_valid    (port_hdr_valid[2]),
-    .hdr_data     (port_hdr_data[2]),
-    .hdr_last     (port_hdr_last[2]),
-    .hdr_bytes    (port_hdr_bytes[2]),
-    .hdr_seq      (port_hdr_seq[2]),
-    .hdr_ready    (port_hdr_ready[2]),
+    .hdr_valid    (hdr2_valid),
+    .hdr_data     (hdr2_data),
+    .hdr_last     (hdr2_last),
+    .hdr_bytes    (hdr2_bytes),
+    .hdr_seq      (hdr2_seq),
+    .hdr_ready    (hdr2_ready),
     .desc_valid   (port_desc_valid[2]),
     .desc_data    (port_desc_data[2]),
     .desc_ready   (port_desc_ready[2]),
@@ -380,8 +379,8 @@ module ipw_top
     .rx_ctl       (rx3_ctl),
     .core_clk     (clk),
     .core_rst_n   (port_rst_n[3]),
-    .port_en      (port_en[3]),
-    .page_512     (page_512),
+    .port_en      (port_pipe_en[3]),
+    .page_512     (port_page_512[3]),
     .wr_pair      (wr_pair[3]),
     .wr_valid     (wr_valid[3]),
     .wr_addr      (wr_addr[3]),
@@ -393,12 +392,12 @@ module ipw_top
     .rel_valid    (rel_valid[3]),
     .rel_page     (rel_page[3]),
     .rel_ready    (rel_ready[3]),
-    .hdr_valid    (port_hdr_valid[3]),
-    .hdr_data     (port_hdr_data[3]),
-    .hdr_last     (port_hdr_last[3]),
-    .hdr_bytes    (port_hdr_bytes[3]),
-    .hdr_seq      (port_hdr_seq[3]),
-    .hdr_ready    (port_hdr_ready[3]),
+    .hdr_valid    (hdr3_valid),
+    .hdr_data     (hdr3_data),
+    .hdr_last     (hdr3_last),
+    .hdr_bytes    (hdr3_bytes),
+    .hdr_seq      (hdr3_seq),
+    .hdr_ready    (hdr3_ready),
     .desc_valid   (port_desc_valid[3]),
     .desc_data    (port_desc_data[3]),
     .desc_ready   (port_desc_ready[3]),
@@ -421,8 +420,8 @@ module ipw_top
     .rx_ctl       (rx4_ctl),
     .core_clk     (clk),
     .core_rst_n   (port_rst_n[4]),
-    .port_en      (port_en[4]),
-    .page_512     (page_512),
+    .port_en      (port_pipe_en[4]),
+    .page_512     (port_page_512[4]),
     .wr_pair      (wr_pair[4]),
     .wr_valid     (wr_valid[4]),
     .wr_addr      (wr_addr[4]),
@@ -434,12 +433,12 @@ module ipw_top
     .rel_valid    (rel_valid[4]),
     .rel_page     (rel_page[4]),
     .rel_ready    (rel_ready[4]),
-    .hdr_valid    (port_hdr_valid[4]),
-    .hdr_data     (port_hdr_data[4]),
-    .hdr_last     (port_hdr_last[4]),
-    .hdr_bytes    (port_hdr_bytes[4]),
-    .hdr_seq      (port_hdr_seq[4]),
-    .hdr_ready    (port_hdr_ready[4]),
+    .hdr_valid    (hdr4_valid),
+    .hdr_data     (hdr4_data),
+    .hdr_last     (hdr4_last),
+    .hdr_bytes    (hdr4_bytes),
+    .hdr_seq      (hdr4_seq),
+    .hdr_ready    (hdr4_ready),
     .desc_valid   (port_desc_valid[4]),
     .desc_data    (port_desc_data[4]),
     .desc_ready   (port_desc_ready[4]),
@@ -462,8 +461,8 @@ module ipw_top
     .rx_ctl       (rx5_ctl),
     .core_clk     (clk),
     .core_rst_n   (port_rst_n[5]),
-    .port_en      (port_en[5]),
-    .page_512     (page_512),
+    .port_en      (port_pipe_en[5]),
+    .page_512     (port_page_512[5]),
     .wr_pair      (wr_pair[5]),
     .wr_valid     (wr_valid[5]),
     .wr_addr      (wr_addr[5]),
@@ -475,12 +474,12 @@ module ipw_top
     .rel_valid    (rel_valid[5]),
     .rel_page     (rel_page[5]),
     .rel_ready    (rel_ready[5]),
-    .hdr_valid    (port_hdr_valid[5]),
-    .hdr_data     (port_hdr_data[5]),
-    .hdr_last     (port_hdr_last[5]),
-    .hdr_bytes    (port_hdr_bytes[5]),
-    .hdr_seq      (port_hdr_seq[5]),
-    .hdr_ready    (port_hdr_ready[5]),
+    .hdr_valid    (hdr5_valid),
+    .hdr_data     (hdr5_data),
+    .hdr_last     (hdr5_last),
+    .hdr_bytes    (hdr5_bytes),
+    .hdr_seq      (hdr5_seq),
+    .hdr_ready    (hdr5_ready),
     .desc_valid   (port_desc_valid[5]),
     .desc_data    (port_desc_data[5]),
     .desc_ready   (port_desc_ready[5]),
@@ -503,8 +502,8 @@ module ipw_top
     .rx_ctl       (rx6_ctl),
     .core_clk     (clk),
     .core_rst_n   (port_rst_n[6]),
-    .port_en      (port_en[6]),
-    .page_512     (page_512),
+    .port_en      (port_pipe_en[6]),
+    .page_512     (port_page_512[6]),
     .wr_pair      (wr_pair[6]),
     .wr_valid     (wr_valid[6]),
     .wr_addr      (wr_addr[6]),
@@ -516,12 +515,12 @@ module ipw_top
     .rel_valid    (rel_valid[6]),
     .rel_page     (rel_page[6]),
     .rel_ready    (rel_ready[6]),
-    .hdr_valid    (port_hdr_valid[6]),
-    .hdr_data     (port_hdr_data[6]),
-    .hdr_last     (port_hdr_last[6]),
-    .hdr_bytes    (port_hdr_bytes[6]),
-    .hdr_seq      (port_hdr_seq[6]),
-    .hdr_ready    (port_hdr_ready[6]),
+    .hdr_valid    (hdr6_valid),
+    .hdr_data     (hdr6_data),
+    .hdr_last     (hdr6_last),
+    .hdr_bytes    (hdr6_bytes),
+    .hdr_seq      (hdr6_seq),
+    .hdr_ready    (hdr6_ready),
     .desc_valid   (port_desc_valid[6]),
     .desc_data    (port_desc_data[6]),
     .desc_ready   (port_desc_ready[6]),
@@ -544,8 +543,8 @@ module ipw_top
     .rx_ctl       (rx7_ctl),
     .core_clk     (clk),
     .core_rst_n   (port_rst_n[7]),
-    .port_en      (port_en[7]),
-    .page_512     (page_512),
+    .port_en      (port_pipe_en[7]),
+    .page_512     (port_page_512[7]),
     .wr_pair      (wr_pair[7]),
     .wr_valid     (wr_valid[7]),
     .wr_addr      (wr_addr[7]),
@@ -557,12 +556,12 @@ module ipw_top
     .rel_valid    (rel_valid[7]),
     .rel_page     (rel_page[7]),
     .rel_ready    (rel_ready[7]),
-    .hdr_valid    (port_hdr_valid[7]),
-    .hdr_data     (port_hdr_data[7]),
-    .hdr_last     (port_hdr_last[7]),
-    .hdr_bytes    (port_hdr_bytes[7]),
-    .hdr_seq      (port_hdr_seq[7]),
-    .hdr_ready    (port_hdr_ready[7]),
+    .hdr_valid    (hdr7_valid),
+    .hdr_data     (hdr7_data),
+    .hdr_last     (hdr7_last),
+    .hdr_bytes    (hdr7_bytes),
+    .hdr_seq      (hdr7_seq),
+    .hdr_ready    (hdr7_ready),
     .desc_valid   (port_desc_valid[7]),
     .desc_data    (port_desc_data[7]),
     .desc_ready   (port_desc_ready[7]),
@@ -581,117 +580,94 @@ module ipw_top
   // the top's own chains are stitched later
   assign scan_out[71:64] = '0;
 
-  // bank writes: ports 0 to 3 come south through the spine
-  for (genvar p = 0; p < NUM_PORTS; p++) begin : gen_write
-    if (p < 4) begin : gen_spine
-      wr_spine u_wr_spine (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .in_valid  (wr_valid[p]),
-        .in_addr   (wr_addr[p]),
-        .in_data   (wr_data[p]),
-        .out_valid (alloc_valid[p]),
-        .out_addr  (alloc_addr[p]),
-        .out_data  (alloc_data[p])
-      );
-    end else begin : gen_direct
-      assign alloc_valid[p] = wr_valid[p];
-      assign alloc_addr[p]  = wr_addr[p];
-      assign alloc_data[p]  = wr_data[p];
-    end
+  // registers beside the ports
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : gen_pipe
+    port_pipe u_port_pipe (
+      .clk             (clk),
+      .rst_n           (port_rst_n[p]),
+      .send_port_en    (port_en[p]),
+      .send_page_512   (page_512),
+      .send_grant      (send_grant[p]),
+      .withdraw        (withdraw),
+      .send_rel_ready  (send_rel_ready[p]),
+      .send_desc_ready (send_desc_ready[p]),
+      .port_en         (port_pipe_en[p]),
+      .page_512        (port_page_512[p]),
+      .grant_valid     (grant_valid[p]),
+      .grant_ready     (grant_ready[p]),
+      .rel_ready       (rel_ready[p]),
+      .desc_ready      (port_desc_ready[p])
+    );
   end
 
-  slot_alloc #(
-    .SPINE_STAGE (8'h0F)
-  ) u_slot_alloc (
+  // bank writes
+  slot_alloc u_slot_alloc (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (write_rst_n),
     .wr_pair    (wr_pair),
-    .in_valid   (alloc_valid),
-    .in_addr    (alloc_addr),
-    .in_data    (alloc_data),
-    .pair_valid (pair_valid),
-    .pair_addr  (pair_addr),
+    .in_valid   (wr_valid),
+    .in_addr    (wr_addr),
+    .in_data    (wr_data),
+    .pair_bank  (pair_bank),
+    .pair_row   (pair_row),
     .pair_data  (pair_data)
   );
 
   // bank pairs and read channels
   for (genvar k = 0; k < NUM_PORTS; k++) begin : gen_pair
-    logic               read_valid;
-    logic [8:0]         read_addr;
-    logic               room_for_one;
-    logic               room_for_two;
-    logic               return_valid;
-    logic [DATA_W-1:0]  return_data;
+    logic              request_valid;
+    logic [8:0]        request_addr;
+    logic [1:0]        issued;
+    logic              return_valid;
+    logic [DATA_W-1:0] return_data_n;
 
     bank_pair u_bank_pair (
       .clk           (clk),
-      .rst_n         (rst_n),
-      .write_valid   (pair_valid[k]),
-      .write_addr    (pair_addr[k]),
+      .rst_n         (pair_rst_n[k]),
+      .scan_en       (scan_en),
+      .write_bank    (pair_bank[k]),
+      .write_row     (pair_row[k]),
       .write_data    (pair_data[k]),
-      .request_valid (read_valid),
-      .request_addr  (read_addr),
-      .room_for_one  (room_for_one),
-      .room_for_two  (room_for_two),
+      .request_valid (request_valid),
+      .request_addr  (request_addr),
+      .issued        (issued),
       .return_valid  (return_valid),
-      .return_data   (return_data)
+      .return_data_n (return_data_n)
     );
 
     rd_chan u_rd_chan (
       .clk           (clk),
-      .rst_n         (rst_n),
+      .rst_n         (read_rst_n[k]),
       .rd_addr       (rd_addr_pin[k]),
       .rd_addr_valid (rd_addr_valid_pin[k]),
-      .rd_addr_ready (rd_addr_ready_q[k]),
-      .rd_data       (rd_data_q[k]),
-      .rd_data_valid (rd_data_valid_q[k]),
-      .request_valid (read_valid),
-      .request_addr  (read_addr),
-      .room_for_one  (room_for_one),
-      .room_for_two  (room_for_two),
+      .rd_addr_ready (rd_addr_ready_pin[k]),
+      .rd_data       (rd_data_pin[k]),
+      .rd_data_valid (rd_data_valid_pin[k]),
+      .request_valid (request_valid),
+      .request_addr  (request_addr),
+      .issued        (issued),
       .return_valid  (return_valid),
-      .return_data   (return_data)
+      .return_data_n (return_data_n)
     );
   end
 
-  // header paths
-  for (genvar p = 0; p < NUM_PORTS; p++) begin : gen_header
-    hdr_spine u_hdr_spine (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .in_valid  (port_hdr_valid[p]),
-      .in_data   (port_hdr_data[p]),
-      .in_last   (port_hdr_last[p]),
-      .in_bytes  (port_hdr_bytes[p]),
-      .in_seq    (port_hdr_seq[p]),
-      .in_ready  (port_hdr_ready[p]),
-      .hdr_valid (hdr_valid_q[p]),
-      .hdr_data  (hdr_data_q[p]),
-      .hdr_last  (hdr_last_q[p]),
-      .hdr_bytes (hdr_bytes_q[p]),
-      .hdr_seq   (hdr_seq_q[p]),
-      .hdr_ready (hdr_ready_pin[p])
-    );
-  end
-
-  desc_collect #(
-    .SPINE_STAGE (8'h0F)
-  ) u_desc_collect (
+  desc_collect u_desc_collect (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (desc_rst_n),
+    .scan_en    (scan_en),
     .in_valid   (port_desc_valid),
     .in_data    (port_desc_data),
-    .in_ready   (port_desc_ready),
+    .send_ready (send_desc_ready),
     .close_seen (close_seen),
     .desc_data  (desc_data),
-    .desc_valid (desc_valid_q),
+    .desc_valid (desc_valid),
     .desc_ready (desc_ready)
   );
 
   page_mgr u_page_mgr (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (page_rst_n),
+    .scan_en        (scan_en),
     .page_512       (page_512),
     .rebuild        (rebuild),
     .list_ready     (list_ready),
@@ -699,27 +675,29 @@ module ipw_top
     .refused        (refused),
     .port_want      (port_en | ~port_idle),
     .chain_restart  (close_seen),
-    .grant_valid    (grant_valid),
-    .grant_first    (grant_first),
-    .grant_second   (grant_second),
+    .send_grant     (send_grant),
+    .withdraw       (withdraw),
+    .send_first     (grant_first),
+    .send_second    (grant_second),
     .grant_ready    (grant_ready),
     .rel_valid      (rel_valid),
     .rel_page       (rel_page),
-    .rel_ready      (rel_ready),
+    .send_rel_ready (send_rel_ready),
     .free_valid     (free_valid),
     .free_page0     (free_page0),
     .free_page1     (free_page1),
-    .free_ready     (free_ready_q),
+    .free_ready     (free_ready),
     .lnk_addr       (lnk_addr),
     .lnk_addr_valid (lnk_addr_valid),
-    .lnk_addr_ready (lnk_addr_ready_q),
+    .lnk_addr_ready (lnk_addr_ready),
     .lnk_data       (lnk_data),
     .lnk_data_valid (lnk_data_valid)
   );
 
   core_regs u_core_regs (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (regs_rst_n),
+    .scan_en        (scan_en),
     .request        (request),
     .request_write  (request_write),
     .request_addr   (request_addr),
@@ -764,116 +742,54 @@ module ipw_top
     .port_en        (apb_port_en)
   );
 
-  // Ready and valid outputs drop as soon as the core reset is asserted,
-  // because the top's own registers see it only after the reset pipeline.
-  assign desc_valid     = desc_valid_q & core_sync_n;
-  assign free_ready     = free_ready_q & core_sync_n;
-  assign lnk_addr_ready = lnk_addr_ready_q & core_sync_n;
-
-  // header pins
-  assign hdr0_valid      = hdr_valid_q[0] & core_sync_n;
-  assign hdr0_data       = hdr_data_q[0];
-  assign hdr0_last       = hdr_last_q[0];
-  assign hdr0_bytes      = hdr_bytes_q[0];
-  assign hdr0_seq        = hdr_seq_q[0];
-  assign hdr_ready_pin[0] = hdr0_ready;
-
-  assign hdr1_valid      = hdr_valid_q[1] & core_sync_n;
-  assign hdr1_data       = hdr_data_q[1];
-  assign hdr1_last       = hdr_last_q[1];
-  assign hdr1_bytes      = hdr_bytes_q[1];
-  assign hdr1_seq        = hdr_seq_q[1];
-  assign hdr_ready_pin[1] = hdr1_ready;
-
-  assign hdr2_valid      = hdr_valid_q[2] & core_sync_n;
-  assign hdr2_data       = hdr_data_q[2];
-  assign hdr2_last       = hdr_last_q[2];
-  assign hdr2_bytes      = hdr_bytes_q[2];
-  assign hdr2_seq        = hdr_seq_q[2];
-  assign hdr_ready_pin[2] = hdr2_ready;
-
-  assign hdr3_valid      = hdr_valid_q[3] & core_sync_n;
-  assign hdr3_data       = hdr_data_q[3];
-  assign hdr3_last       = hdr_last_q[3];
-  assign hdr3_bytes      = hdr_bytes_q[3];
-  assign hdr3_seq        = hdr_seq_q[3];
-  assign hdr_ready_pin[3] = hdr3_ready;
-
-  assign hdr4_valid      = hdr_valid_q[4] & core_sync_n;
-  assign hdr4_data       = hdr_data_q[4];
-  assign hdr4_last       = hdr_last_q[4];
-  assign hdr4_bytes      = hdr_bytes_q[4];
-  assign hdr4_seq        = hdr_seq_q[4];
-  assign hdr_ready_pin[4] = hdr4_ready;
-
-  assign hdr5_valid      = hdr_valid_q[5] & core_sync_n;
-  assign hdr5_data       = hdr_data_q[5];
-  assign hdr5_last       = hdr_last_q[5];
-  assign hdr5_bytes      = hdr_bytes_q[5];
-  assign hdr5_seq        = hdr_seq_q[5];
-  assign hdr_ready_pin[5] = hdr5_ready;
-
-  assign hdr6_valid      = hdr_valid_q[6] & core_sync_n;
-  assign hdr6_data       = hdr_data_q[6];
-  assign hdr6_last       = hdr_last_q[6];
-  assign hdr6_bytes      = hdr_bytes_q[6];
-  assign hdr6_seq        = hdr_seq_q[6];
-  assign hdr_ready_pin[6] = hdr6_ready;
-
-  assign hdr7_valid      = hdr_valid_q[7] & core_sync_n;
-  assign hdr7_data       = hdr_data_q[7];
-  assign hdr7_last       = hdr_last_q[7];
-  assign hdr7_bytes      = hdr_bytes_q[7];
-  assign hdr7_seq        = hdr_seq_q[7];
-  assign hdr_ready_pin[7] = hdr7_ready;
-
   // read channel pins
+
   assign rd_addr_pin[0]       = rd0_addr;
   assign rd_addr_valid_pin[0] = rd0_addr_valid;
-  assign rd0_addr_ready      = rd_addr_ready_q[0] & core_sync_n;
-  assign rd0_data            = rd_data_q[0];
-  assign rd0_data_valid      = rd_data_valid_q[0];
+  assign rd0_addr_ready       = rd_addr_ready_pin[0];
+  assign rd0_data             = rd_data_pin[0];
+  assign rd0_data_valid       = rd_data_valid_pin[0];
 
   assign rd_addr_pin[1]       = rd1_addr;
   assign rd_addr_valid_pin[1] = rd1_addr_valid;
-  assign rd1_addr_ready      = rd_addr_ready_q[1] & core_sync_n;
-  assign rd1_data            = rd_data_q[1];
-  assign rd1_data_valid      = rd_data_valid_q[1];
+  assign rd1_addr_ready       = rd_addr_ready_pin[1];
+  assign rd1_data             = rd_data_pin[1];
+  assign rd1_data_valid       = rd_data_valid_pin[1];
 
   assign rd_addr_pin[2]       = rd2_addr;
   assign rd_addr_valid_pin[2] = rd2_addr_valid;
-  assign rd2_addr_ready      = rd_addr_ready_q[2] & core_sync_n;
-  assign rd2_data            = rd_data_q[2];
-  assign rd2_data_valid      = rd_data_valid_q[2];
+  assign rd2_addr_ready       = rd_addr_ready_pin[2];
+  assign rd2_data             = rd_data_pin[2];
+  assign rd2_data_valid       = rd_data_valid_pin[2];
 
   assign rd_addr_pin[3]       = rd3_addr;
   assign rd_addr_valid_pin[3] = rd3_addr_valid;
-  assign rd3_addr_ready      = rd_addr_ready_q[3] & core_sync_n;
-  assign rd3_data            = rd_data_q[3];
-  assign rd3_data_valid      = rd_data_valid_q[3];
+  assign rd3_addr_ready       = rd_addr_ready_pin[3];
+  assign rd3_data             = rd_data_pin[3];
+  assign rd3_data_valid       = rd_data_valid_pin[3];
 
   assign rd_addr_pin[4]       = rd4_addr;
   assign rd_addr_valid_pin[4] = rd4_addr_valid;
-  assign rd4_addr_ready      = rd_addr_ready_q[4] & core_sync_n;
-  assign rd4_data            = rd_data_q[4];
-  assign rd4_data_valid      = rd_data_valid_q[4];
+  assign rd4_addr_ready       = rd_addr_ready_pin[4];
+  assign rd4_data             = rd_data_pin[4];
+  assign rd4_data_valid       = rd_data_valid_pin[4];
 
   assign rd_addr_pin[5]       = rd5_addr;
   assign rd_addr_valid_pin[5] = rd5_addr_valid;
-  assign rd5_addr_ready      = rd_addr_ready_q[5] & core_sync_n;
-  assign rd5_data            = rd_data_q[5];
-  assign rd5_data_valid      = rd_data_valid_q[5];
+  assign rd5_addr_ready       = rd_addr_ready_pin[5];
+  assign rd5_data             = rd_data_pin[5];
+  assign rd5_data_valid       = rd_data_valid_pin[5];
 
   assign rd_addr_pin[6]       = rd6_addr;
   assign rd_addr_valid_pin[6] = rd6_addr_valid;
-  assign rd6_addr_ready      = rd_addr_ready_q[6] & core_sync_n;
-  assign rd6_data            = rd_data_q[6];
-  assign rd6_data_valid      = rd_data_valid_q[6];
+  assign rd6_addr_ready       = rd_addr_ready_pin[6];
+  assign rd6_data             = rd_data_pin[6];
+  assign rd6_data_valid       = rd_data_valid_pin[6];
 
   assign rd_addr_pin[7]       = rd7_addr;
   assign rd_addr_valid_pin[7] = rd7_addr_valid;
-  assign rd7_addr_ready      = rd_addr_ready_q[7] & core_sync_n;
-  assign rd7_data            = rd_data_q[7];
-  assign rd7_data_valid      = rd_data_valid_q[7];
+  assign rd7_addr_ready       = rd_addr_ready_pin[7];
+  assign rd7_data             = rd_data_pin[7];
+  assign rd7_data_valid       = rd_data_valid_pin[7];
 
 endmodule

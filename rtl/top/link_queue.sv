@@ -5,6 +5,7 @@ module link_queue #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic [2:0]        push_valid,
   input  logic [WIDTH-1:0]  push_data [3],
   input  logic              pop,
@@ -28,16 +29,22 @@ module link_queue #(
     incoming[2] = push_data[2];
   end
 
-  // a ring: pops move only the read pointer
+  // a ring: pops move only the read pointer, and each entry has a clock gate
   for (genvar i = 0; i < DEPTH; i++) begin : gen_entry
     logic [1:0] slot;
+    logic       entry_clk;
 
     assign slot = 2'(i) - write_ptr;
 
-    always_ff @(posedge clk) begin
-      if ({1'b0, slot} < push_count) begin
-        entry[i] <= incoming[slot];
-      end
+    ipw_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    ({1'b0, slot} < push_count),
+      .test_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry[i] <= incoming[slot];
     end
   end
 

@@ -1,13 +1,18 @@
 // Page link banks with their write queues and the link read port.
-// Link writes from the page manager queue per bank and go first at their
-// bank. The head read takes its bank anyway once it has waited two cycles,
-// which bounds the read latency. A read of an entry that still has a
-// write queued gets that write's data, so every write goes first.
+// Link writes from the page manager queue per bank and drain whenever the
+// read leaves their bank free. The head read issues at once, so the port
+// takes a read every cycle, but it yields one cycle to a bank whose queue
+// holds two writes or more. With 512 B pages every link lies in bank 0, so
+// there it yields up to two cycles to any queued write. A read of an entry
+// that still has a write queued gets that write's data, so every write
+// still goes first.
 module link_store
   import ipw_pkg::*;
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
+  input  logic               page_512,
 
   // writes: link[page] = data, with a tag that comes back once written
   input  logic [2:0]         write_valid,
@@ -46,11 +51,11 @@ module link_store
   logic               accept;
   logic [PAGE_W-1:0]  read_head;
   logic [1:0]         read_count;
-  logic [1:0]         read_wait;
   logic               read_issue;
+  logic               read_yield;
+  logic [1:0]         read_wait;
   logic [1:0]         read_bank;
   logic [7:0]         read_row;
-  logic               read_blocked;
   logic               read_same_entry;
   logic [LINK_W-1:0]  read_forward;
   logic               read_forward_q;
@@ -79,6 +84,7 @@ module link_store
     ) u_queue (
       .clk        (clk),
       .rst_n      (rst_n),
+      .scan_en    (scan_en),
       .push_valid (push_valid[b]),
       .push_data  (push_data),
       .pop         (write_issue[b]),
@@ -145,17 +151,18 @@ module link_store
         read_forward    = bank_forward[b];
       end
     end
-    read_blocked = (queue_count[read_bank] != 3'd0) & (read_wait < 2'd2) & ~read_same_entry;
-    read_issue   = (read_count != 2'd0) & ~read_blocked;
+    read_yield   = (queue_count[read_bank] >= (page_512 ? 3'd1 : 3'd2)) & ~read_same_entry &
+                   (read_wait < (page_512 ? 2'd2 : 2'd1));
+    read_issue   = (read_count != 2'd0) & ~read_yield;
     for (int b = 0; b < 4; b++) begin
       write_issue[b] = (queue_count[b] != 3'd0) & ~(read_issue & ~read_same_entry & (read_bank == 2'(b)));
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || read_issue || read_count == 2'd0) begin
+    if (!rst_n || read_issue) begin
       read_wait <= '0;
-    end else if (read_wait != 2'd3) begin
+    end else if (read_count != 2'd0) begin
       read_wait <= read_wait + 2'd1;
     end
   end

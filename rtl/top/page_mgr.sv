@@ -2,14 +2,16 @@
 // and the link port.
 // Each grant is one page from each half of the free list, and a port has
 // up to two pairs prepared ahead. Before a pair is offered its chain links
-// are queued with a tag of the port, and the offer waits until each of them
-// has been written to its bank. Returned pages are checked against the
-// page-out bits and against the prepared pairs, two a cycle.
+// are queued with a tag of the port, and the offer is sent to the register
+// beside the port once each of them has been written to its bank. Every
+// input from the ports is registered first, and returned pages are checked
+// against the page-out bits and against the prepared pairs, two a cycle.
 module page_mgr
   import ipw_pkg::*;
 (
   input  logic                               clk,
   input  logic                               rst_n,
+  input  logic                               scan_en,
 
   // configuration
   input  logic                               page_512,
@@ -18,16 +20,17 @@ module page_mgr
   output logic [10:0]                        pages_out,
   output logic [1:0]                         refused,
 
-  // ports
+  // ports, through the registers beside them
   input  logic [NUM_PORTS-1:0]               port_want,
   input  logic [NUM_PORTS-1:0]               chain_restart,
-  output logic [NUM_PORTS-1:0]               grant_valid,
-  output logic [NUM_PORTS-1:0][PAGE_W-1:0]   grant_first,
-  output logic [NUM_PORTS-1:0][PAGE_W-1:0]   grant_second,
+  output logic [NUM_PORTS-1:0]               send_grant,
+  output logic                               withdraw,
+  output logic [NUM_PORTS-1:0][PAGE_W-1:0]   send_first,
+  output logic [NUM_PORTS-1:0][PAGE_W-1:0]   send_second,
   input  logic [NUM_PORTS-1:0]               grant_ready,
   input  logic [NUM_PORTS-1:0]               rel_valid,
   input  logic [NUM_PORTS-1:0][PAGE_W-1:0]   rel_page,
-  output logic [NUM_PORTS-1:0]               rel_ready,
+  output logic [NUM_PORTS-1:0]               send_rel_ready,
 
   // page returns
   input  logic [1:0]                         free_valid,
@@ -48,7 +51,12 @@ module page_mgr
   // list state
   logic [1:0]              init_count;
   logic                    init;
-  logic [PAGES-1:0]        page_out;
+  logic [31:0]             page_out [PAGES / 32];
+  logic [31:0]             set_row [2];
+  logic [31:0]             set_col [2];
+  logic [31:0]             clear_row [2];
+  logic [31:0]             clear_col [2];
+  logic                    wipe;
   logic                    set_valid_q;
   logic [PAGE_W-1:0]       set_page_q [2];
 
@@ -64,7 +72,26 @@ module page_mgr
   logic [1:0]              half_push [2];
   logic [1:0]              half_near_full;
 
+  // registered port inputs
+  logic [NUM_PORTS-1:0]    want_q;
+  logic [NUM_PORTS-1:0]    restart_q;
+  logic [NUM_PORTS-1:0]    grant_ready_q;
+  logic [NUM_PORTS-1:0]    rel_valid_q;
+  logic [NUM_PORTS-1:0][PAGE_W-1:0] rel_page_q;
+
+  // offers, and the state of their copies beside the ports
+  logic [NUM_PORTS-1:0]    grant_valid;
+  logic [NUM_PORTS-1:0][PAGE_W-1:0] grant_first;
+  logic [NUM_PORTS-1:0][PAGE_W-1:0] grant_second;
+  logic [NUM_PORTS-1:0]    offer_sent;
+  logic [NUM_PORTS-1:0]    send_next;
+  logic [NUM_PORTS-1:0]    send_prev;
+  logic [NUM_PORTS-1:0]    pipe_prev;
+  logic [NUM_PORTS-1:0]    pipe_valid;
+
   // releases
+  logic [NUM_PORTS-1:0]    rel_taken;
+  logic [1:0]              blind [NUM_PORTS];
   logic [2:0]              release_pointer;
   logic                    release_pick;
   logic [2:0]              release_port;
@@ -100,9 +127,6 @@ module page_mgr
   logic [NUM_PORTS-1:0]    first_back;
   logic [NUM_PORTS-1:0]    handover;
   logic [10:0]             handed_pages;
-  logic [NUM_PORTS-1:0]    handed_q;
-  logic [NUM_PORTS-1:0][PAGE_W-1:0] handed_first;
-  logic [NUM_PORTS-1:0][PAGE_W-1:0] handed_second;
   logic [1:0]              pending [NUM_PORTS][2];
   logic [1:0]              pending_next [NUM_PORTS][2];
   logic [3:0]              done_valid;
@@ -116,6 +140,7 @@ module page_mgr
   logic [2:0]              select_port;
   logic                    prep_valid;
   logic [2:0]              prep_port;
+  logic [NUM_PORTS-1:0]    prep_onehot;
   logic                    prep_first_valid;
   logic                    prep_second_valid;
   logic [PAGE_W-1:0]       prep_last_first;
@@ -146,44 +171,85 @@ module page_mgr
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      withdraw <= 1'b0;
+    end else begin
+      withdraw <= rebuild;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       list_ready <= 1'b0;
     end else begin
       list_ready <= ~rebuild & (init_count <= 2'd1);
     end
   end
 
-  // releases borrow the return register while free_ready is low
+  // port inputs
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      want_q        <= '0;
+      restart_q     <= '0;
+      grant_ready_q <= '0;
+      rel_valid_q   <= '0;
+    end else begin
+      want_q        <= port_want;
+      restart_q     <= chain_restart;
+      grant_ready_q <= grant_ready;
+      rel_valid_q   <= rel_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rel_page_q <= rel_page;
+  end
+
+  // Releases borrow the return register while free_ready is low. The ready
+  // reaches the port two cycles after the pick, and its next page shows here
+  // two cycles after that, so a port is not looked at for three cycles.
   always_comb begin
     logic [2:0] port;
     release_pick = 1'b0;
     release_port = '0;
     for (int i = NUM_PORTS - 1; i >= 0; i--) begin
       port = release_pointer + 3'(i);
-      if (rel_valid[port]) begin
+      if (rel_valid_q[port] && blind[port] == 2'd0) begin
         release_pick = 1'b1;
         release_port = port;
       end
     end
-    release_pick = release_pick & (rel_ready == '0) & list_ready & (half_near_full == 2'b00);
-    release_taken = |(rel_valid & rel_ready);
+    release_pick = release_pick & (rel_taken == '0) & list_ready & (half_near_full == 2'b00);
+    release_taken = |rel_taken;
     release_page  = '0;
     for (int p = 0; p < NUM_PORTS; p++) begin
-      if (rel_ready[p]) begin
-        release_page = rel_page[p];
+      if (rel_taken[p]) begin
+        release_page = rel_page_q[p];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || init) begin
-      rel_ready       <= '0;
+      rel_taken       <= '0;
+      send_rel_ready  <= '0;
       release_pointer <= '0;
       free_ready      <= 1'b0;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        blind[p] <= '0;
+      end
     end else begin
-      rel_ready <= '0;
+      rel_taken      <= '0;
+      send_rel_ready <= '0;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        if (blind[p] != 2'd0) begin
+          blind[p] <= blind[p] - 2'd1;
+        end
+      end
       if (release_pick) begin
-        rel_ready[release_port] <= 1'b1;
-        release_pointer         <= release_port + 3'd1;
+        rel_taken[release_port]      <= 1'b1;
+        send_rel_ready[release_port] <= 1'b1;
+        blind[release_port]          <= 2'd3;
+        release_pointer              <= release_port + 3'd1;
       end
       free_ready <= list_ready & ~release_pick & (half_near_full == 2'b00);
     end
@@ -213,27 +279,9 @@ module page_mgr
   end
 
   // A page may come back only while it is out and not held in an offer.
-  // An offer handed over at the edge that took the return still counts,
-  // since the page was not out before that edge, so the pages of each
-  // hand-over are kept for a cycle. Two returns of one page in one cycle
-  // take slot 0.
-  always_ff @(posedge clk) begin
-    if (!rst_n || init) begin
-      handed_q <= '0;
-    end else begin
-      handed_q <= handover;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < NUM_PORTS; p++) begin
-      if (handover[p]) begin
-        handed_first[p]  <= grant_first[p];
-        handed_second[p] <= grant_second[p];
-      end
-    end
-  end
-
+  // The manager sees a take a cycle after the port, so an offer taken at
+  // the edge that took the return is still held here. Two returns of one
+  // page in one cycle take slot 0.
   always_comb begin
     for (int i = 0; i < 2; i++) begin
       return_offered[i] = 1'b0;
@@ -244,9 +292,6 @@ module page_mgr
         if (spare_busy[p] && (return_page[i] == spare_first[p] || return_page[i] == spare_second[p])) begin
           return_offered[i] = 1'b1;
         end
-        if (handed_q[p] && (return_page[i] == handed_first[p] || return_page[i] == handed_second[p])) begin
-          return_offered[i] = 1'b1;
-        end
       end
     end
   end
@@ -254,7 +299,7 @@ module page_mgr
   always_comb begin
     for (int i = 0; i < 2; i++) begin
       return_legal[i]  = ~page_512 | (return_page[i][1:0] == 2'b00);
-      return_accept[i] = return_valid[i] & return_legal[i] & page_out[return_page[i]] & ~return_offered[i] &
+      return_accept[i] = return_valid[i] & return_legal[i] & page_out[return_page[i][9:5]][return_page[i][4:0]] & ~return_offered[i] &
                          ~(push_valid_q[0] && push_page_q[0] == return_page[i]) &
                          ~(push_valid_q[1] && push_page_q[1] == return_page[i]);
     end
@@ -322,17 +367,34 @@ module page_mgr
     set_page_q[1] <= new_second;
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || init) begin
-      page_out <= '0;
-    end else begin
-      for (int i = 0; i < PAGES; i++) begin
-        if (set_valid_q && (PAGE_W'(i) == set_page_q[0] || PAGE_W'(i) == set_page_q[1])) begin
-          page_out[i] <= 1'b1;
-        end else if ((push_valid_q[0] && PAGE_W'(i) == push_page_q[0]) ||
-                     (push_valid_q[1] && PAGE_W'(i) == push_page_q[1])) begin
-          page_out[i] <= 1'b0;
-        end
+  // The page-out bits stand in 32 rows of 32, each row behind a clock gate
+  // that opens when a set, a clear or a rebuild touches it. Setting wins.
+  always_comb begin
+    for (int j = 0; j < 2; j++) begin
+      set_row[j]   = set_valid_q ? 32'd1 << set_page_q[j][9:5] : 32'd0;
+      set_col[j]   = 32'd1 << set_page_q[j][4:0];
+      clear_row[j] = push_valid_q[j] ? 32'd1 << push_page_q[j][9:5] : 32'd0;
+      clear_col[j] = 32'd1 << push_page_q[j][4:0];
+    end
+  end
+
+  assign wipe = ~rst_n | init;
+
+  for (genvar r = 0; r < 32; r++) begin : gen_out_row
+    logic row_clk;
+
+    ipw_clock_gate u_row_gate (
+      .clk       (clk),
+      .enable    (wipe | set_row[0][r] | set_row[1][r] | clear_row[0][r] | clear_row[1][r]),
+      .test_en   (scan_en),
+      .gated_clk (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      for (int c = 0; c < 32; c++) begin
+        page_out[r][c] <= ~wipe & ((set_row[0][r] & set_col[0][c]) | (set_row[1][r] & set_col[1][c]) |
+                                   (page_out[r][c] & ~(clear_row[0][r] & clear_col[0][c]) &
+                                                     ~(clear_row[1][r] & clear_col[1][c])));
       end
     end
   end
@@ -354,15 +416,16 @@ module page_mgr
   end
 
   // The next port for a pair is picked a cycle ahead, with its last pair
-  // (K, L), and checked again when the pair is prepared. A port is not
-  // picked while it is being prepared, so K and L are never stale.
+  // (K, L). A port is not picked while it is being prepared, so K and L are
+  // never stale and its spare place is still free when the pair is made. A
+  // port that stops asking in between still gets the pair as its offer.
   always_comb begin
     logic [2:0] port;
     select_valid = 1'b0;
     select_port  = '0;
     for (int i = NUM_PORTS - 1; i >= 0; i--) begin
       port = prep_pointer + 3'(i);
-      if (port_want[port] && !spare_busy[port] && !(prep_valid && prep_port == port)) begin
+      if (want_q[port] && !spare_busy[port] && !(prep_valid && prep_port == port)) begin
         select_valid = 1'b1;
         select_port  = port;
       end
@@ -383,6 +446,7 @@ module page_mgr
 
   always_ff @(posedge clk) begin
     prep_port        <= select_port;
+    prep_onehot      <= NUM_PORTS'(1) << select_port;
     prep_first_valid <= chain_valid[select_port] & ~first_returned[select_port];
     prep_second_valid <= chain_valid[select_port] & ~second_returned[select_port];
     prep_last_first  <= last_first[select_port];
@@ -423,16 +487,17 @@ module page_mgr
     link_page[2]  = new_first;
     link_data[2]  = {1'b0, {PAGE_W{1'b0}}, new_second};
 
+    // The room check counts link[N] on every bank, so that it does not
+    // wait for the head of the free list.
     link_room = 1'b1;
     for (int b = 0; b < 4; b++) begin
-      if (link_count[b] + 3'(link_valid[0] && link_page[0][1:0] == 2'(b))
-                        + 3'(link_valid[1] && link_page[1][1:0] == 2'(b))
-                        + 3'(link_page[2][1:0] == 2'(b)) > 3'd4) begin
+      if (link_count[b] + 3'(prep_first_valid && prep_last_first[1:0] == 2'(b))
+                        + 3'(prep_second_valid && prep_last_second[1:0] == 2'(b)) > 3'd3) begin
         link_room = 1'b0;
       end
     end
 
-    prep_fire = list_ready & prep_valid & port_want[prep_port] & ~spare_busy[prep_port] &
+    prep_fire = list_ready & prep_valid &
                 (half_head_valid == 2'b11) & link_room;
     pop       = prep_fire;
   end
@@ -440,6 +505,8 @@ module page_mgr
   link_store u_link (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .page_512       (page_512),
     .write_valid    (link_valid & {3{prep_fire}}),
     .write_page     (link_page),
     .write_data     (link_data),
@@ -479,7 +546,7 @@ module page_mgr
             pending_next[p][q] = pending_next[p][q] - 2'd1;
           end
         end
-        if (prep_fire && prep_port == 3'(p) && prep_parity[p] == 1'(q)) begin
+        if (prep_fire && prep_onehot[p] && prep_parity[p] == 1'(q)) begin
           pending_next[p][q] = 2'(link_valid[0]) + 2'(link_valid[1]) + 2'd1;
         end
       end
@@ -496,7 +563,33 @@ module page_mgr
     end
   end
 
-  assign handover = grant_valid & grant_ready;
+  // The register beside the port holds an offer once sent. Its state is
+  // followed here from the port's ready, which arrives a cycle late.
+  assign pipe_valid = send_prev | (pipe_prev & ~grant_ready_q);
+  assign handover   = pipe_prev & grant_ready_q;
+  // A spare whose links are written goes out in the cycle the take is seen,
+  // as the register beside the port is empty then.
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : gen_send
+    assign send_next[p] = (grant_valid[p] & ~offer_sent[p] & ~send_grant[p] & ~pipe_valid[p]) |
+                          (handover[p] & spare_busy[p] & (pending[p][spare_parity[p]] == 2'd0));
+  end
+
+  assign send_first  = grant_first;
+  assign send_second = grant_second;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || init) begin
+      send_grant <= '0;
+      send_prev  <= '0;
+      pipe_prev  <= '0;
+      offer_sent <= '0;
+    end else begin
+      send_grant <= send_next;
+      send_prev  <= send_grant;
+      pipe_prev  <= pipe_valid;
+      offer_sent <= ((offer_sent & ~handover) | send_next);
+    end
+  end
 
   // next state of the two places of each port
   always_comb begin
@@ -513,7 +606,7 @@ module page_mgr
         offer_load_spare[p]  = spare_busy[p];
         spare_busy_next[p]   = 1'b0;
       end
-      if (prep_fire && prep_port == 3'(p)) begin
+      if (prep_fire && prep_onehot[p]) begin
         if (!offer_busy_next[p]) begin
           offer_busy_next[p]   = 1'b1;
           offer_parity_next[p] = prep_parity[p];
@@ -523,8 +616,10 @@ module page_mgr
           spare_load_new[p]  = 1'b1;
         end
       end
-      // offer once the last link write of the pair has reached its bank
-      grant_valid_next[p] = offer_busy_next[p] & (pending_next[p][offer_parity_next[p]] == 2'd0);
+      // Offer once the last link write of the pair has reached its bank.
+      // This looks at the present state, which keeps the prepare decision
+      // off the path, and a hand-over hides the old offer for the cycle.
+      grant_valid_next[p] = offer_busy[p] & ~handover[p] & (pending[p][offer_parity[p]] == 2'd0);
     end
   end
 
@@ -545,24 +640,51 @@ module page_mgr
   end
 
   always_ff @(posedge clk) begin
-    for (int p = 0; p < NUM_PORTS; p++) begin
-      offer_parity[p] <= offer_parity_next[p];
-      if (offer_load_new[p]) begin
-        grant_first[p]  <= new_first;
-        grant_second[p] <= new_second;
-      end else if (offer_load_spare[p]) begin
-        grant_first[p]  <= spare_first[p];
-        grant_second[p] <= spare_second[p];
-      end
-      if (spare_load_new[p]) begin
-        spare_first[p]  <= new_first;
-        spare_second[p] <= new_second;
-        spare_parity[p] <= prep_parity[p];
-      end
+    offer_parity <= offer_parity_next;
+  end
+
+  // The pages of each port's offer, spare and last pair sit behind clock
+  // gates of their own, so that they need no hold path.
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : gen_pairs
+    logic offer_clk;
+    logic spare_clk;
+    logic last_clk;
+
+    ipw_clock_gate u_offer_gate (
+      .clk       (clk),
+      .enable    (offer_load_new[p] | offer_load_spare[p]),
+      .test_en   (scan_en),
+      .gated_clk (offer_clk)
+    );
+
+    ipw_clock_gate u_spare_gate (
+      .clk       (clk),
+      .enable    (spare_load_new[p]),
+      .test_en   (scan_en),
+      .gated_clk (spare_clk)
+    );
+
+    ipw_clock_gate u_last_gate (
+      .clk       (clk),
+      .enable    (prep_fire & prep_onehot[p]),
+      .test_en   (scan_en),
+      .gated_clk (last_clk)
+    );
+
+    always_ff @(posedge offer_clk) begin
+      grant_first[p]  <= offer_load_new[p] ? new_first : spare_first[p];
+      grant_second[p] <= offer_load_new[p] ? new_second : spare_second[p];
     end
-    if (prep_fire) begin
-      last_first[prep_port]  <= new_first;
-      last_second[prep_port] <= new_second;
+
+    always_ff @(posedge spare_clk) begin
+      spare_first[p]  <= new_first;
+      spare_second[p] <= new_second;
+      spare_parity[p] <= prep_parity[p];
+    end
+
+    always_ff @(posedge last_clk) begin
+      last_first[p]  <= new_first;
+      last_second[p] <= new_second;
     end
   end
 
@@ -575,12 +697,12 @@ module page_mgr
       second_returned <= '0;
     end else begin
       for (int p = 0; p < NUM_PORTS; p++) begin
-        if (prep_fire && prep_port == 3'(p)) begin
+        if (prep_fire && prep_onehot[p]) begin
           chain_valid[p]     <= 1'b1;
           first_returned[p]  <= 1'b0;
           second_returned[p] <= 1'b0;
         end else begin
-          if ((chain_restart[p] || (rel_valid[p] && rel_ready[p])) && !offer_busy[p]) begin
+          if ((restart_q[p] || rel_taken[p]) && !offer_busy[p]) begin
             chain_valid[p] <= 1'b0;
           end
           if (first_back[p]) begin

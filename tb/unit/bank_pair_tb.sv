@@ -2,6 +2,7 @@
 module bank_pair_tb;
 
   logic         clk = 1'b0;
+  logic         scan_en = 1'b0;
   logic         rst_n;
   logic         write_valid;
   logic [8:0]   write_addr;
@@ -13,12 +14,14 @@ module bank_pair_tb;
   logic         rd_data_valid;
   logic         request_valid;
   logic [8:0]   request_addr;
-  logic         room_for_one;
-  logic         room_for_two;
+  logic [1:0]   issued;
+  logic [1:0]   write_bank;
   logic         return_valid;
-  logic [255:0] return_data;
+  logic [255:0] return_data_n;
 
   always #1 clk = ~clk;
+
+  assign write_bank = {write_valid & write_addr[8], write_valid & ~write_addr[8]};
 
   rd_chan u_chan (
     .clk           (clk),
@@ -30,24 +33,23 @@ module bank_pair_tb;
     .rd_data_valid (rd_data_valid),
     .request_valid (request_valid),
     .request_addr  (request_addr),
-    .room_for_one  (room_for_one),
-    .room_for_two  (room_for_two),
+    .issued        (issued),
     .return_valid  (return_valid),
-    .return_data   (return_data)
+    .return_data_n (return_data_n)
   );
 
   bank_pair u_pair (
     .clk           (clk),
     .rst_n         (rst_n),
-    .write_valid   (write_valid),
-    .write_addr    (write_addr),
+    .scan_en       (scan_en),
+    .write_bank    (write_bank),
+    .write_row     (write_addr[7:0]),
     .write_data    (write_data),
     .request_valid (request_valid),
     .request_addr  (request_addr),
-    .room_for_one  (room_for_one),
-    .room_for_two  (room_for_two),
+    .issued        (issued),
     .return_valid  (return_valid),
-    .return_data   (return_data)
+    .return_data_n (return_data_n)
   );
 
   function automatic logic [255:0] pattern(input logic [8:0] addr, input int version);

@@ -1,4 +1,5 @@
-// Page manager: grants, links, returns, releases, rebuild and rates
+// Page manager with the registers beside the ports: grants, links, returns,
+// releases, rebuild and rates
 module page_mgr_tb;
   import ipw_pkg::*;
 
@@ -30,7 +31,60 @@ module page_mgr_tb;
   logic [20:0] lnk_data;
   logic lnk_data_valid;
 
-  page_mgr u_dut (.*);
+  logic scan_en = 1'b0;
+  logic [7:0] send_grant;
+  logic withdraw;
+  logic [7:0] send_rel_ready;
+
+  page_mgr u_dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .page_512       (page_512),
+    .rebuild        (rebuild),
+    .list_ready     (list_ready),
+    .pages_out      (pages_out),
+    .refused        (refused),
+    .port_want      (port_want),
+    .chain_restart  (chain_restart),
+    .send_grant     (send_grant),
+    .withdraw       (withdraw),
+    .send_first     (grant_first),
+    .send_second    (grant_second),
+    .grant_ready    (grant_ready),
+    .rel_valid      (rel_valid),
+    .rel_page       (rel_page),
+    .send_rel_ready (send_rel_ready),
+    .free_valid     (free_valid),
+    .free_page0     (free_page0),
+    .free_page1     (free_page1),
+    .free_ready     (free_ready),
+    .lnk_addr       (lnk_addr),
+    .lnk_addr_valid (lnk_addr_valid),
+    .lnk_addr_ready (lnk_addr_ready),
+    .lnk_data       (lnk_data),
+    .lnk_data_valid (lnk_data_valid)
+  );
+
+  // the registers beside the ports
+  for (genvar p = 0; p < 8; p++) begin : gen_pipe
+    port_pipe u_pipe (
+      .clk             (clk),
+      .rst_n           (rst_n),
+      .send_port_en    (1'b0),
+      .send_page_512   (1'b0),
+      .send_grant      (send_grant[p]),
+      .withdraw        (withdraw),
+      .send_rel_ready  (send_rel_ready[p]),
+      .send_desc_ready (1'b0),
+      .port_en         (),
+      .page_512        (),
+      .grant_valid     (grant_valid[p]),
+      .grant_ready     (grant_ready[p]),
+      .rel_ready       (rel_ready[p]),
+      .desc_ready      ()
+    );
+  end
 
   // model state
   int cycle;
