@@ -41,8 +41,8 @@ the lanes share.
    * - ``ipw_top``
      - one
      - slot allocator, eight bank pairs, eight read channels, page manager,
-       descriptor collector, APB registers, clock and reset logic, spine
-       pipelines
+       descriptor collector, APB registers, clock and reset logic, the
+       control registers beside each partition
      - sixteen ``fakeram7_256x256`` (banks), four ``fakeram7_256x32`` (page
        links), two ``fakeram7_256x32`` (free lists)
 
@@ -89,32 +89,24 @@ counted from that edge, in core cycles, with one rx_clk period taken as
      - partition
      - core_clk
      - 1
-   * - partition output register
+   * - partition output register, which drives the notch pins through
+       wire and buffers only
      - partition
-     - core_clk
-     - 1
-   * - spine stage 1
-     - top
-     - core_clk
-     - 1
-   * - spine stage 2
-     - top
-     - core_clk
-     - 1
-   * - output register at the notch pins
-     - top
      - core_clk
      - 1
    * - total (est.)
      -
      -
-     - 10.4
+     - 7.4
 
-That leaves about 3.6 cycles. The first word of a packet is held in the
-header queue until the packet is known to reach 64 B, which can take up to
-two more rx_clk beats (2.7 cycles); the queue must release a word as soon
-as that is known, or the first word misses the limit. The bench measures
-the figure on every header word.
+That leaves about 6.6 cycles. The first word of a packet is held in the
+header queue until the packet is known to reach 64 B, which takes one more
+rx_clk beat (1.36 cycles), so the first word arrives at about 8.8 cycles. The
+top has no header registers: the partition's header outputs and its
+``hdr_ready`` input are wired straight to the notch pins, and each side of
+that route gets 550 ps of the cycle (380 ps at the pins and about 170 ps for
+up to 280 um of buffered wire). The bench measures the figure on every header
+word (9 cycles in its workload run).
 
 A read request on the pins in cycle c returns its data on the pins in cycle
 c + 5 when its bank is not being written.
@@ -125,25 +117,26 @@ c + 5 when its bank is not being written.
    * - Register
      - Place
      - Cycle
-   * - request register (``rd_chan``), which drives the bank address
+   * - request register (``rd_chan``)
      - east edge
      - c + 1
-   * - SRAM output
+   * - bank read queue head, which drives the bank address
      - bank pair
      - c + 2
-   * - pair output register, after the 2:1 bank mux
-     - pair channel
+   * - SRAM output
+     - bank pair
      - c + 3
-   * - return register, in request order
-     - pair channel
+   * - data slot of the pair, in request order
+     - bank pair
      - c + 4
    * - data output register (``rd_chan``)
      - east edge
      - c + 5
 
-Two of these paths cross the south arm: the request register drives up to
-350 um of wire to the westmost pairs, and the return register drives the same
-distance back. Each has a whole cycle for wire and buffers alone.
+A pair reads both banks in one cycle when neither is written, and each read
+takes a data slot; the slots hand the words to the output register in request
+order. The request register and the data slots each drive up to 350 um of
+wire across the south arm, with a whole cycle for wire and buffers.
 
 Partition outline
 -----------------

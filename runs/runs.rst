@@ -1,0 +1,50 @@
+Runs
+====
+
+Figures at SS with 5% derates and the specification's uncertainty, ideal
+clocks before the clock tree. Hold, overflow and DRC are given once the run
+reaches the stage that measures them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - P1
+     - ipw_port
+     - detailed placement
+     - -0.6
+     - -0.001
+     - not run
+     - not run
+     - not run
+     - 5,858
+     - port_first_placement
+   * - P2
+     - ipw_port
+     - detailed placement
+     - +20.8
+     - 0
+     - not run
+     - not run
+     - not run
+     - 5,858
+     - port_first_placement
+   * - T1 to T5
+     - ipw_top
+     - detailed placement
+     - -1,149 to -927
+     - -2,359 to -2,058
+     - not run
+     - 2 gcell edges (trial, T4 and T5)
+     - not run
+     - 21,700 (synthesis)
+     - top_first_placement
