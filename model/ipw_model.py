@@ -8,6 +8,7 @@ BEAT_BYTES = 32
 KIND_DELIVER = 0
 KIND_RUNT = 1
 KIND_MAYBE = 2
+KIND_IGNORED = 3
 
 CTL_START = 1 << 0
 CTL_END = 1 << 1
@@ -187,8 +188,13 @@ class Receiver:
         elif start:
             self._start(uid_b, BEAT_BYTES - 8 * lane)
 
-    def run(self, beats):
-        for ctl, uid_a, _, uid_b in beats:
+    def run(self, beats, ignored=0):
+        # beats at the first edges after a lane reset count for nothing, nor does a packet started in them
+        for index, (ctl, uid_a, _, uid_b) in enumerate(beats):
+            if index < ignored:
+                if ctl & CTL_START:
+                    self.outcomes.append([uid_b, 0, 0, False, KIND_IGNORED])
+                continue
             self.beat(ctl, uid_a, uid_b)
         return self.outcomes
 

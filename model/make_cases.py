@@ -6,7 +6,7 @@ import os
 import random
 import sys
 
-from ipw_model import (BEAT_BYTES, KIND_DELIVER, KIND_MAYBE, KIND_RUNT,
+from ipw_model import (BEAT_BYTES, KIND_DELIVER, KIND_IGNORED, KIND_MAYBE, KIND_RUNT,
                        MAX_PACKET, Mac, Packer, Packet, Receiver, compress,
                        make_ctl)
 
@@ -67,6 +67,8 @@ def framing_lane(lane, mac, uids):
         send(992, no_end=True, gap=2)
         send(500, lane=2)
         send(128)
+        send(40, no_end=True, gap=1, lane=2)
+        send(200)
     elif lane == 3:
         send(40, gap=2, lane=2)
         send(20, gap=1, lane=1)
@@ -97,8 +99,9 @@ def framing_lane(lane, mac, uids):
     mac.idle(2)
 
 
-# Each run is a list of phases: (lanes, builder, lenient, restart, page bytes).
-# restart is None, "close" or "core"; builder(rng, lane, mac, uids) fills beats.
+# Each run is a list of phases: (lanes, builder, lenient, restart, page bytes)
+# and, for a phase sent right at a lane reset's release, the beats ignored at its
+# start. restart is None, "close" or "core"; builder(rng, lane, mac, uids) fills beats.
 def mixed(duration_ns, random_lane=False):
     def build(rng, lane, mac, uids):
         first_lane = rng.randint(0, 3) if random_lane else None
@@ -129,6 +132,25 @@ def directed(rng, lane, mac, uids):
     framing_lane(lane, mac, uids)
 
 
+# first beat after the lane reset starts a 64 B packet, the third starts the next one
+def start_at_release(duration_ns):
+    def build(rng, lane, mac, uids):
+        mac.send(Packet(next(uids), 64))
+        mac.send(Packet(next(uids), 300))
+        traffic(rng, mac, uids, duration_ns)
+    return build
+
+
+# second beat after the lane reset is a one-beat packet, then the lane idles
+def one_beat_at_release(duration_ns):
+    def build(rng, lane, mac, uids):
+        mac.idle(1)
+        mac.send(Packet(next(uids), BEAT_BYTES))
+        mac.idle(18)
+        traffic(rng, mac, uids, duration_ns)
+    return build
+
+
 ALL = range(LANES)
 
 RUNS = {
@@ -140,8 +162,8 @@ RUNS = {
     ],
     "rx_reset": [
         (ALL, mixed(2000), False, None, 128),
-        ([3], mixed(1000), False, None, 128),
-        ([5], mixed(600), False, None, 128),
+        ([3], start_at_release(1000), False, None, 128, 2),
+        ([5], one_beat_at_release(600), False, None, 128, 2),
     ],
     "apb_reset": [
         (ALL, mixed(1600), False, None, 512),
@@ -181,7 +203,8 @@ def make_run(name, phases, seed):
             next_uid[lane] += 1
             yield next_uid[lane] - 1
 
-    for phase, (lanes, build, lenient, restart, page_bytes) in enumerate(phases):
+    for phase, (lanes, build, lenient, restart, page_bytes, *after_reset) in enumerate(phases):
+        ignored = after_reset[0] if after_reset else 0
         for lane in lanes:
             packer = packers[lane]
             packer.page_bytes = page_bytes
@@ -196,7 +219,7 @@ def make_run(name, phases, seed):
                 beat_lines.append(f"{phase:x} {lane:x} {repeat:x} {ctl:03x} "
                                   f"{uid_a:08x} {offset_a:04x} {uid_b:08x}")
 
-            for uid, sent, stored, error, kind in Receiver().run(mac.beats):
+            for uid, sent, stored, error, kind in Receiver().run(mac.beats, ignored):
                 seq = offset = UNKNOWN
                 if kind == KIND_DELIVER and lenient:
                     kind = KIND_MAYBE
@@ -208,7 +231,7 @@ def make_run(name, phases, seed):
                     counts[lane][3] += int(error)
                 elif kind == KIND_RUNT:
                     counts[lane][2] += 1
-                else:
+                elif kind != KIND_IGNORED:
                     known_position[lane] = False
                     known_seq[lane] = False
                 expect_lines.append(f"{phase:x} {lane:x} {uid:08x} {sent:04x} {stored:04x} "

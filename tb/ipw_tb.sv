@@ -334,6 +334,8 @@ module ipw_tb;
   int  pk_epoch [int];
   int  pk_sampled [int];
   int  pk_cut_bytes [int];
+  int  pk_first_bytes [int];
+  bit  pk_ignored [int];
   real pk_start_time [int];
   real pk_end_time [int];
   real pk_next_start [int];
@@ -421,6 +423,7 @@ module ipw_tb;
   int   wire_uid_b [LANES];
   int   lane_current_uid [LANES];
   int   lane_last_uid [LANES];
+  int   edges_since_reset [LANES];
 
   // tallies since the last core reset
   int   core_epoch = 0;
@@ -458,6 +461,12 @@ module ipw_tb;
     return data;
   endfunction
 
+  function automatic int window_kind(int uid, int kind, real start);
+    if (pk_phase[uid] == window_phase && start >= window_from && kind == KIND_DELIVER)
+      return (start <= window_to) ? KIND_WHOLE_OR_DROP : KIND_DROP;
+    return kind;
+  endfunction
+
   function automatic int classify(int uid, real now);
     int kind;
     kind = pk_model_kind[uid];
@@ -465,9 +474,26 @@ module ipw_tb;
       return KIND_LOST;
     if (kind == KIND_MAYBE)
       kind = maybe_kind;
-    if (pk_phase[uid] == window_phase && now >= window_from && kind == KIND_DELIVER)
-      kind = (now <= window_to) ? KIND_WHOLE_OR_DROP : KIND_DROP;
-    return kind;
+    return window_kind(uid, kind, now);
+  endfunction
+
+  // The window starts before the access that opens it ends, so packets already
+  // started inside it are classed again by their start time.
+  function automatic void open_window(int phase, real from, real to);
+    int kind;
+    window_phase = phase;
+    window_from = from;
+    window_to = to;
+    foreach (pk_started[uid])
+      if (pk_epoch[uid] == core_epoch && !pk_ignored.exists(uid)) begin
+        kind = window_kind(uid, pk_kind[uid], pk_start_time[uid]);
+        if (kind != pk_kind[uid]) begin
+          note($sformatf("packet %h started at %0.1f ns, inside the window from %0.1f to %0.1f ns",
+                         uid, pk_start_time[uid], from, to));
+          pk_kind[uid] = kind;
+          model_order_valid[pk_lane[uid]] = 1'b0;
+        end
+      end
   endfunction
 
   function automatic void note_bytes(int uid, int first, int last, bit ends, real now);
@@ -490,6 +516,8 @@ module ipw_tb;
     pk_started[uid] = 1'b1;
     pk_start_time[uid] = now;
     pk_epoch[uid] = core_epoch;
+    if (pk_model_kind[uid] == KIND_IGNORED)
+      fail($sformatf("packet %h starts after the edges its case expects to be ignored", uid));
     kind = classify(uid, now);
     pk_kind[uid] = kind;
     if (kind != pk_model_kind[uid])
@@ -499,6 +527,23 @@ module ipw_tb;
     lane_starts[lane]++;
     if (kind == KIND_RUNT)
       lane_runts[lane]++;
+  endfunction
+
+  // A start in a beat that the lane ignores makes the whole packet count for nothing.
+  function automatic void ignore_beat(int lane, real now);
+    int uid;
+    uid = wire_uid_b[lane];
+    if (!wire_ctl[lane][0] || uid == 0 || !pk_lane.exists(uid))
+      return;
+    pk_ignored[uid] = 1'b1;
+    pk_started[uid] = 1'b1;
+    pk_start_time[uid] = now;
+    pk_epoch[uid] = core_epoch;
+    pk_kind[uid] = KIND_IGNORED;
+    if (pk_model_kind[uid] != KIND_IGNORED)
+      model_order_valid[lane] = 1'b0;
+    if (trace)
+      note($sformatf("lane %0d: start of packet %h ignored after the lane reset", lane, uid));
   endfunction
 
   function automatic void sample_beat(int lane, real now);
@@ -512,7 +557,7 @@ module ipw_tb;
     uid_b = wire_uid_b[lane];
     start_byte = 8 * int'(ctl[9:8]);
 
-    if (uid_a != 0 && pk_lane.exists(uid_a)) begin
+    if (uid_a != 0 && pk_lane.exists(uid_a) && !pk_ignored.exists(uid_a)) begin
       note_bytes(uid_a, wire_offset_a[lane], wire_offset_a[lane] + (ctl[1] ? int'(ctl[7:3]) : 31), ctl[1], now);
       if (ctl[1])
         lane_current_uid[lane] = 0;
@@ -521,6 +566,7 @@ module ipw_tb;
     if (ctl[0] && uid_b != 0 && pk_lane.exists(uid_b)) begin
       one_beat = ctl[1] && uid_a == 0;
       start_packet(lane, uid_b, now);
+      pk_first_bytes[uid_b] = 32 - start_byte;
       note_bytes(uid_b, 0, (one_beat ? int'(ctl[7:3]) : 31) - start_byte, one_beat, now);
       lane_current_uid[lane] = one_beat ? 0 : uid_b;
     end
@@ -551,10 +597,17 @@ module ipw_tb;
       wire_uid_a[lane] = 0;
       wire_offset_a[lane] = 0;
       wire_uid_b[lane] = 0;
+      edges_since_reset[lane] = 0;
       forever begin
         @(posedge rx_clk[lane]);
-        if (rx_rst_n[lane] === 1'b1)
+        if (rx_rst_n[lane] !== 1'b1) begin
+          edges_since_reset[lane] = 0;
+        end else if (edges_since_reset[lane] < 2) begin
+          edges_since_reset[lane]++;
+          ignore_beat(lane, $realtime);
+        end else begin
           sample_beat(lane, $realtime);
+        end
         #0.1;
 
         if (lane_flush[lane]) begin
@@ -876,7 +929,7 @@ module ipw_tb;
       pk_delivered[uid] = 1'b1;
 
       case (kind)
-        KIND_RUNT, KIND_DROP, KIND_LOST: begin
+        KIND_RUNT, KIND_DROP, KIND_LOST, KIND_IGNORED: begin
           fail($sformatf("packet %h (kind %0d) must not be stored", uid, kind));
           ok = 1'b0;
         end
@@ -899,6 +952,12 @@ module ipw_tb;
             fail($sformatf("packet %h (port %0d seq %0d, started %0.1f ns): length %0d error %0d against %0d stored bytes and error %0d",
                            uid, port, job.seq, pk_start_time[uid], job.length, job.error, pk_stored[uid],
                            pk_error[uid]));
+            ok = 1'b0;
+          end else if (job.length < pk_stored[uid] && pk_first_bytes.exists(uid) &&
+                       (job.length < pk_first_bytes[uid] || (job.length - pk_first_bytes[uid]) % 32 != 0)) begin
+            // room is checked per beat, so a packet cut short keeps whole beats
+            fail($sformatf("packet %h (port %0d seq %0d) cut to %0d bytes, which is not the end of a beat (first beat %0d bytes)",
+                           uid, port, job.seq, job.length, pk_first_bytes[uid]));
             ok = 1'b0;
           end
       endcase
@@ -956,7 +1015,7 @@ module ipw_tb;
     tally_pkt[port]++;
     if (error)
       tally_trunc[port]++;
-    if (length == 0 || length > 9216 || (!error && length < 64)) begin
+    if (length < 64 || length > 9216) begin
       fail($sformatf("port %0d descriptor seq %0d with length %0d", port, seq, length));
       return;
     end
@@ -1005,8 +1064,8 @@ module ipw_tb;
     if (port_enable_view[port])
       fail($sformatf("port %0d sent a close while enabled", port));
     last = int'((position[port] - 1) / page_bytes);
-    expected_offset = int'(position[port] % page_bytes);
-    if (offset != expected_offset && !(expected_offset == 0 && offset == page_bytes % 512))
+    expected_offset = int'((position[port] - longint'(last) * page_bytes) % 512);
+    if (offset != expected_offset)
       fail($sformatf("port %0d close offset %0d, the stream is at offset %0d", port, offset, expected_offset));
     learn_chain(port, last, page);
     if (last + 1 > left_index[port])
@@ -1079,7 +1138,7 @@ module ipw_tb;
       fail($sformatf("port %0d header copy seq %0d belongs to no packet sent on its lane", port, copy.seq));
     end else begin
       kind = pk_kind[uid];
-      if (kind == KIND_RUNT || kind == KIND_DROP || kind == KIND_LOST)
+      if (kind == KIND_RUNT || kind == KIND_DROP || kind == KIND_LOST || kind == KIND_IGNORED)
         fail($sformatf("header copy of packet %h, which must not be stored (kind %0d)", uid, kind));
       for (int i = 4; i < copy.length; i++)
         if (copy.data[i] !== packet_byte(uid, i)) begin
@@ -1140,13 +1199,23 @@ module ipw_tb;
       finish_header(port);
   endfunction
 
+  // bytes above hdr_bytes are undefined, so they may change while the word waits
+  function automatic logic [255:0] header_valid_bytes(int port);
+    logic [255:0] data;
+    data = '0;
+    for (int j = 0; j < 32; j++)
+      if (j <= int'(hdr_bytes[port]))
+        data[8 * j +: 8] = hdr_data[port][8 * j +: 8];
+    return data;
+  endfunction
+
   function automatic void monitor_headers();
     for (int port = 0; port < LANES; port++) begin
-      if (hdr_hold[port] && (hdr_valid[port] !== 1'b1 || hdr_data[port] !== hdr_saved_data[port] ||
+      if (hdr_hold[port] && (hdr_valid[port] !== 1'b1 || header_valid_bytes(port) !== hdr_saved_data[port] ||
                              {hdr_last[port], hdr_bytes[port], hdr_seq[port]} !== hdr_saved_side[port]))
         fail($sformatf("port %0d header word changed before it was taken", port));
       hdr_hold[port] = hdr_valid[port] === 1'b1 && hdr_ready[port] === 1'b0;
-      hdr_saved_data[port] = hdr_data[port];
+      hdr_saved_data[port] = header_valid_bytes(port);
       hdr_saved_side[port] = {hdr_last[port], hdr_bytes[port], hdr_seq[port]};
       if (hdr_valid[port] === 1'b1 && hdr_ready[port] === 1'b1)
         take_header_word(port);
@@ -1677,23 +1746,37 @@ module ipw_tb;
     logic [31:0] status;
     int drop_high;
     int drop_low;
+    int runt_high;
+    int uid;
     string names [4] = '{"PKT", "DROP", "RUNT", "TRUNC"};
     apb_write(REG_SNAPSHOT, 32'h1);
     for (int port = 0; port < LANES; port++) begin
       for (int counter = 0; counter < 4; counter++)
         apb_read(REG_COUNT_BASE + 12'(16 * port + 4 * counter), value[counter]);
+      // A packet that may run out of room and is not stored is a runt when less than
+      // 64 B of it fitted, else it was dropped at admission.
       drop_high = lane_starts[port] - tally_pkt[port] - lane_runts[port];
       drop_low = drop_high;
-      for (int i = 0; i < lane_order[port].size(); i++)
-        if (pk_kind.exists(lane_order[port][i]) && pk_kind[lane_order[port][i]] == KIND_MAYBE_LOST &&
-            pk_epoch[lane_order[port][i]] == core_epoch && !pk_delivered.exists(lane_order[port][i]))
+      runt_high = lane_runts[port];
+      for (int i = 0; i < lane_order[port].size(); i++) begin
+        uid = lane_order[port][i];
+        if (!pk_kind.exists(uid) || pk_epoch[uid] != core_epoch || pk_delivered.exists(uid))
+          continue;
+        if (pk_kind[uid] == KIND_MAYBE_LOST)
           drop_low--;
+        if (pk_kind[uid] == KIND_MAYBE)
+          runt_high++;
+      end
       if (value[0] != tally_pkt[port])
         fail($sformatf("PKT[%0d] is %0d, %0d descriptors were taken", port, value[0], tally_pkt[port]));
       if (value[3] != tally_trunc[port])
         fail($sformatf("TRUNC[%0d] is %0d, %0d descriptors carried error", port, value[3], tally_trunc[port]));
-      if (value[2] != lane_runts[port])
-        fail($sformatf("RUNT[%0d] is %0d, %0d runts were sent", port, value[2], lane_runts[port]));
+      if (int'(value[2]) < lane_runts[port] || int'(value[2]) > runt_high) begin
+        fail($sformatf("RUNT[%0d] is %0d, expected %0d to %0d", port, value[2], lane_runts[port], runt_high));
+      end else begin
+        drop_low -= int'(value[2]) - lane_runts[port];
+        drop_high -= int'(value[2]) - lane_runts[port];
+      end
       if (int'(value[1]) < drop_low || int'(value[1]) > drop_high)
         fail($sformatf("DROP[%0d] is %0d, expected %0d to %0d", port, value[1], drop_low, drop_high));
       if (test_name == "framing")
@@ -1799,6 +1882,9 @@ module ipw_tb;
   endtask
 
   // Resets a lane in the middle of a long packet; the other lanes run on.
+  // The cut comes at least 512 bytes in, so byte 31 was sampled over 14 core cycles
+  // before it and the first header word is out. A packet with a header copy can't
+  // turn into a runt, so the cut packet must be stored with error.
   task automatic cut_lane(int lane);
     int uid;
     real start;
@@ -1807,7 +1893,7 @@ module ipw_tb;
       @(posedge rx_clk[lane]);
       #0.05;
       uid = lane_current_uid[lane];
-      if (uid != 0 && pk_sampled[uid] >= 320 && pk_sent[uid] - pk_sampled[uid] >= 320)
+      if (uid != 0 && pk_sampled[uid] >= 512 && pk_sent[uid] - pk_sampled[uid] >= 320)
         break;
       if ($realtime - start > 2000.0) begin
         fail($sformatf("no long packet on lane %0d to cut", lane));
@@ -1826,22 +1912,46 @@ module ipw_tb;
     rx_rst_n[lane] = 1'b1;
   endtask
 
+  task automatic check_after_reset(int phase, int lane);
+    int ignored;
+    int next;
+    ignored = 0;
+    next = 0;
+    for (int i = 0; i < lane_order[lane].size(); i++)
+      if (pk_phase[lane_order[lane][i]] == phase) begin
+        if (ignored == 0)
+          ignored = lane_order[lane][i];
+        else if (next == 0)
+          next = lane_order[lane][i];
+      end
+    if (!pk_ignored.exists(ignored))
+      fail($sformatf("lane %0d: packet %h did not start at an ignored edge after the reset", lane, ignored));
+    else if (pk_delivered.exists(ignored))
+      fail($sformatf("lane %0d: packet %h started at an ignored edge, yet it was stored", lane, ignored));
+    if (!delivered_whole(next) || next == 0)
+      fail($sformatf("lane %0d: packet %h, the first one after the ignored edges, was not stored whole", lane, next));
+    else
+      note($sformatf("lane %0d: packet %h ignored after the reset, packet %h stored", lane, ignored, next));
+  endtask
+
   task automatic run_rx_reset();
     enable_ports(8'hFF);
     desc_timing_check = 1'b1;
     load_phase(0);
     #800;
 
-    // lane 3 starts a packet in the first cycle after its reset
+    // lane 3 starts a packet in the first cycle after its reset, and the next one at the third edge
     cut_lane(3);
     load_phase_lane(1, 3);
     #300;
 
-    // lane 5 idles after its reset, and those beats must not extend the cut packet
+    // lane 5 sends a one-beat packet at the second edge, then idles, and the idle beats
+    // must not extend the cut packet
     cut_lane(5);
-    repeat (20) @(posedge rx_clk[5]);
     load_phase_lane(2, 5);
     end_of_run();
+    check_after_reset(1, 3);
+    check_after_reset(2, 5);
   endtask
 
   task automatic run_apb_reset();
@@ -1858,9 +1968,7 @@ module ipw_tb;
     port_enable_view = '0;
     presetn = 1'b0;
     note("APB reset asserted");
-    window_phase = 0;
-    window_from = $realtime - 40.0;
-    window_to = $realtime + 100.0;
+    open_window(0, $realtime - 40.0, $realtime + 100.0);
     repeat (6) @(posedge pclk);
     #1;
     presetn = 1'b1;
@@ -1975,9 +2083,7 @@ module ipw_tb;
     port_enable_view = '0;
     apb_write(REG_PORT_EN, 32'h0);
     finish = $realtime - 1.0;
-    window_phase = 0;
-    window_from = finish - 40.0;
-    window_to = finish + 80.0;
+    open_window(0, finish - 40.0, finish + 80.0);
     wait_quiet(3000.0);
     wait_ports_idle();
 

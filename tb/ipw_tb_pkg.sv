@@ -5,11 +5,12 @@ package ipw_tb_pkg;
   localparam int KIND_DELIVER    = 0;
   localparam int KIND_RUNT       = 1;
   localparam int KIND_MAYBE      = 2;
-  localparam int KIND_DROP       = 3;
-  localparam int KIND_CUT        = 4;
-  localparam int KIND_LOST       = 5;
-  localparam int KIND_MAYBE_LOST = 6;
-  localparam int KIND_WHOLE_OR_DROP = 7;
+  localparam int KIND_IGNORED    = 3;
+  localparam int KIND_DROP       = 4;
+  localparam int KIND_CUT        = 5;
+  localparam int KIND_LOST       = 6;
+  localparam int KIND_MAYBE_LOST = 7;
+  localparam int KIND_WHOLE_OR_DROP = 8;
 
   localparam int UNKNOWN = -1;
 
