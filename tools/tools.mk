@@ -30,3 +30,6 @@ layout_stage = echo "layout: $(2)"; env $(1) $(PNR) -threads $(THREADS) $(2) > $
 
 # $(call equivalence_check,WORK,TOP,ODB,STAGES,LIBS,CLOCKS,RTL): a layout stage against the RTL
 equivalence_check = echo "equivalence: $(3)"; THREADS=$(THREADS) tools/equiv.sh $(1) $(2) $(3) $(4) "$(5)" "$(6)" $(7)
+
+# $(call simulate,FILE_LIST,TOP,LOG): one simulation run, which fails on $error
+simulate = echo "simulation: $(3)"; $(SIM) -nospecify --seed 1 -f $(1) --top $(2) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
