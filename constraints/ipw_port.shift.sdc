@@ -36,9 +36,26 @@ set_timing_derate -late 1.10 -cell_check $staging_rams
 source /opt/signoff/sdc.tcl
 set shift_outside [at_mean_arrival scan_clk]
 
-set shift_inputs [all_inputs -no_clocks]
+# The lane pins are left out: they are asynchronous in this mode (below).
+set lane_pins [get_ports {rx_rst_n rx_data[*] rx_ctl[*]}]
+set shift_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {![regexp {^rx_(rst_n|data|ctl)} [get_name $port]]} {
+    lappend shift_inputs $port
+  }
+}
 set_input_delay {*}$shift_outside -max 3000 $shift_inputs
 set_input_delay {*}$shift_outside -min 0 $shift_inputs
 
 set_output_delay {*}$shift_outside -max 3000 [all_outputs]
 set_output_delay {*}$shift_outside -min 0 [all_outputs]
+
+# Lane pins
+# In shift mode the lane's data pins reach only the D pins of the capture
+# flops, which take SI, and the lane's reset synchroniser is held inactive
+# by scan_mode. So the lane pins are taken as asynchronous here, and only
+# their flight is bounded. Timed against scan_clk instead, their hold had
+# the repair pad every lane input by 100 ps or more in functional mode too.
+set_max_delay 1280 -ignore_clock_latency -from $lane_pins
+# The lane pins have no clock in this mode, so a hold or removal check on them has no meaning.
+set_false_path -hold -from $lane_pins

@@ -211,6 +211,7 @@ verdict [expr {$supply_pins > 0 && $supply_off_layer == 0}] \
 # Scan flops
 # After the swap every flop is a scan flop, but for those with an
 # asynchronous reset (the reset synchronisers), which no ASAP7 scan flop has.
+# The chains' lockup latches are counted with the chains below.
 set scan_flops 0
 set plain_flops {}
 set reset_flops {}
@@ -220,6 +221,8 @@ foreach inst [$block getInsts] {
     incr scan_flops
   } elseif {[regexp {^DFFASRHQN} $master]} {
     lappend reset_flops [$inst getName]
+  } elseif {[string match $::env(CHECK_SCAN_LOCKUP) $master]} {
+    continue
   } elseif {[regexp {^(DFF|SDFL|DHL|DLL)} $master]} {
     lappend plain_flops "[$inst getName] ($master)"
   }
@@ -249,6 +252,152 @@ foreach bterm [$block getBTerms] {
 }
 verdict [expr {$capture == 266 && $outside == 0}] \
   "$capture capture flops, $outside beyond $::env(CHECK_CAPTURE_WIDTH) um of the west core edge"
+
+# Scan chains
+# Each chain is traced from its scan_in pin through buffers and inverters to
+# the next scan input, lockup latch or scan_out pin; every scan flop must lie
+# on exactly one chain.
+proc is_buffer {inst} {
+  return [regexp {^(BUF|INV|HB|CKINV|CKBUF)} [[$inst getMaster] getName]]
+}
+
+# The cell or port that a clock pin's net comes from, through buffers
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      set bterms [$net getBTerms]
+      return [expr {[llength $bterms] ? [[lindex $bterms 0] getName] : "undriven"}]
+    }
+    set inst [$driver getInst]
+    if {![is_buffer $inst]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return "undriven"
+}
+
+# Scan inputs, lockup latches and scan outputs that a net reaches
+proc scan_successors {net} {
+  set found {}
+  set pending [list $net]
+  set seen {}
+  while {[llength $pending] && [llength $seen] < 256} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net in $seen} continue
+    lappend seen $net
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend found [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match SDFH* $master] && $pin eq "SI"} {
+        lappend found [list flop $inst]
+      } elseif {[string match $::env(CHECK_SCAN_LOCKUP) $master] && $pin eq "D"} {
+        lappend found [list latch $inst]
+      } elseif {[is_buffer $inst]} {
+        set output [[$inst getFirstOutput] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set chain_count $::env(CHECK_SCAN_CHAINS)
+set chained {}
+set chain_faults {}
+set lockups_total 0
+set domain_changes 0
+set longest 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    lappend chain_faults "chain $chain: scan_in\[$chain\] drives nothing"
+    continue
+  }
+  set net [$bterm getNet]
+  set flops 0
+  set previous_root ""
+  set previous_flop ""
+  set latch_root ""
+  set ending ""
+  while {1} {
+    set next [scan_successors $net]
+    if {[llength $next] != 1} {
+      lappend chain_faults "chain $chain: [llength $next] successors after [expr {$previous_flop eq {} ? {scan_in} : [$previous_flop getName]}]"
+      break
+    }
+    lassign [lindex $next 0] kind object
+    if {$kind eq "port"} {
+      set ending $object
+      break
+    }
+    if {$kind eq "latch"} {
+      incr lockups_total
+      set latch_root [clock_root [$object findITerm CLK]]
+      if {$latch_root ne $previous_root} {
+        lappend chain_faults "chain $chain: lockup [$object getName] clocked from $latch_root, after a flop of $previous_root"
+      }
+      set net [[$object findITerm Q] getNet]
+      continue
+    }
+    if {$object in $chained} {
+      lappend chain_faults "chain $chain: [$object getName] is on a chain twice"
+      break
+    }
+    lappend chained $object
+    incr flops
+    set root [clock_root [$object findITerm CLK]]
+    if {$previous_root ne "" && $root ne $previous_root} {
+      incr domain_changes
+      if {$latch_root eq ""} {
+        lappend chain_faults "chain $chain: no lockup latch between $previous_root and $root at [$object getName]"
+      }
+    } elseif {$latch_root ne ""} {
+      lappend chain_faults "chain $chain: a lockup latch inside $root at [$object getName]"
+    }
+    set latch_root ""
+    set previous_root $root
+    set previous_flop $object
+    set net [[$object findITerm QN] getNet]
+  }
+  set longest [expr {max($longest, $flops)}]
+  if {$ending ne "" && $ending ne "scan_out\[$chain\]"} {
+    lappend chain_faults "chain $chain: ends on $ending"
+  }
+  if {$flops > $::env(CHECK_SCAN_MAX_LENGTH)} {
+    lappend chain_faults "chain $chain: $flops flops"
+  }
+  if {$previous_flop ne "" && [string match $::env(CHECK_SCAN_SYNC_FIRST) [$previous_flop getName]]} {
+    lappend chain_faults "chain $chain: ends on synchroniser first stage [$previous_flop getName]"
+  }
+  puts "      chain $chain: $flops flops to [expr {$ending eq {} ? {nowhere} : $ending}]"
+}
+set scan_total 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    incr scan_total
+  }
+}
+verdict [expr {[llength $chain_faults] == 0}] \
+  "$chain_count chains from scan_in to scan_out, at most $::env(CHECK_SCAN_MAX_LENGTH) flops (longest $longest), none ending on a synchroniser's first stage ([llength $chain_faults] faults)"
+foreach line [lrange $chain_faults 0 9] {
+  puts "      $line"
+}
+verdict [expr {[llength $chained] == $scan_total}] "[llength $chained] of $scan_total scan flops on a chain"
+verdict [expr {$lockups_total == $domain_changes}] \
+  "$lockups_total lockup latches for $domain_changes changes of clock domain"
 
 if {$failures} {
   puts "check_floorplan: $failures checks failed"

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# CI for the ipw_port partition: the flow through global placement, the
-# placed design held to its constraints, supplies, floorplan and scan
-# targets, equivalence with the RTL, and sign-off's early checks.
+# CI for the ipw_port partition: the flow through global placement and scan
+# stitching, the placed design held to its constraints, supplies, floorplan
+# and scan targets, a scan shift through every chain, equivalence with the
+# RTL, and sign-off's early checks.
 # Every step must pass; a step that can't run fails the job.
 set -euo pipefail
 cd "$(dirname "$0")/.."
@@ -10,8 +11,8 @@ dir=build/ci_port
 threads=${THREADS:-4}
 run_make() { make --no-print-directory THREADS="$threads" PORT_DIR="$dir" "$@"; }
 
-echo "== flow through global placement"
-run_make port-place
+echo "== flow through global placement and scan stitching"
+run_make port-stitch
 
 echo "== constraints and supplies"
 run_make port-constraints
@@ -26,7 +27,7 @@ mkdir -p "$faults"
 
 # a staging RAM flipped, so that its pins face east
 sed -E '0,/(u_ram [^ ]+ \+ FIXED \( [0-9]+ [0-9]+ \)) N ;/s//\1 FN ;/' \
-  "$dir/5_place.def" > "$faults/flipped_ram.def"
+  "$dir/5_stitch.def" > "$faults/flipped_ram.def"
 if run_make port-check PORT_CHECK_DEF="$faults/flipped_ram.def" > /dev/null 2>&1; then
   echo "FAIL  the floorplan check passed a flipped RAM"; exit 1
 fi
@@ -36,10 +37,10 @@ grep -q 'FAIL.*orientation MY' "$dir/logs/check_floorplan_flipped_ram.log" \
 echo "PASS  a flipped RAM fails the floorplan check"
 
 # a staging RAM moved onto its neighbour
-rams=$(grep -n 'u_ram fakeregfile_64x64 + FIXED' "$dir/5_place.def")
+rams=$(grep -n 'u_ram fakeregfile_64x64 + FIXED' "$dir/5_stitch.def")
 first=$(echo "$rams" | sed -n 1p | grep -oE '\( [0-9]+ [0-9]+ \)')
 second_line=$(echo "$rams" | sed -n 2p | cut -d: -f1)
-sed -E "${second_line}s/\( [0-9]+ [0-9]+ \)/$first/" "$dir/5_place.def" > "$faults/stacked_rams.def"
+sed -E "${second_line}s/\( [0-9]+ [0-9]+ \)/$first/" "$dir/5_stitch.def" > "$faults/stacked_rams.def"
 if run_make port-check PORT_CHECK_DEF="$faults/stacked_rams.def" > /dev/null 2>&1; then
   echo "FAIL  the floorplan check passed two RAMs on one place"; exit 1
 fi
@@ -47,6 +48,16 @@ grep 'FAIL' "$dir/logs/check_floorplan_stacked_rams.log"
 grep -q 'FAIL  no two macros overlap' "$dir/logs/check_floorplan_stacked_rams.log" \
   || { echo "FAIL  the overlap was not the reason"; exit 1; }
 echo "PASS  overlapping RAMs fail the floorplan check"
+
+# a scan input cut off its chain
+sed -E '0,/\( [^ ]+ SI \)/s///' "$dir/5_stitch.def" > "$faults/broken_chain.def"
+if run_make port-check PORT_CHECK_DEF="$faults/broken_chain.def" > /dev/null 2>&1; then
+  echo "FAIL  the floorplan check passed a broken scan chain"; exit 1
+fi
+grep 'FAIL' "$dir/logs/check_floorplan_broken_chain.log"
+grep -q 'FAIL  8 chains' "$dir/logs/check_floorplan_broken_chain.log" \
+  || { echo "FAIL  the broken chain was not the reason"; exit 1; }
+echo "PASS  a broken scan chain fails the floorplan check"
 
 # a misspelled port and an output left without a delay
 sed -e 's/hdr_ready desc_ready/hdr_ready desc_readyy/' \
@@ -72,8 +83,18 @@ grep -q 'FAIL  every supply pin' "$dir/logs/check_constraints_ipw_port.func.log"
 echo "PASS  unconnected supply pins fail the supply check"
 run_make port-constraints > /dev/null
 
+echo "== scan shift through every chain of the stitched netlist"
+run_make port-scan-sim PORT_SCAN_NETLIST="$dir/5_stitch.v"
+perl -0pe "s/\.SI\([^)]*\)/.SI(1'b0)/" "$dir/5_stitch.v" > "$faults/broken_chain.v"
+if run_make port-scan-sim PORT_SCAN_NETLIST="$faults/broken_chain.v" > /dev/null 2>&1; then
+  echo "FAIL  the scan shift run passed a broken chain"; exit 1
+fi
+grep -q 'bits wrong' "$dir/scan_sim_broken_chain/sim.log" \
+  || { echo "FAIL  the broken chain was not the reason"; exit 1; }
+echo "PASS  a broken chain fails the scan shift run"
+
 echo "== equivalence of the placed netlist with the RTL"
 run_make port-equiv
 
 echo "== sign-off, early"
-signoff run signoff/ipw_port.toml --early "$dir/5_place.def"
+signoff run signoff/ipw_port.toml --early "$dir/5_stitch.def"

@@ -17,14 +17,24 @@ input_ns = [0.25, 1.03]
 against = "pin"
 
 [[timing.port]]
-name = ["core_rst_n", "port_en", "page_512", "wr_pair*", "grant_valid", "grant_first*", "grant_second*", "rel_ready", "hdr_ready", "desc_ready"]
+name = ["core_rst_n", "port_en", "page_512", "wr_pair*", "grant_valid", "grant_first*", "grant_second*", "rel_ready", "desc_ready"]
 modes = ["func"]
 input_ns = [0.0, 0.16]
 
 [[timing.port]]
-name = ["grant_ready", "rel_valid", "rel_page*", "hdr_valid", "hdr_data*", "hdr_last", "hdr_bytes*", "hdr_seq*", "desc_valid", "desc_data*", "port_idle", "count_*"]
+name = ["hdr_ready"]
+modes = ["func"]
+input_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = ["grant_ready", "rel_valid", "rel_page*", "desc_valid", "desc_data*", "port_idle", "count_*"]
 modes = ["func"]
 output_ns = [0.0, 0.12]
+
+[[timing.port]]
+name = ["hdr_valid", "hdr_data*", "hdr_last", "hdr_bytes*", "hdr_seq*"]
+modes = ["func"]
+output_ns = [0.0, 0.55]
 
 [[timing.port]]
 name = ["wr_valid", "wr_addr*", "wr_data*"]
@@ -62,6 +72,58 @@ model = ["macros/fakeram7_256x256.sv"]
 name = "fakeram7_256x32"
 model = ["macros/fakeram7_256x32.sv"]
 
+# The capture flops are clocked ahead of the other lane registers on
+# purpose, by about 70 ps at SS.
+[[timing.offset]]
+name = ["u_capture.*"]
+reason = "the capture flops hang on a short branch of their own behind the lane clock mux, so that hold at the lane pins is met, as the design review's case R11 asks"
+
+# Scan and its lockup latches come after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by location after global placement; the RTL and the synthesized netlist tie scan_out low and leave scan_in unread"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another"
+
+# Crossings between the lane clock and core_clk
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+reason = "a chain of lane registers ends on its scan_out pin, which carries shift data alone; in functional mode the top reads no scan_out"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.write_gray"]
+reason = "the FIFO's write pointer, in a cyclic Gray code, into core_clk through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.entry"]
+reason = "FIFO entries, read only once the synchronised write pointer shows them written"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n"]
+to = ["u_fifo.u_core_reset_sync.stage1"]
+reason = "the core-in-reset level into the lane through two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane_reset_sync.stage2"]
+reason = "the lane-in-reset level into core_clk through two flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n"]
+reason = "the lane reset, asserted at any time and released through the lane's reset synchroniser"
+
 [files]
 synth = "build/ipw_port/1_synth.v"
-def = "build/ipw_port/7_detail_place.def"
+def = "build/ipw_port/10_route.def"
+gds = "build/ipw_port/ipw_port.gds"

@@ -16,13 +16,46 @@ proc set_layout_rules {} {
   set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 }
 
-proc open_stage {odb} {
-  foreach lib $::env(LIB_FILES) {
-    read_liberty $lib
+# With corners, the slow one takes LIB_FILES and the fast one FAST_LIB_FILES.
+proc read_corner_libraries {corners} {
+  if {[llength $corners] == 0} {
+    foreach lib $::env(LIB_FILES) {
+      read_liberty $lib
+    }
+    return
   }
+  define_corners {*}$corners
+  foreach corner $corners {
+    set files [expr {$corner eq "fast" ? $::env(FAST_LIB_FILES) : $::env(LIB_FILES)}]
+    foreach lib $files {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# After the clock tree the SDC takes its port budgets from the tree's mean
+# arrival, so it is read with clock_tree_built set.
+proc open_stage {odb {corners {}} {tree_built 0}} {
+  read_corner_libraries $corners
   read_db $odb
+  set ::clock_tree_built $tree_built
+  set_mode func
   read_sdc $::env(SDC_FILE)
   set_layout_rules
+}
+
+# Shift mode beside the functional one, at both corners, so that repair sees
+# the hold of the shift paths too. Its scenes stand before its constraints
+# are read, so that its port budgets find the tree's mean arrival.
+proc add_shift_mode {estimate} {
+  set_mode shift
+  define_scene shift_slow -mode shift -liberty $::env(LIB_FILES)
+  define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
+  read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics $estimate
+  set_mode func
+  set_propagated_clock [all_clocks]
 }
 
 proc save_stage {name} {
@@ -46,4 +79,18 @@ proc design_areas {} {
     }
   }
   return [list $cells $macros]
+}
+
+# Setup and hold at each corner of the session, one line each
+proc report_corner_slack {stage corners} {
+  foreach scene {shift_slow shift_fast} {
+    if {$scene in [lmap item [sta::scenes] {$item name}]} {
+      lappend corners $scene
+    }
+  }
+  foreach corner $corners {
+    puts [format "%s %s: setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f" $stage $corner \
+            [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+            [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+  }
 }

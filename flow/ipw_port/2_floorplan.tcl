@@ -51,7 +51,10 @@ set core_top [expr {$margin + $core_height}]
 
 # Staging RAMs
 # A row along the south edge of the east half, unflipped so that the pins
-# (all on the west edge, M4) face the shifter. Each RAM has a routing
+# (all on the west edge, M4) face the shifter. The placer moves each RAM
+# onto the M4 track grid, a few tens of nanometres off the core edge;
+# placed exactly there, no M4 pin met a track and the router found no way
+# into them. Each RAM has a routing
 # channel on its west side for its 208 signal pins and hold buffers.
 set rams {}
 foreach inst [$block getInsts] {
@@ -77,7 +80,7 @@ if {$ram_height + $::env(RAM_HALO) + 10 > $core_height} {
 set ram_spans {}
 foreach name $rams index {0 1 2 3} {
   set x [expr {round(($ram_row_left + $index * $ram_pitch) / $site_width) * $site_width}]
-  place_macro -macro_name $name -location [list $x $core_bottom] -orientation R0 -exact
+  place_macro -macro_name $name -location [list $x $core_bottom] -orientation R0
   lappend ram_spans [list $x [expr {$x + $ram_width}]]
 }
 
@@ -124,41 +127,5 @@ set group [odb::dbGroup_create $region capture_column]
 foreach inst $capture_flops {
   $group addInst $inst
 }
-
-# Pins
-# West: the lane. East: header, descriptor, grant, release, status,
-# configuration, slot and scan pins, with core_clk in the middle where the
-# top's tree arrives. South, east part: the bank-write bus, between and beside
-# the RAMs on the vertical layer.
-proc port_names {patterns} {
-  set names {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$bterm getName]]} {
-        lappend names [$bterm getName]
-        break
-      }
-    }
-  }
-  return $names
-}
-set core_middle [expr {($core_bottom + $core_top) / 2}]
-place_pin -pin_name core_clk -layer M6 -location [list $die_width $core_middle] -force_to_die_boundary
-place_pin -pin_name rx_clk -layer M6 -location [list 0 $core_middle] -force_to_die_boundary
-
-set west_ports [port_names {rx_rst_n rx_data* rx_ctl*}]
-set east_ports [port_names {core_rst_n port_en page_512 wr_pair* grant_* rel_* hdr_* desc_* port_idle count_* scan_*}]
-set south_ports [port_names {wr_valid wr_addr* wr_data*}]
-set_io_pin_constraint -pin_names $west_ports -region left:*
-set_io_pin_constraint -pin_names $east_ports -region right:*
-set south_start [expr {[lindex $ram_spans 0 0] - $::env(RAM_CHANNEL)}]
-set_io_pin_constraint -pin_names $south_ports -region bottom:$south_start-[expr {$core_right - 1}]
-
-set excluded {}
-foreach span $ram_spans {
-  lappend excluded -exclude bottom:[lindex $span 0]-[lindex $span 1]
-}
-place_pins -hor_layers $::env(PIN_LAYERS_HORIZONTAL) -ver_layers $::env(PIN_LAYERS_VERTICAL) \
-  -min_distance 1 -min_distance_in_tracks {*}$excluded
 
 save_stage 2_floorplan

@@ -42,4 +42,102 @@ add_pdn_connect -grid staging_rams -layers {M5 M6}
 
 pdngen
 
+# Pins
+# West: the lane. East: header, descriptor, grant, release, status,
+# configuration, slot and scan pins, with core_clk in the middle where the
+# top's tree arrives. South, east part: the bank-write bus, between and beside
+# the RAMs on the vertical layer. Pins are placed once the grid stands, and
+# keep off every stretch of edge that an M6 strap touches: 26 lane pins
+# placed before the grid had no way in.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+proc um {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+proc port_names {patterns} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend names [$bterm getName]
+        break
+      }
+    }
+  }
+  return $names
+}
+
+# Edge stretches under the straps, widened by a track on each side
+set pitch 0.064
+set strap_spans {west {} east {}}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "M6"} continue
+      set low [expr {[um [$box yMin]] - $pitch}]
+      set high [expr {[um [$box yMax]] + $pitch}]
+      if {[$box xMin] <= [$die xMin]} {
+        dict lappend strap_spans west [list $low $high]
+      }
+      if {[$box xMax] >= [$die xMax]} {
+        dict lappend strap_spans east [list $low $high]
+      }
+    }
+  }
+}
+
+# A clock pin goes to the middle of the free stretch nearest the core's middle.
+proc free_middle {spans middle} {
+  set best ""
+  set edges [lsort -real -index 0 $spans]
+  for {set i 0} {$i < [llength $edges] - 1} {incr i} {
+    set low [lindex $edges $i 1]
+    set high [lindex $edges [expr {$i + 1}] 0]
+    if {$high <= $low} continue
+    set centre [expr {($low + $high) / 2}]
+    if {$best eq "" || abs($centre - $middle) < abs($best - $middle)} {
+      set best $centre
+    }
+  }
+  return $best
+}
+set core_middle [expr {([um [$core yMin]] + [um [$core yMax]]) / 2}]
+place_pin -pin_name core_clk -layer M6 -force_to_die_boundary \
+  -location [list [um [$die xMax]] [free_middle [dict get $strap_spans east] $core_middle]]
+place_pin -pin_name rx_clk -layer M6 -force_to_die_boundary \
+  -location [list 0 [free_middle [dict get $strap_spans west] $core_middle]]
+
+set ram_spans {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend ram_spans [list [um [$box xMin]] [um [$box xMax]]]
+  }
+}
+set ram_spans [lsort -real -index 0 $ram_spans]
+
+set west_ports [port_names {rx_rst_n rx_data* rx_ctl*}]
+set east_ports [port_names {core_rst_n port_en page_512 wr_pair* grant_* rel_* hdr_* desc_* port_idle count_* scan_*}]
+set south_ports [port_names {wr_valid wr_addr* wr_data*}]
+set_io_pin_constraint -pin_names $west_ports -region left:*
+set_io_pin_constraint -pin_names $east_ports -region right:*
+set south_start [expr {[lindex $ram_spans 0 0] - $::env(RAM_CHANNEL)}]
+set_io_pin_constraint -pin_names $south_ports -region bottom:$south_start-[expr {[um [$core xMax]] - 1}]
+
+set excluded {}
+foreach span $ram_spans {
+  lappend excluded -exclude bottom:[lindex $span 0]-[lindex $span 1]
+}
+foreach {edge side} {west left east right} {
+  foreach span [dict get $strap_spans $edge] {
+    lappend excluded -exclude $side:[format %.3f [lindex $span 0]]-[format %.3f [lindex $span 1]]
+  }
+}
+place_pins -hor_layers $::env(PIN_LAYERS_HORIZONTAL) -ver_layers $::env(PIN_LAYERS_VERTICAL) \
+  -min_distance 1 -min_distance_in_tracks {*}$excluded
+
 save_stage 3_pdn
