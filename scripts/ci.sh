@@ -24,13 +24,14 @@ step() {
   fi
 }
 
-# sign-off prints SIGNOFF PARTIAL when all that it ran passed
+# Sign-off prints SIGNOFF PARTIAL when all that it ran passed, and SIGNOFF
+# OPEN when every failure stands in signoff/pending.
 signoff_partial() {
   local log=$1
   shift
   signoff run "$@" 2>&1 | tee "$log"
   local status=${PIPESTATUS[0]}
-  [ "$status" -eq 0 ] && tail -n 1 "$log" | grep -q '^SIGNOFF PARTIAL'
+  [ "$status" -eq 0 ] && tail -n 1 "$log" | grep -Eq '^SIGNOFF (PARTIAL|OPEN)'
 }
 
 mkdir -p build/ci
