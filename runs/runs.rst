@@ -48,3 +48,23 @@ reaches the stage that measures them.
      - not run
      - 21,700 (synthesis)
      - top_first_placement
+   * - P3
+     - ipw_port
+     - detailed placement
+     - -9.4
+     - -0.184
+     - not run
+     - not run
+     - not run
+     - not read
+     - port_back_end (header budget 550 ps)
+   * - PJ
+     - ipw_port
+     - GDS, sign-off timing
+     - -13.5 (sign-off)
+     - -0.170 (router)
+     - +12.0 (FF, sign-off)
+     - 1 gcell edge, free tracks
+     - 0
+     - 8,475
+     - port_back_end
