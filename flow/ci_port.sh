@@ -60,9 +60,12 @@ grep -q 'FAIL  8 chains' "$dir/logs/check_floorplan_broken_chain.log" \
 echo "PASS  a broken scan chain fails the floorplan check"
 
 # a misspelled port and an output left without a delay
-sed -e 's/hdr_ready desc_ready/hdr_ready desc_readyy/' \
+sed -e 's/rel_ready desc_ready/rel_ready desc_readyy/' \
     -e 's/ port_idle count_pkt/ count_pkt/' \
   constraints/ipw_port.func.sdc > "$faults/broken.func.sdc"
+if ! grep -q 'desc_readyy' "$faults/broken.func.sdc" || grep -q ' port_idle count_pkt' "$faults/broken.func.sdc"; then
+  echo "FAIL  the planted constraint faults could not be made"; exit 1
+fi
 if run_make port-constraints PORT_CHECK_SDC_FUNC="$faults/broken.func.sdc" > /dev/null 2>&1; then
   echo "FAIL  the constraint check passed a broken SDC"; exit 1
 fi

@@ -33,6 +33,12 @@ TOP_SYNTH_ENV = SYNTH_TOP=ipw_top \
 TOP_SIGNAL_LAYERS = M2-M7
 TOP_CLOCK_LAYERS = M4-M7
 
+# Placement estimates price signal wires as M4 and M5. The kit's own value
+# is a mean of small flat blocks, most of whose wire lies on M2 and M3, and
+# at 32 ohm/um it made every long bus here a chain of small buffers some
+# 40 um apart at over 1 ps/um. The top's long wires run on M4 to M7.
+TOP_WIRE_LAYERS = M4 M5
+
 # Placement
 TOP_PLACE_DENSITY = 0.6
 TOP_DONT_USE = $(PORT_DONT_USE)
@@ -43,7 +49,7 @@ TOP_PNR_ENV = DESIGN=ipw_top RESULTS=$(TOP_DIR) REPORTS=$(TOP_REPORTS) \
   LIB_FILES="$(TOP_LIBS)" SDC_FILE=$(TOP_SDC) \
   DONT_USE_CELLS="$(TOP_DONT_USE)" \
   SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
-  PLACE_DENSITY=$(TOP_PLACE_DENSITY)
+  WIRE_LAYERS="$(TOP_WIRE_LAYERS)" PLACE_DENSITY=$(TOP_PLACE_DENSITY)
 
 TOP_SETTINGS = $(TOP_PNR_ENV) THREADS=$(THREADS) $(PNR_VERSION)
 TOP_SCRIPTS = flow/common/stage.tcl flow/ipw_top/outline.tcl $(TOP_SDC)
@@ -57,7 +63,7 @@ TOP_CHECK_DEF ?= $(TOP_DIR)/8_detail_place.def
 OPENROAD ?= openroad
 TOP_IMAGE = doc/images/ipw_top_placed.png
 
-.PHONY: top-views top-synth top-floorplan top-place top top-report top-check top-image clean-top
+.PHONY: top-check-floorplan top-views top-synth top-floorplan top-place top top-report top-check top-image clean-top
 top-views: $(TOP_PORT_LEF)
 top-synth: $(TOP_DIR)/1_synth.v
 top-floorplan: $(TOP_DIR)/5_pin_place.odb
@@ -124,3 +130,9 @@ top-image: $(TOP_DIR)/8_detail_place.odb
 
 clean-top:
 	rm -rf $(TOP_DIR)/[1-9]_* $(TOP_DIR)/ipw_port.* $(TOP_LOGS) $(TOP_REPORTS)
+
+# The same check on the floorplan alone, before placement (CI)
+TOP_FLOORPLAN_DEF ?= $(TOP_DIR)/5_pin_place.def
+top-check-floorplan: $(TOP_DIR)/5_pin_place.odb
+	$(call layout_stage,$(TOP_CHECK_ENV) CHECK_DEF=$(TOP_FLOORPLAN_DEF),flow/ipw_top/check_floorplan.tcl,$(TOP_LOGS)/check_floorplan_$(notdir $(basename $(TOP_FLOORPLAN_DEF))).log)
+	@grep -E '^(PASS|FAIL)' $(TOP_LOGS)/check_floorplan_$(notdir $(basename $(TOP_FLOORPLAN_DEF))).log
