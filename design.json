@@ -137,7 +137,8 @@
   "macros": [
     "fakeram7_256x256",
     "fakeram7_256x32",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "ipw_port"
   ],
   "platform": "asap7",
   "flow": {

@@ -129,13 +129,12 @@ for {set lane 0} {$lane < 8} {incr lane} {
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk$lane]
 }
 
-# The lane FIFOs lie inside the partitions, so the crossings from the
-# lanes into the core exist only where the partitions are read flat. Their
-# Gray-coded pointers and data keep a datapath-only bound of one core
+# The lanes cross into the core inside the partitions: read flat, through
+# the FIFOs' Gray-coded pointers and data; read by the partitions' timing
+# views, through the scan chains that end on a lane register and leave by
+# a core-timed scan_out pin. Either keeps a datapath-only bound of one core
 # period and no hold check, for the same reason.
-if {[llength [get_cells -quiet u_port0/*]]} {
-  for {set lane 0} {$lane < 8} {incr lane} {
-    set_max_delay 941.18 -ignore_clock_latency -from [get_clocks rx_clk$lane] -to [get_clocks core_clk]
-    set_false_path -hold -from [get_clocks rx_clk$lane] -to [get_clocks core_clk]
-  }
+for {set lane 0} {$lane < 8} {incr lane} {
+  set_max_delay 941.18 -ignore_clock_latency -from [get_clocks rx_clk$lane] -to [get_clocks core_clk]
+  set_false_path -hold -from [get_clocks rx_clk$lane] -to [get_clocks core_clk]
 }

@@ -9,6 +9,11 @@ set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 # mode: the muxes pass scan_clk, reset synchronisers are held inactive and clock gates are open
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
+# The lane clocks are held low while the chains shift. The lane clock muxes
+# pass scan_clk, so this changes no path when the partitions are read flat,
+# but their timing views, written in functional mode, show rx_clk as a
+# register clock, which would otherwise have no clock in this mode.
+set_case_analysis 0 [get_ports rx_clk*]
 
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95

@@ -27,3 +27,10 @@ name = "fakeregfile_64x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
 model = ["macros/fakeregfile_64x64.sv"]
+
+# The port partition, hardened once and placed eight times
+[[macro]]
+name = "ipw_port"
+lef = "build/ipw_port/views/ipw_port.lef"
+gds = "build/ipw_port/ipw_port.gds"
+lib = { slow = "build/ipw_port/views/ipw_port_ss.lib", typical = "build/ipw_port/views/ipw_port_tt.lib", fast = "build/ipw_port/views/ipw_port_ff.lib" }

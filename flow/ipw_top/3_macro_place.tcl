@@ -85,20 +85,29 @@ set frees [lmap inst $lists { expr {[string match *link* [$inst getName]] ? [con
 if {[llength $links] != 4 || [llength $frees] != 2} {
   error "expected 4 link banks and 2 free lists, found [llength $links] and [llength $frees]"
 }
-set list_height [expr {double([[[lindex $lists 0] getMaster] getHeight]) / $dbu}]
-set x [expr {$notch_x + 36.0}]
+
+# Lying down, an SRAM's supply pins are M4 lines 0.768 um apart, which the
+# M5 straps (5.4 um pitch) meet at some offsets only, and a shift of 1 um
+# left a free list's VSS unconnected. Each SRAM therefore stands at the
+# same offset from the strap grid, one that connects both supplies.
+set list_length [expr {double([[[lindex $lists 0] getMaster] getHeight]) / $dbu}]
+set strap_pitch 5.4
+set strap_phase 5.022
+set step [expr {$strap_pitch * ceil(($list_length + 4.0) / $strap_pitch)}]
+set x [expr {$strap_phase + $strap_pitch * ceil(($notch_x + 36.0 - $strap_phase) / $strap_pitch)}]
 foreach inst [concat $frees $links] {
-  place $inst [expr {round($x / 0.054) * 0.054}] [on_rows 2.0] R270
-  set x [expr {$x + $list_height + 4.0}]
+  place $inst $x [on_rows 2.0] R270
+  set x [expr {$x + $step}]
 }
 
-# Fences for the registers of the units that the data flow pins to an
-# edge: the read channels at the east edge beside their own pins, and the
-# write muxes' input registers at the west end of the banks. The muxes'
-# output registers stay free, so that they settle between mux and pair.
-# Synthesis keeps only the registers' names, so the logic between them
-# follows freely.
-proc fence {name prefix x0 y0 x1 y1 {except ""}} {
+# Fences for the registers that the data flow pins to one place: each read
+# channel's at the east edge beside its own pins, and each lane's control
+# pipeline beside its partition's control pins. Synthesis keeps only the
+# registers' names, so the logic between them is placed freely. The write
+# muxes have no register at their inputs, and their output registers stay
+# free to settle between mux and pair; a fence of registers alone in the
+# write-mux zone would push the muxes themselves out of it.
+proc fence {name prefix x0 y0 x1 y1} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set region [odb::dbRegion_create $block $name]
@@ -108,7 +117,7 @@ proc fence {name prefix x0 y0 x1 y1 {except ""}} {
   set count 0
   foreach inst [$block getInsts] {
     set name_plain [string map {\\ {}} [$inst getName]]
-    if {[string first $prefix $name_plain] == 0 && ($except eq "" || [string first $except $name_plain] != 0)} {
+    if {[string first $prefix $name_plain] == 0} {
       $group addInst $inst
       incr count
     }
@@ -125,7 +134,16 @@ for {set channel 0} {$channel < 8} {incr channel} {
   fence read_channel$channel "gen_pair\[$channel\].u_rd_chan." \
     [expr {$width - 40.0}] [expr {$top - $channel_span}] $width $top
 }
-fence write_muxes "u_slot_alloc." $notch_x $strip_top [expr {$notch_x + $write_mux_width}] $notch_y "u_slot_alloc.pair_"
+
+# control pins of the partition, 35 to 47 um up its east edge
+set port_width [expr {double([$port_master getWidth]) / $dbu}]
+set pipe_x [expr {$port_x + $port_width + 1.0}]
+foreach inst $ports {
+  set lane [lindex [indices $inst] end]
+  set lane_y [expr {[lindex [$inst getLocation] 1] / double($dbu)}]
+  fence port_pipe$lane "gen_pipe\[$lane\].u_port_pipe." \
+    $pipe_x [expr {$lane_y + 35.0}] [expr {$pipe_x + 6.0}] [expr {$lane_y + 47.0}]
+}
 
 # taps; no rows within 2 um of a macro
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \

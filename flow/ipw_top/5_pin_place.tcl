@@ -1,4 +1,4 @@
-# Pins of ipw_top: lanes west, header copies at the notch corner, read channels east, the rest south
+# Pins of ipw_top: lanes west, header copies on the notch's west edge, read channels east, the rest south
 source $::env(FLOW_DIR)/common/stage.tcl
 source $::env(FLOW_DIR)/ipw_top/outline.tcl
 open_stage $::env(RESULTS)/4_pdn.odb
@@ -104,9 +104,11 @@ proc bus {pattern} {
   lsort -dictionary [lmap port [get_ports $pattern] { get_full_name $port }]
 }
 
+# The ready input has the least time for wire, so it and the other
+# controls come first, at the lower end of the lane's stretch.
 proc header_ports {lane} {
-  concat [bus hdr${lane}_data*] [bus hdr${lane}_bytes*] [bus hdr${lane}_seq*] \
-    [list hdr${lane}_last hdr${lane}_valid hdr${lane}_ready]
+  concat [list hdr${lane}_ready hdr${lane}_valid hdr${lane}_last] [bus hdr${lane}_bytes*] \
+    [bus hdr${lane}_seq*] [bus hdr${lane}_data*]
 }
 
 proc partition_box {lane} {
@@ -142,12 +144,13 @@ for {set lane 0} {$lane < 8} {incr lane} {
   spread $ports west [expr {$y0 + 0.5}] [expr {$y1 - 0.5}] {M4 M6}
 }
 
-# Header copies: all on the notch's west edge, 37 um a lane, lanes 4 to 7
-# from the corner up and lanes 3 to 0 above them, so that the lanes from
-# the south turn east along the whole edge and not all at the corner.
+# Header copies: all on the notch's west edge, 37 um a lane, in lane order
+# from the corner up, lane 7 first. Each lane then turns east in the order
+# in which it comes up the spine, so that no lane crosses another, and the
+# southmost lane, whose wires are the longest, gets the slot at the corner.
 set lane_span [expr {($height - $notch_y - 4.0) / 8}]
 set slot 0
-foreach lane {4 5 6 7 3 2 1 0} {
+foreach lane {7 6 5 4 3 2 1 0} {
   set from [expr {$notch_y + 2.0 + $slot * $lane_span}]
   spread [header_ports $lane] notch_west $from [expr {$from + $lane_span}] {M4 M6}
   incr slot

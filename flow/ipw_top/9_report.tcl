@@ -1,6 +1,7 @@
 # Timing and congestion of the placed ipw_top
 source $::env(FLOW_DIR)/common/stage.tcl
 open_stage $::env(RESULTS)/8_detail_place.odb
+set_wire_rc -signal -layers $::env(WIRE_LAYERS)
 set reports $::env(REPORTS)
 
 # timing at placement, clocks still ideal
@@ -19,3 +20,4 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_checks -path_delay max -group_path_count 5 -format full -fields {fanout capacitance slew} -digits 1 > $reports/9_setup_paths_routed.rpt
+report_failing_paths -format tsv -file $reports/9_failing_paths_routed.tsv

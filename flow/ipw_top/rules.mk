@@ -33,10 +33,10 @@ TOP_SYNTH_ENV = SYNTH_TOP=ipw_top \
 TOP_SIGNAL_LAYERS = M2-M7
 TOP_CLOCK_LAYERS = M4-M7
 
-# Placement estimates price signal wires as M4 and M5. The kit's own value
-# is a mean of small flat blocks, most of whose wire lies on M2 and M3, and
-# at 32 ohm/um it made every long bus here a chain of small buffers some
-# 40 um apart at over 1 ps/um. The top's long wires run on M4 to M7.
+# Placement estimates price signal wires as M4 and M5, on which the top's
+# long buses run, with M6 and M7. The kit's own value (32 ohm/um) is a mean
+# of small flat blocks whose wire lies mostly on M2 and M3, and it priced a
+# 180 um wire at 94 ps where M4 and M5 give 60.
 TOP_WIRE_LAYERS = M4 M5
 
 # Placement
