@@ -68,3 +68,33 @@ reaches the stage that measures them.
      - 0
      - 8,475
      - port_back_end
+   * - R1
+     - ipw_top
+     - detailed placement, trial global route
+     - -653.0
+     - -304.7
+     - not run
+     - not read
+     - not run
+     - 56,774 cells (synthesis)
+     - top_rework
+   * - R2
+     - ipw_top
+     - detailed placement, trial global route
+     - -460.4
+     - -25.0
+     - not run
+     - 2 gcell edges
+     - not run
+     - not read
+     - top_rework
+   * - R3
+     - ipw_top
+     - detailed placement, trial global route
+     - -453.1
+     - -25.8
+     - not run
+     - 1 gcell edge
+     - not run
+     - not read
+     - top_rework

@@ -1,0 +1,64 @@
+Top, after the RTL rework
+=========================
+
+The top's RTL was reworked for size and timing (no header registers, one
+write register per pair, read data slots that double as the pair output
+register, registered partition signals and reset tree). Its synthesis fell
+from 142,614 cells with 38,843 flops to 56,774 cells with 18,229 flops, under
+the 60,000 cells that the specification's planned size allows.
+
+The first placement of the new RTL reported WNS -653 ps. Three causes were
+found in the flow, not the RTL:
+
+* Placement estimates priced every signal wire at the kit's value for small
+  flat blocks, 32 ohm/um, a mean over wires that lie mostly on M2 and M3. A
+  183 um wire cost 94 ps. Pricing signal wires on M4 and M5, where the top's
+  long buses run, gives 60 ps.
+* Repair gave up early (RSZ-9960), because the partition's abstract was stale
+  (583 ps of setup at ``hdr_ready``) and the lanes' crossing through the
+  partitions' scan outputs had no bound. It left slew-fix chains of small
+  buffers 40 to 50 um apart at 1 to 2 ps/um. The abstract was rebuilt, the
+  crossing bounded in the top's SDC, and repair allowed to close what it can
+  reach.
+* The old write-mux fence held 48 flops of the new rotation in a 54 x 208 um
+  exclusive zone, which pushed the rotation muxes into the spine, where paths
+  detoured three to nine times their length. It was removed, and each lane's
+  control registers were fenced beside its partition instead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Placement WNS / TNS
+     - Global route WNS / TNS
+   * - R1
+     - new RTL, old flow and abstract
+     - -653.0 ps / -304.7 ns
+     - -835.2 ps / -455.9 ns
+   * - R2
+     - wire estimate, fences, abstract, SDC bound
+     - -460.4 ps / -25.0 ns
+     - -441.7 ps / -72.1 ns
+   * - R3
+     - the same, with the RTL's later timing fixes in progress
+     - -453.1 ps / -25.8 ns
+     - -424.0 ps / -88.4 ns
+
+What is left, by cause:
+
+* Header pass-through of lanes 3 to 7: up to -330 ps at global route. The
+  partition meets its share (``hdr_ready`` setup 355 to 380 ps against 363),
+  but repair buffers lane 7's 300 um ``hdr_ready`` wire with small buffers
+  every 40 um and spends 275 ps, where about 120 ps is reachable. A repeater
+  plan for these 1,100 nets, or a register stage in the top for lanes 4 to 7,
+  is the next step.
+* Scan pins: the partitions' chain pins sit on the south edge, 480 to 770 um
+  from lanes 0 to 4, and miss by up to 424 ps in functional mode, where they
+  carry 30% of the period. They also cause the congestion peak (145%) over
+  partition 5.
+* RTL: the write rotation's select has a very large fan-out (-213 ps), and a
+  few write, counter and read-return paths miss by 8 to 75 ps.
+
+The trial global route left one gcell edge over capacity, at the notch
+corner. Hold, clock trees and routing of the top were not run.
