@@ -275,12 +275,13 @@ the spine because the partitions' releases and idle flags end there. Standing
 upright they walled off M1 to M4 across most of the strip, and the global
 route overflowed there. No row lies within 2 um of a macro.
 
-The registers of two units are fenced to the zones that the data flow gives
+Two groups of registers are fenced to the zones that the data flow gives
 them: each read channel's registers to the 40 um at the east edge beside its
-own pins, and the write muxes' input registers to the write-mux zone. The
-muxes' output registers stay free, so that the placer can draw them toward
-their pairs. Synthesis keeps only the names of registers, so the logic
-between them is placed freely.
+own pins, and each lane's control registers (grant, release, descriptor
+ready, enable and page size) to a small zone beside its partition's control
+pins. The write rotation and the pair registers are placed freely, so that
+the placer can draw each pair's register toward its banks. Synthesis keeps
+only the names of registers, so the logic between them is placed freely.
 
 The partitions sit at the west edge in lane order, lane 0 at the north, so
 each lane's 268 receive pins face the capture flops of their own partition.
@@ -303,8 +304,8 @@ wire crosses the banks.
      - M4, M6
      - 2,144
    * - ``hdr{p}*``
-     - notch west edge, 37 um a lane: lanes 4 to 7 from the corner up, then
-       lanes 3 to 0
+     - notch west edge, 37 um a lane: lanes 7, 6, 5 and 4 from the corner
+       up, then lanes 3 to 0, each lane's ready, valid and last first
      - M4, M6
      - 2,176
    * - ``rd{k}*``
