@@ -51,8 +51,8 @@ module bank_pair (
   logic [1:0]         queue_push;
   logic [1:0]         queue_busy;
   logic [ENTRY_W-1:0] queue_head [2];
-  logic [3:0]         head_distance [2];
-  logic [2:0]         window;
+  logic [3:0]         near_tag [5];
+  logic [4:0]         window_open;
   logic [1:0]         issue;
 
   logic [1:0]         bank_enable;
@@ -127,13 +127,27 @@ module bank_pair (
   // the one after it leaves next cycle if it is ready too.
   assign head_ready   = slot_valid[head_slot];
   assign second_ready = slot_valid[slot_after(head_slot)];
-  assign window       = 3'(SLOTS) + 3'(head_ready) + 3'(head_ready & second_ready);
 
-  // issue
+  // A read may issue when its tag is one of the next few after the head.
+  // The tags of that window come from the head tag alone, so the queue head
+  // only meets equality compares on its way to the bank enable.
+  always_comb begin
+    near_tag[0] = head_tag;
+    for (int j = 1; j < 5; j++) begin
+      near_tag[j] = tag_after(near_tag[j - 1]);
+    end
+  end
+
+  assign window_open = {head_ready & second_ready, head_ready, 3'b111};
+
   for (genvar b = 0; b < 2; b++) begin : gen_issue
-    assign head_distance[b] = 4'((queue_head[b][ENTRY_W-1 -: 4] >= head_tag) ? {1'b0, queue_head[b][ENTRY_W-1 -: 4]} - {1'b0, head_tag}
-                                                                              : {1'b0, queue_head[b][ENTRY_W-1 -: 4]} + 5'(TAGS) - {1'b0, head_tag});
-    assign issue[b]         = queue_busy[b] & ~write_bank[b] & ({1'b0, head_distance[b]} < {2'b00, window});
+    logic [4:0] near;
+
+    for (genvar j = 0; j < 5; j++) begin : gen_near
+      assign near[j] = queue_head[b][ENTRY_W-1 -: 4] == near_tag[j];
+    end
+
+    assign issue[b] = queue_busy[b] & ~write_bank[b] & ((near & window_open) != 5'd0);
   end
 
   // banks
@@ -168,16 +182,18 @@ module bank_pair (
     end
   end
 
-  // reads in flight
+  // Reads in flight. The same flops return the read channel's credits, so
+  // that they stay beside the issue logic and the wire to the east edge
+  // starts at a flop.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_valid_q <= '0;
-      issued       <= '0;
     end else begin
       read_valid_q <= issue;
-      issued       <= issue;
     end
   end
+
+  assign issued = read_valid_q;
 
   always_ff @(posedge clk) begin
     read_slot_q[0] <= slot_of(queue_head[0][ENTRY_W-1 -: 4]);

@@ -20,6 +20,7 @@ module free_half
   input  logic              pop,
   output logic              head_valid,
   output logic [PAGE_W-1:0] head_page,
+  output logic              head_row_bit,
   output logic              near_full
 );
 
@@ -46,6 +47,7 @@ module free_half
   logic [PAGE_W-1:0] incoming [4];
   logic [PAGE_W-1:0] fill_page [2];
   logic [PAGE_W-1:0] spill_page [2];
+  logic [1:0]        front_bit;
 
   logic              ram_enable;
   logic              ram_write;
@@ -128,6 +130,23 @@ module free_half
     end
   end
 
+  // Bit 1 of the next head page, a cycle ahead, so that the page manager
+  // knows the link bank of the page it takes without waiting for the head.
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      front_bit[i] = entry[i][1];
+      if (4'(i) < kept) begin
+        front_bit[i] = pop_q ? entry[i + 1][1] : entry[i][1];
+      end else if (4'(i) - kept < 4'(in_count)) begin
+        front_bit[i] = incoming[2'(4'(i) - kept)][1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_row_bit <= pop ? front_bit[1] : front_bit[0];
+  end
+
   // state
   always_ff @(posedge clk) begin
     if (!rst_n || init) begin
@@ -167,6 +186,8 @@ module free_half
         else $error("free_half: queue overflow");
       assert (!(pop_q && count == 4'd0))
         else $error("free_half: pop from an empty queue");
+      assert (!head_valid || head_row_bit == head_page[1])
+        else $error("free_half: head look-ahead out of step");
     end
   end
 

@@ -2,8 +2,10 @@
 // Link writes from the page manager queue per bank and drain whenever the
 // read leaves their bank free. The head read issues at once, so the port
 // takes a read every cycle, but it yields one cycle to a bank whose queue
-// holds two writes or more. With 512 B pages every link lies in bank 0, so
-// there it yields up to two cycles to any queued write. A read of an entry
+// holds two writes or more, and two cycles to one that holds three, because
+// the page manager makes no pair while a queue it needs is that full. With
+// 512 B pages every link lies in bank 0, so there it yields up to two cycles
+// to any queued write. A read of an entry
 // that still has a write queued gets that write's data, so every write
 // still goes first.
 module link_store
@@ -152,7 +154,7 @@ module link_store
       end
     end
     read_yield   = (queue_count[read_bank] >= (page_512 ? 3'd1 : 3'd2)) & ~read_same_entry &
-                   (read_wait < (page_512 ? 2'd2 : 2'd1));
+                   (read_wait < ((page_512 || queue_count[read_bank] >= 3'd3) ? 2'd2 : 2'd1));
     read_issue   = (read_count != 2'd0) & ~read_yield;
     for (int b = 0; b < 4; b++) begin
       write_issue[b] = (queue_count[b] != 3'd0) & ~(read_issue & ~read_same_entry & (read_bank == 2'(b)));

@@ -66,7 +66,15 @@ module page_mgr
   logic                    return_internal;
   logic [1:0]              return_legal;
   logic [1:0]              return_offered;
-  logic [1:0]              return_accept;
+  logic [31:0]             return_row [2];
+  logic [1:0]              return_pushed;
+  logic [1:0]              check_valid;
+  logic [PAGE_W-1:0]       check_page [2];
+  logic                    check_internal;
+  logic [1:0]              check_good;
+  logic [31:0]             check_row [2];
+  logic                    check_same;
+  logic [1:0]              check_accept;
   logic [1:0]              push_valid_q;
   logic [PAGE_W-1:0]       push_page_q [2];
   logic [1:0]              half_push [2];
@@ -101,6 +109,7 @@ module page_mgr
   // halves
   logic [1:0]              half_head_valid;
   logic [PAGE_W-1:0]       half_head [2];
+  logic [1:0]              half_head_bit;
   logic                    pop;
 
   // offers and chains
@@ -135,9 +144,14 @@ module page_mgr
   logic [3:0]              done_tag_q [4];
 
   // preparation
-  logic [2:0]              prep_pointer;
+  logic [NUM_PORTS-1:0]    prep_mask;
   logic                    select_valid;
+  logic [NUM_PORTS-1:0]    select_onehot;
   logic [2:0]              select_port;
+  logic                    select_first_valid;
+  logic                    select_second_valid;
+  logic [PAGE_W-1:0]       select_last_first;
+  logic [PAGE_W-1:0]       select_last_second;
   logic                    prep_valid;
   logic [2:0]              prep_port;
   logic [NUM_PORTS-1:0]    prep_onehot;
@@ -153,6 +167,7 @@ module page_mgr
   logic [LINK_W-1:0]       link_data [3];
   logic [2:0]              link_count [4];
   logic                    link_room;
+  logic [1:0]              new_bank;
 
   function automatic logic half_of(input logic [PAGE_W-1:0] page, input logic big_pages);
     return big_pages ? page[2] : page[0];
@@ -299,12 +314,43 @@ module page_mgr
   always_comb begin
     for (int i = 0; i < 2; i++) begin
       return_legal[i]  = ~page_512 | (return_page[i][1:0] == 2'b00);
-      return_accept[i] = return_valid[i] & return_legal[i] & page_out[return_page[i][9:5]][return_page[i][4:0]] & ~return_offered[i] &
-                         ~(push_valid_q[0] && push_page_q[0] == return_page[i]) &
-                         ~(push_valid_q[1] && push_page_q[1] == return_page[i]);
+      return_row[i]    = page_out[return_page[i][9:5]];
+      return_pushed[i] = (push_valid_q[0] && push_page_q[0] == return_page[i]) ||
+                         (push_valid_q[1] && push_page_q[1] == return_page[i]);
     end
-    if (return_valid[0] && return_page[0] == return_page[1]) begin
-      return_accept[1] = 1'b0;
+  end
+
+  // The check takes two cycles. The first reads the page-out row and looks
+  // at the offers, and the second picks the page's bit from the row and
+  // compares with the returns accepted in between, whose clears the first
+  // could not see yet.
+  always_ff @(posedge clk) begin
+    if (!rst_n || init) begin
+      check_valid    <= '0;
+      check_internal <= 1'b0;
+    end else begin
+      check_valid    <= return_valid;
+      check_internal <= return_internal;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 2; i++) begin
+      check_page[i] <= return_page[i];
+      check_row[i]  <= return_row[i];
+      check_good[i] <= return_legal[i] & ~return_offered[i] & ~return_pushed[i];
+    end
+    check_same <= return_valid[0] & (return_page[0] == return_page[1]);
+  end
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      check_accept[i] = check_valid[i] & check_good[i] & check_row[i][check_page[i][4:0]] &
+                        ~(push_valid_q[0] && push_page_q[0] == check_page[i]) &
+                        ~(push_valid_q[1] && push_page_q[1] == check_page[i]);
+    end
+    if (check_same) begin
+      check_accept[1] = 1'b0;
     end
   end
 
@@ -312,7 +358,7 @@ module page_mgr
     if (!rst_n || init) begin
       refused <= '0;
     end else begin
-      refused <= return_valid & ~return_accept & {2{~return_internal}};
+      refused <= check_valid & ~check_accept & {2{~check_internal}};
     end
   end
 
@@ -320,13 +366,13 @@ module page_mgr
     if (!rst_n || init) begin
       push_valid_q <= '0;
     end else begin
-      push_valid_q <= return_accept;
+      push_valid_q <= check_accept;
     end
   end
 
   always_ff @(posedge clk) begin
-    push_page_q[0] <= return_page[0];
-    push_page_q[1] <= return_page[1];
+    push_page_q[0] <= check_page[0];
+    push_page_q[1] <= check_page[1];
   end
 
   // free list halves
@@ -338,22 +384,22 @@ module page_mgr
     free_half #(
       .HALF (1'(h))
     ) u_half (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .init       (init),
-      .page_512   (page_512),
-      .push_valid (half_push[h]),
-      .push_page  (push_page_q),
-      .pop        (pop),
-      .head_valid (half_head_valid[h]),
-      .head_page  (half_head[h]),
-      .near_full  (half_near_full[h])
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .init         (init),
+      .page_512     (page_512),
+      .push_valid   (half_push[h]),
+      .push_page    (push_page_q),
+      .pop          (pop),
+      .head_valid   (half_head_valid[h]),
+      .head_page    (half_head[h]),
+      .head_row_bit (half_head_bit[h]),
+      .near_full    (half_near_full[h])
     );
   end
 
   // Page-out bits are set and cleared a cycle after the decision, to keep
-  // the bit lookup and the decoders apart. A return of a page accepted in
-  // the cycle before is refused by the compare with the clear in flight.
+  // the bit lookup and the decoders apart.
   always_ff @(posedge clk) begin
     if (!rst_n || init) begin
       set_valid_q <= 1'b0;
@@ -419,38 +465,63 @@ module page_mgr
   // (K, L). A port is not picked while it is being prepared, so K and L are
   // never stale and its spare place is still free when the pair is made. A
   // port that stops asking in between still gets the pair as its offer.
+  // The pick is one-hot, first at or after the pointer, so that it steers
+  // the pages of the last pair without an encoder in between.
   always_comb begin
-    logic [2:0] port;
-    select_valid = 1'b0;
+    logic [NUM_PORTS-1:0] eligible;
+    logic [NUM_PORTS-1:0] above;
+    eligible = want_q & ~spare_busy & ~({NUM_PORTS{prep_valid}} & prep_onehot);
+    above    = eligible & prep_mask;
+    if (above != '0) begin
+      select_onehot = above & (~above + NUM_PORTS'(1));
+    end else begin
+      select_onehot = eligible & (~eligible + NUM_PORTS'(1));
+    end
+    select_valid = eligible != '0;
     select_port  = '0;
-    for (int i = NUM_PORTS - 1; i >= 0; i--) begin
-      port = prep_pointer + 3'(i);
-      if (want_q[port] && !spare_busy[port] && !(prep_valid && prep_port == port)) begin
-        select_valid = 1'b1;
-        select_port  = port;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (select_onehot[p]) begin
+        select_port = select_port | 3'(p);
+      end
+    end
+    select_first_valid  = 1'b0;
+    select_second_valid = 1'b0;
+    select_last_first   = '0;
+    select_last_second  = '0;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (select_onehot[p]) begin
+        select_first_valid  = select_first_valid | (chain_valid[p] & ~first_returned[p]);
+        select_second_valid = select_second_valid | (chain_valid[p] & ~second_returned[p]);
+        select_last_first   = select_last_first | last_first[p];
+        select_last_second  = select_last_second | last_second[p];
       end
     end
   end
 
+  // The pointer is kept as a mask of the ports after the last pick. A port
+  // whose pair could not be made goes first again, or a busy link bank can
+  // starve it while the other ports keep the bank's queue full.
   always_ff @(posedge clk) begin
     if (!rst_n || init) begin
-      prep_valid   <= 1'b0;
-      prep_pointer <= '0;
+      prep_valid <= 1'b0;
+      prep_mask  <= '1;
     end else begin
       prep_valid <= select_valid;
-      if (select_valid) begin
-        prep_pointer <= select_port + 3'd1;
+      if (prep_valid && !prep_fire) begin
+        prep_mask <= ~(prep_onehot - NUM_PORTS'(1));
+      end else if (select_valid) begin
+        prep_mask <= ~(select_onehot | (select_onehot - NUM_PORTS'(1)));
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    prep_port        <= select_port;
-    prep_onehot      <= NUM_PORTS'(1) << select_port;
-    prep_first_valid <= chain_valid[select_port] & ~first_returned[select_port];
-    prep_second_valid <= chain_valid[select_port] & ~second_returned[select_port];
-    prep_last_first  <= last_first[select_port];
-    prep_last_second <= last_second[select_port];
+    prep_port         <= select_port;
+    prep_onehot       <= select_onehot;
+    prep_first_valid  <= select_first_valid;
+    prep_second_valid <= select_second_valid;
+    prep_last_first   <= select_last_first;
+    prep_last_second  <= select_last_second;
   end
 
   // Ports 0 to 3 use the even page first, ports 4 to 7 the odd one. The
@@ -487,12 +558,16 @@ module page_mgr
     link_page[2]  = new_first;
     link_data[2]  = {1'b0, {PAGE_W{1'b0}}, new_second};
 
-    // The room check counts link[N] on every bank, so that it does not
-    // wait for the head of the free list.
+    // The room check takes the bank of link[N] from flops: its low bit is
+    // the half with 128 B pages and 0 with 512 B pages, and its high bit
+    // comes from the free list a cycle ahead.
+    new_bank[0] = ~page_512 & prep_port[2];
+    new_bank[1] = ~page_512 & half_head_bit[prep_port[2]];
     link_room = 1'b1;
     for (int b = 0; b < 4; b++) begin
       if (link_count[b] + 3'(prep_first_valid && prep_last_first[1:0] == 2'(b))
-                        + 3'(prep_second_valid && prep_last_second[1:0] == 2'(b)) > 3'd3) begin
+                        + 3'(prep_second_valid && prep_last_second[1:0] == 2'(b))
+                        + 3'(new_bank == 2'(b)) > 3'd4) begin
         link_room = 1'b0;
       end
     end

@@ -1,9 +1,10 @@
 // Bank slot rotation and write muxes.
 // Port p owns pair (p + t) mod 8 in bank cycle t, so in the cycle before it
-// the write mux of pair k takes the word of port (k - t - 1) mod 8 straight
-// from the port's output flops. The muxes form one rotation in three steps.
-// Their output register is the pair's write register, which drives the two
-// banks, so each port's wr_pair leads its slot by one cycle.
+// the write mux of pair k takes the word of port (k - t - 1) mod 8. The muxes
+// form one rotation in three steps. Their output register is the pair's
+// write register, which drives the two banks. Lanes 0 and 1 bring their words
+// down the spine through a register of their own, so their wr_pair leads by
+// two cycles and that of the other lanes by one.
 module slot_alloc
   import ipw_pkg::*;
 (
@@ -24,6 +25,11 @@ module slot_alloc
 
   localparam int WORD_W = 1 + WORD_ADDR_W + DATA_W;
 
+  // Lanes 0 and 1 are up to 550 um from the write muxes, too far for one
+  // cycle with the rotation behind the wire. Lanes 2 and 3 make it without
+  // the register, which would cost 269 flops and as many inverters each.
+  localparam logic [NUM_PORTS-1:0] SPINE_STAGE = 8'h03;
+
   logic [2:0]                          slot;
   logic [2:0]                          slot_next;
   logic [NUM_PORTS-1:0][2:0]           rotate;
@@ -42,7 +48,7 @@ module slot_alloc
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : gen_wr_pair
     always_ff @(posedge clk) begin
-      wr_pair[p] <= 3'(p) + slot_next + 3'd1;
+      wr_pair[p] <= 3'(p) + slot_next + 3'd1 + 3'(SPINE_STAGE[p]);
     end
   end
 
@@ -55,7 +61,28 @@ module slot_alloc
 
   // pair k takes port k - rotate, in steps of 1, 2 and 4 places
   for (genvar p = 0; p < NUM_PORTS; p++) begin : gen_word
-    assign word[p] = {in_valid[p], in_addr[p], in_data[p]};
+    if (SPINE_STAGE[p]) begin : gen_spine
+      logic                   spine_valid;
+      logic [WORD_ADDR_W-1:0] spine_addr;
+      logic [DATA_W-1:0]      spine_data;
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          spine_valid <= 1'b0;
+        end else begin
+          spine_valid <= in_valid[p];
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        spine_addr <= in_addr[p];
+        spine_data <= in_data[p];
+      end
+
+      assign word[p] = {spine_valid, spine_addr, spine_data};
+    end else begin : gen_direct
+      assign word[p] = {in_valid[p], in_addr[p], in_data[p]};
+    end
   end
 
   for (genvar k = 0; k < NUM_PORTS; k++) begin : gen_rotation
