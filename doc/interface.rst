@@ -657,5 +657,6 @@ all on ``core_clk`` unless stated:
 
 The top drives ``wr_pair`` so that a word on ``wr_*`` reaches bank pair
 ``wr_pair`` through the top's fixed pipeline: port p sees pair
-``(p + t + d) mod 8`` in cycle t, where d is that pipeline's depth. The port
+``(p + t + d) mod 8`` in cycle t, where d is the depth of that port's
+pipeline (lanes nearer the banks have one register fewer). The port
 writes a word only in a cycle whose ``wr_pair`` equals the word's ``g[2:0]``.
