@@ -98,3 +98,13 @@ reaches the stage that measures them.
      - not run
      - not read
      - top_rework
+   * - R4
+     - ipw_top
+     - detailed placement, trial global route
+     - -453.4
+     - -27.5
+     - not run
+     - not read
+     - not run
+     - 58,067 cells (synthesis)
+     - top_rework (final RTL: only header pass-through, scan pins and 4 write and page-manager ends fail)

@@ -44,6 +44,10 @@ found in the flow, not the RTL:
      - the same, with the RTL's later timing fixes in progress
      - -453.1 ps / -25.8 ns
      - -424.0 ps / -88.4 ns
+   * - R4
+     - the RTL with those fixes committed (58,067 cells)
+     - -453.4 ps / -27.5 ns
+     - -443.5 ps / -79.5 ns
 
 What is left, by cause:
 
@@ -62,3 +66,8 @@ What is left, by cause:
 
 The trial global route left one gcell edge over capacity, at the notch
 corner. Hold, clock trees and routing of the top were not run.
+
+In run R4, 270 endpoints fail at placement: 203 on the header pins of lanes 4
+to 7 and their ``hdr_ready`` inputs, 70 on the partitions' scan pins, and
+four inside the top (two write-register bits, one pair bank select and one
+page-manager register).
