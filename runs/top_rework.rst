@@ -67,7 +67,7 @@ What is left, by cause:
 The trial global route left one gcell edge over capacity, at the notch
 corner. Hold, clock trees and routing of the top were not run.
 
-In run R4, 270 endpoints fail at placement: 203 on the header pins of lanes 4
-to 7 and their ``hdr_ready`` inputs, 70 on the partitions' scan pins, and
+In run R4, 280 endpoints fail at placement: 207 on the header pins of lanes 4
+to 7 and their ``hdr_ready`` inputs, 69 on the partitions' scan pins, and
 four inside the top (two write-register bits, one pair bank select and one
 page-manager register).
