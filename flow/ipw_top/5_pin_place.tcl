@@ -169,11 +169,17 @@ for {set channel 0} {$channel < 8} {incr channel} {
 # clocks and controls under the spine, then the top's chains, links and
 # returns, descriptors and APB along the south strip.
 lassign [partition_box 7] column_x0 column_y0 column_x1 column_y1
+# The partitions' chain pins sit at the top of each partition's east edge,
+# so lane 0's run the full height of the column. Each lane gets 16 um of
+# the edge, lane 7 furthest west and lane 0 at the east end, nearest the
+# spine, which keeps the far lanes' wires straight.
 set partition_scan {}
-for {set chain 0} {$chain < 64} {incr chain} {
-  lappend partition_scan "scan_in\[$chain\]" "scan_out\[$chain\]"
+foreach lane {7 6 5 4 3 2 1 0} {
+  for {set chain [expr {8 * $lane}]} {$chain < 8 * $lane + 8} {incr chain} {
+    lappend partition_scan "scan_in\[$chain\]" "scan_out\[$chain\]"
+  }
 }
-spread $partition_scan south [expr {$column_x0 + 16}] [expr {$column_x1 - 16}] {M5 M7}
+spread $partition_scan south [expr {$column_x1 - 16 - 128}] [expr {$column_x1 - 16}] {M5 M7}
 set spine_middle [expr {($column_x1 + $notch_x) / 2}]
 spread {scan_mode scan_en scan_clk core_rst_n} south [expr {$spine_middle - 30}] [expr {$spine_middle - 10}] {M5}
 spread {core_clk} south $spine_middle [expr {$spine_middle + 1}] {M5}
