@@ -108,3 +108,13 @@ reaches the stage that measures them.
      - not run
      - 58,067 cells (synthesis)
      - top_rework (final RTL: only header pass-through, scan pins and 4 write and page-manager ends fail)
+   * - R5
+     - ipw_top
+     - detailed placement, trial global route
+     - -276.3
+     - -4.8
+     - not run
+     - 1 gcell edge
+     - not run
+     - 58,067 cells (synthesis)
+     - top_rework (repeaters on the partition nets, chain pins in lane order)

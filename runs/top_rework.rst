@@ -71,3 +71,41 @@ In run R4, 280 endpoints fail at placement: 207 on the header pins of lanes 4
 to 7 and their ``hdr_ready`` inputs, 69 on the partitions' scan pins, and
 four inside the top (two write-register bits, one pair bank select and one
 page-manager register).
+
+Run R5 took on the causes found in R4. Repair had cut the 300 um header
+wires of lanes 4 to 7 into small buffers about every 48 um, whatever the
+slew and load limits (320 ps and 92 fF, both loose), and it did the same to
+repeaters placed by script unless they were held. The repair stage now
+removes the buffers between each partition pin and its port buffer, places
+BUFx12f repeaters about 160 um apart along the net (turning at the spine's
+west edge for nets that end under the partition column) and holds them:
+3,294 repeaters on 1,589 nets. The partitions' chain pins, on the south edge
+as the plan gives, were also put in lane order from the spine westward, 16 um
+a lane, so that lane 0's chain no longer runs the whole edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Placement WNS / TNS
+     - Global route WNS / TNS
+   * - R4, before
+     - -453.4 ps / -27.48 ns
+     - -443.5 ps / -79.52 ns
+   * - repeaters only
+     - -407.2 ps / -8.76 ns
+     - -379.4 ps / -10.14 ns
+   * - R5, repeaters and chain pin order
+     - -276.3 ps / -4.81 ns
+     - -279.5 ps / -5.63 ns
+
+A placement region for the lane 0 and 1 spine registers was also tried and
+dropped: it helped lane 0 at placement and hurt both lanes at global route.
+
+What R5 leaves: the partitions' ``scan_out`` pins miss by up to 280 ps
+(lane 0), because their route of about 600 um takes about 230 ps at best
+and the specification gives scan ports 30% of the period in every mode; the
+fix lies in the partition (a shorter path to ``scan_out``) or in the pin
+sides. The write registers of lanes 6 and 7 miss by up to 156 ps, a
+page-manager check by 59 ps, two read outputs by 39 ps, and the header of
+lane 7 by 38 ps.
