@@ -184,7 +184,7 @@ RUNS = {
     "backpressure": [
         (ALL, mixed(2400), True, None, 128),
         (ALL, mixed(800), False, None, 128),
-    ],
+    ] + [(ALL, fixed(100), False, None, 128)] * 8,
 }
 
 

@@ -4,7 +4,8 @@ module ipw_tb;
   import ipw_tb_pkg::*;
 
   localparam int LANES = 8;
-  localparam int MAX_PHASES = 4;
+  // a power of two, since Verilator 5.046 indexes a 12-by-8 array of queues wrongly
+  localparam int MAX_PHASES = 16;
   localparam real RX_PERIOD = 1.28;
   localparam real PCLK_PERIOD = 10.0;
   localparam real SCAN_PERIOD = 10.0;
@@ -424,6 +425,7 @@ module ipw_tb;
   int   lane_current_uid [LANES];
   int   lane_last_uid [LANES];
   int   edges_since_reset [LANES];
+  real  last_beat_time = 0.0;
 
   // tallies since the last core reset
   int   core_epoch = 0;
@@ -632,6 +634,8 @@ module ipw_tb;
           remaining--;
         end
         lane_active[lane] = remaining > 0 || lane_queue[lane].size() > 0;
+        if (ctl != '0 || uid_a != 0)
+          last_beat_time = $realtime;
 
         wire_ctl[lane] = ctl;
         wire_uid_a[lane] = uid_a;
@@ -814,13 +818,14 @@ module ipw_tb;
     end
   endfunction
 
-  function automatic void request_link(int port, int index);
+  function automatic void request_link(int port, int index, int reach);
     LinkRequest request;
     request = new;
     request.port = port;
     request.index = index;
     request.page = chain_page[chain_key(port, index)];
     request.stream_start = stream_start[port];
+    request.reach = reach;
     link_pending.push_back(request);
     link_busy[port] = 1'b1;
   endfunction
@@ -877,7 +882,7 @@ module ipw_tb;
         continue;
       end
       if (!link_busy[port])
-        request_link(port, job.next_index - 1);
+        request_link(port, job.next_index - 1, job.last_index);
       break;
     end
   endfunction
@@ -1275,6 +1280,7 @@ module ipw_tb;
     LinkRequest request;
     int latency;
     int port;
+    int relative;
     if (lnk_data_valid !== 1'b1)
       return;
     if (link_out.size() == 0) begin
@@ -1291,6 +1297,14 @@ module ipw_tb;
     if (trace)
       note($sformatf("link of page %0d (port %0d stream page %0d): next %0d, after next %0d valid %0d",
                      request.page, port, request.index, lnk_data[9:0], lnk_data[19:10], lnk_data[20]));
+
+    // The read is for a packet with bytes in this page and the next, so the pair after
+    // this page's own pair was granted and the entry must be whole: always for the second
+    // page of a pair, and for the first once the packet reaches two pages on.
+    relative = request.index - stream_origin(port, request.index);
+    if (!lnk_data[20] && (relative % 2 == 1 || request.reach >= request.index + 2))
+      fail($sformatf("link entry of page %0d (port %0d stream page %0d) names no page after next, though stream page %0d is in use",
+                     request.page, port, request.index, relative % 2 == 1 ? request.index + 1 : request.index + 2));
     learn_chain(port, request.index + 1, int'(lnk_data[9:0]));
     if (lnk_data[20] && (stream_start[port] == request.stream_start || request.index + 2 < stream_start[port]))
       learn_chain(port, request.index + 2, int'(lnk_data[19:10]));
@@ -1550,11 +1564,14 @@ module ipw_tb;
       fail_unknown($sformatf("unknown APB output: pready %b pslverr %b", pready, pslverr));
   end
 
-  // APB
+  // APB, with back-to-back accesses while apb_chain is set
+  bit  apb_chain = 1'b0;
+  real apb_end_time = -1.0;
+
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
                             output logic [31:0] read_data, output bit error, input bit immediate = 1'b0);
     int waits;
-    if (!immediate) begin
+    if (!immediate && !(apb_chain && $realtime == apb_end_time)) begin
       @(posedge pclk);
       #1;
     end
@@ -1586,6 +1603,7 @@ module ipw_tb;
     psel = 1'b0;
     penable = 1'b0;
     pwrite = 1'b0;
+    apb_end_time = $realtime;
   endtask
 
   task automatic apb_write(input logic [11:0] address, input logic [31:0] data, input bit expect_error = 1'b0);
@@ -1634,10 +1652,10 @@ module ipw_tb;
     end
   endtask
 
-  task automatic enable_ports(input logic [7:0] mask);
+  task automatic enable_ports(input logic [7:0] mask, input real settle_ns = 50.0);
     apb_write(REG_PORT_EN, {24'h0, mask});
     port_enable_view = mask;
-    #200;
+    #(settle_ns);
   endtask
 
   task automatic set_large_pages();
@@ -1681,13 +1699,15 @@ module ipw_tb;
     return 1'b1;
   endfunction
 
+  // Every descriptor is out within 100 cycles of its end beat, so 110 cycles after the
+  // last beat on any lane nothing more can come.
   task automatic wait_quiet(input real timeout_ns);
     real start;
     wait_lanes_idle();
     start = $realtime;
     forever begin
       @(posedge core_clk);
-      if (egress_idle() && cycle - last_desc_cycle > 200)
+      if (egress_idle() && $realtime - last_beat_time > 110.0 * core_period && cycle - last_desc_cycle > 60)
         break;
       if ($realtime - start > timeout_ns) begin
         fail($sformatf("traffic did not drain: %0d packets open", open_jobs));
@@ -1749,6 +1769,7 @@ module ipw_tb;
     int runt_high;
     int uid;
     string names [4] = '{"PKT", "DROP", "RUNT", "TRUNC"};
+    apb_chain = 1'b1;
     apb_write(REG_SNAPSHOT, 32'h1);
     for (int port = 0; port < LANES; port++) begin
       for (int counter = 0; counter < 4; counter++)
@@ -1787,30 +1808,41 @@ module ipw_tb;
     end
     apb_expect(REG_RET_REFUSED, expected_refused, "RET_REFUSED");
     read_status(status);
+    apb_chain = 1'b0;
     if (status[1:0] != 2'b01)
       fail($sformatf("STATUS %h at the end of the run", status));
   endtask
 
   task automatic end_of_run();
+    int refused_before;
     wait_quiet(5000.0);
     port_enable_view = '0;
     apb_write(REG_PORT_EN, 32'h0);
     wait_ports_idle();
 
     // every page is back in the list, so this return is refused
+    refused_before = expected_refused;
     manual_offers.push_back((1 << 20) | 7);
     wait_offers_taken();
+
+    // no SNAPSHOT write since the refusal, so the register still holds the older count
+    apb_expect(REG_RET_REFUSED, refused_before, "RET_REFUSED before a new snapshot");
     check_counters();
   endtask
 
-  task automatic quiet_reads();
+  // With banks_in_turn, eight reads of bank 0 and eight of bank 1 follow on each channel,
+  // so any write that repeats every eight cycles meets one of them.
+  task automatic quiet_reads(input bit banks_in_turn = 1'b0);
     ReadRequest request;
     real start;
     for (int channel = 0; channel < LANES; channel++)
       for (int i = 0; i < 16; i++) begin
         request = new;
         request.job = null;
-        request.address = (random_below(512) << 3) | channel;
+        if (banks_in_turn)
+          request.address = ((i / 8) << 3) | (random_below(256) << 4) | channel;
+        else
+          request.address = (random_below(512) << 3) | channel;
         read_pending[channel].push_back(request);
         probe_reads_out++;
       end
@@ -1852,17 +1884,28 @@ module ipw_tb;
     load_phase(0);
     #900;
 
+    // The reset lands just before the pclk edge that sends a SNAPSHOT write to the core,
+    // so the write is still waiting when the APB side learns of the reset.
     desc_timing_check = 1'b0;
-    @(posedge core_clk);
-    #0.05;
-    core_rst_n = 1'b0;
-    start = $realtime;
-    for (int lane = 0; lane < LANES; lane++)
-      lane_flush[lane] = 1'b1;
-    reset_egress();
-    #20;
+    fork
+      apb_write(REG_SNAPSHOT, 32'h1, 1'b1);
+      begin
+        @(posedge penable);
+        #2;
+        @(posedge core_clk);
+        #0.05;
+        core_rst_n = 1'b0;
+        start = $realtime;
+        for (int lane = 0; lane < LANES; lane++)
+          lane_flush[lane] = 1'b1;
+        reset_egress();
+      end
+    join
     apb_write(REG_SNAPSHOT, 32'h1, 1'b1);
     apb_write(REG_PAGE_SIZE, 32'h1, 1'b1);
+
+    if ($realtime > start + 140.0)
+      fail("the APB accesses in reset took past the release time");
 
     // start beats wait on the pins, so the first rx edge after the release samples them
     #(start + 150.0 - $realtime);
@@ -2104,8 +2147,10 @@ module ipw_tb;
 
   task automatic run_backpressure();
     logic [31:0] value;
+    // The longer settle keeps phase 0 on the cycles where its random header ready was
+    // seen to catch a fault in the bypass of the header queue.
     maybe_kind = KIND_WHOLE_OR_DROP;
-    enable_ports(8'hFF);
+    enable_ports(8'hFF, 200.0);
     for (int port = 4; port < LANES; port++)
       hdr_ready_mode[port] = 2;
     desc_ready_mode = 2;
@@ -2137,6 +2182,24 @@ module ipw_tb;
     maybe_kind = KIND_MAYBE;
     desc_timing_check = 1'b1;
     load_phase(1);
+    wait_quiet(3000.0);
+
+    // One 100 B packet a lane at a time with desc_ready low, until every descriptor
+    // path is full. The last bytes of each are in the bank within 100 cycles of the end
+    // beat, so reads after that must meet no write, however long the descriptors wait.
+    desc_timing_check = 1'b0;
+    desc_ready_mode = 1;
+    for (int phase = 2; phase < 10; phase++) begin
+      load_phase(phase);
+      wait_lanes_idle();
+      #110;
+      quiet_latency_max = 0;
+      quiet_reads(1'b1);
+      if (quiet_latency_max != 5)
+        fail($sformatf("read latency %0d cycles with the lanes idle and %0d packets a port waiting on desc_ready",
+                       quiet_latency_max, phase - 1));
+    end
+    desc_ready_mode = 0;
     end_of_run();
   endtask
 

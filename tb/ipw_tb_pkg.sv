@@ -70,6 +70,7 @@ package ipw_tb_pkg;
     int index;
     int page;
     int stream_start;
+    int reach;
     longint cycle;
   endclass
 
