@@ -1,0 +1,55 @@
+Sign-off excerpts
+=================
+
+Short excerpts of the sign-off command's reports, as printed.
+
+Top, function checks
+--------------------
+
+``signoff run signoff/ipw_top.toml --only lock,design,bench,mutants`` on the
+bench of commit ``9065b4f`` (the RTL of ``dc2bcd7``)::
+
+    PASS  lock         2 of 2 items passed
+    PASS  design       14 of 14 items passed
+    PASS  bench        23 of 23 items passed
+    PASS  mutants      2 of 2 items passed
+    figures: bench_lane_gbps=199.98 bench_dropped_packets=0
+             bench_read_latency_cycles=5 bench_header_latency_cycles=9
+             rtl_simulation_s=39.316 mutants_percent=90.0
+             control_mutants_percent=80.0
+    SIGNOFF PARTIAL ipw_top (not signed off)
+
+The mutant check caught 27 of 30 mutants over all modules and 16 of 20 in
+control logic. Of the survivors, six change nothing at the pins (a copy index
+of equal copies, a reset value rewritten before use, a clock gate enable held
+open, a free-list order that the specification leaves free, a counter pulse
+reloaded in every reset cycle, and a carry whose two branches give the same
+mask); these rest on reading the RTL, because the prover could not model the
+design. One (a stale slot of a link write queue forwarded to a link read) is
+observable and not yet reached by any run.
+
+Partition, power and IR
+-----------------------
+
+``signoff run signoff/ipw_port.toml --only power,ir`` on the routed partition
+of run PJ::
+
+    error run: the workload test=workload fails on the final netlist: BENCH FAIL
+      (watchdog at 60000 ns), after: ERROR at 299.224 ns: port 2 header copy
+      seq 0 belongs to no packet sent on its lane
+    OPEN  ir           0 of 1 items passed, 1785 s
+    SIGNOFF PARTIAL ipw_port (not signed off): 0 passed; open: power, ir
+
+The same workload passes on the RTL, so the fault lies in the gate-level run
+of the partition's netlists; it was not found in this pass.
+
+Partition, timing and logic
+---------------------------
+
+The whole run on run I's layout passed lvs, drc, routing, grid, placement,
+macros, equiv, structure, size, sdc, constrained, exceptions, corners,
+parasitics and electrical. The rerun of the timing and logic checks on run
+J's layout (``--only slack,clocks,crossings,rtl,equiv,structure``) failed
+only ``slack`` at setup, func, SS, by 13.5 ps on 20 endpoints from
+``hdr_ready``. These reports were overwritten by later runs in the build
+folder; the figures are those recorded in the partition's run record.
