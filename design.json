@@ -128,7 +128,8 @@
       "+test=returns",
       "+test=page_size",
       "+test=short_packets",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=links"
     ],
     "timescale": "1ns/1ps"
   },

@@ -301,8 +301,8 @@ The pin counts below are taken from the port list of ``ipw_top``.
 Scan
 ----
 
-The block is full scan with 72 chains, each of at most 2,000 flops. Chains 8p
-to 8p + 7 lie in ``u_port{p}`` (eight per partition) and chains 64 to 71 lie in
+The block is full scan with 80 chains, each of at most 2,000 flops. Chains 8p
+to 8p + 7 lie in ``u_port{p}`` (eight per partition) and chains 64 to 79 lie in
 the top. In shift mode ``scan_mode`` and ``scan_en`` are 1, ``scan_clk`` is
 selected at every clock root, the reset synchronisers are held inactive and
 the clock gates are open. A lockup latch sits wherever a chain passes from one

@@ -574,16 +574,19 @@ Scan
    * - ``scan_clk``
      - in
      - shift clock, selected at every clock root when ``scan_mode`` is 1
-   * - ``scan_in[71:0]``
+   * - ``scan_in[79:0]``
      - in
      - chain inputs
-   * - ``scan_out[71:0]``
+   * - ``scan_out[79:0]``
      - out
      - chain outputs
 
-Chains 8p to 8p + 7 belong to partition ``u_port{p}``; chains 64 to 71 belong to
-the top. In functional mode ``scan_mode`` and ``scan_en`` are 0 and
-``scan_out`` is 0 until the chains are stitched.
+Chains 8p to 8p + 7 belong to partition ``u_port{p}``; chains 64 to 79 belong to
+the top, whose 18,800 flops need sixteen chains of at most 2,000. In
+functional mode ``scan_mode`` and ``scan_en`` are 0. Each chain ends on a
+core_clk register, so ``scan_out`` then shows that register's inverted state,
+and it is 0 in the RTL and the synthesized netlist, before the chains are
+stitched.
 
 Partition boundary
 ------------------

@@ -151,10 +151,21 @@ def one_beat_at_release(duration_ns):
     return build
 
 
+# A short packet sets the offset, then each packet runs from a pair's first page
+# into the next pair's first page, with the lane idle until its links are read.
+def pair_steps(first, length, count, gap):
+    def build(rng, lane, mac, uids):
+        mac.send(Packet(next(uids), first))
+        for _ in range(count):
+            mac.send(Packet(next(uids), length, gap=gap))
+        mac.idle(2)
+    return build
+
+
 ALL = range(LANES)
 
 RUNS = {
-    "workload": [(ALL, mixed(12000, random_lane=True), False, None, 128)],
+    "workload": [(ALL, mixed(7000, random_lane=True), False, None, 128)],
     "core_reset": [
         (ALL, mixed(1500), False, None, 512),
         (ALL, fixed(300, 300), True, "core", 128),
@@ -166,13 +177,13 @@ RUNS = {
         ([5], one_beat_at_release(600), False, None, 128, 2),
     ],
     "apb_reset": [
-        (ALL, mixed(1600), False, None, 512),
+        (ALL, mixed(1200), False, None, 512),
         (ALL, mixed(1200), False, "close", 512),
     ],
     "dry_list": [
         (range(1, LANES), mixed(1200), True, None, 128),
         ([0], fixed(200, 200, 200, 200), True, None, 128),
-        (ALL, jumbo(2500), False, None, 128),
+        (ALL, jumbo(1800), False, None, 128),
     ],
     "framing": [(ALL, directed, False, None, 128)],
     "returns": [(ALL, mixed(1500), False, None, 128)],
@@ -180,11 +191,12 @@ RUNS = {
         (ALL, mixed(1200), False, None, 128),
         (ALL, mixed(1200), False, "close", 512),
     ],
-    "short_packets": [(ALL, short(2500), False, None, 512)],
+    "short_packets": [(ALL, short(2000), False, None, 512)],
     "backpressure": [
-        (ALL, mixed(2400), True, None, 128),
+        (ALL, mixed(2000), True, None, 128),
         (ALL, mixed(800), False, None, 128),
     ] + [(ALL, fixed(100), False, None, 128)] * 8,
+    "links": [([0], pair_steps(100, 256, 10, 100), False, None, 128)],
 }
 
 

@@ -69,8 +69,8 @@ module ipw_tb;
 
   logic         scan_mode = 1'b0;
   logic         scan_en = 1'b0;
-  logic [71:0]  scan_in = '0;
-  wire  [71:0]  scan_out;
+  logic [79:0]  scan_in = '0;
+  wire  [79:0]  scan_out;
 
   ipw_top dut (
     .rx_clk         (rx_clk),
@@ -719,6 +719,7 @@ module ipw_tb;
   int     read_latency_max = 0;
   int     quiet_latency_max = 0;
   int     link_latency_max = 0;
+  int     whole_link_reads = 0;
   int     header_latency_max = 0;
   bit     measure_header = 1'b0;
   bit     desc_timing_check = 1'b0;
@@ -1302,6 +1303,8 @@ module ipw_tb;
     // this page's own pair was granted and the entry must be whole: always for the second
     // page of a pair, and for the first once the packet reaches two pages on.
     relative = request.index - stream_origin(port, request.index);
+    if (relative % 2 == 0 && request.reach >= request.index + 2)
+      whole_link_reads++;
     if (!lnk_data[20] && (relative % 2 == 1 || request.reach >= request.index + 2))
       fail($sformatf("link entry of page %0d (port %0d stream page %0d) names no page after next, though stream page %0d is in use",
                      request.page, port, request.index, relative % 2 == 1 ? request.index + 1 : request.index + 2));
@@ -2203,6 +2206,21 @@ module ipw_tb;
     end_of_run();
   endtask
 
+  // Port 2 stays enabled and idle, so its first pair shifts which slot of each link
+  // write queue holds the first write of a link entry and which holds its rewrite.
+  // Lane 0 then fills one pair at a time and idles while the first page's entry is
+  // read back, which must show the page after next from the rewrite.
+  task automatic run_links();
+    enable_ports(8'h05);
+    desc_timing_check = 1'b1;
+    load_phase(0);
+    end_of_run();
+    note($sformatf("%0d link reads of a pair's first page with the next pair in use", whole_link_reads));
+    if (whole_link_reads < 10)
+      fail($sformatf("only %0d link reads of a pair's first page with the next pair in use, 10 planned",
+                     whole_link_reads));
+  endtask
+
   // results
 
   task automatic final_checks();
@@ -2335,6 +2353,7 @@ module ipw_tb;
       "page_size":    run_page_size();
       "short_packets": run_short_packets();
       "backpressure": run_backpressure();
+      "links":        run_links();
       default:        fail({"unknown test ", test_name});
     endcase
     final_checks();

@@ -15,6 +15,8 @@ module frame_parse
   // beat from the FIFO read register
   input  logic             beat_valid,
   input  logic [CTL_W-1:0] beat_ctl,
+  input  logic [5:0]       beat_bytes,
+  input  logic             beat_shared,
   input  logic             rx_in_reset,
 
   // admission and space
@@ -68,7 +70,6 @@ module frame_parse
   logic       start;
   logic       stop;
   logic       error_flag;
-  logic [4:0] count;
   logic [1:0] lane;
   logic       shared_ok;
   logic [5:0] start_bytes;
@@ -77,9 +78,8 @@ module frame_parse
   assign start       = beat_ctl[CTL_START];
   assign stop        = beat_ctl[CTL_END];
   assign error_flag  = beat_ctl[CTL_ERROR];
-  assign count       = beat_ctl[CTL_COUNT_LSB +: 5];
   assign lane        = beat_ctl[CTL_LANE_LSB +: 2];
-  assign shared_ok   = {lane, 3'b000} > count;
+  assign shared_ok   = beat_shared;
   assign start_bytes = 6'd32 - {1'b0, lane, 3'b000};
 
   // tail of the packet in progress
@@ -98,7 +98,7 @@ module frame_parse
 
   assign a_beat       = beat && in_packet && !(start && !stop);
   assign cut_by_start = beat && in_packet && start && !stop;
-  assign raw_bytes    = stop ? ({1'b0, count} + 6'd1) : 6'd32;
+  assign raw_bytes    = beat_bytes;
   assign over_limit   = {8'd0, raw_bytes} > limit_left;
   assign at_limit     = {8'd0, raw_bytes} == limit_left;
   assign candidate    = over_limit ? limit_left[5:0] : raw_bytes;

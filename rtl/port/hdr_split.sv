@@ -273,6 +273,9 @@ module hdr_split
   logic [1:0]        slot_valid_next;
   logic              slot_read_next;
   logic              next_valid_next;
+  logic [1:0]        slot_valid_held;
+  logic              next_if_held;
+  logic              next_if_taken;
   logic [GROUPS-1:0] valid_copy;
   logic [GROUPS-1:0] next_copy;
   logic [GROUPS-1:0] reset_copy;
@@ -282,6 +285,8 @@ module hdr_split
   assign out_take   = (hdr_ready || !hdr_valid) && next_valid && !reset_held;
   assign out_word   = {hdr_seq, hdr_bytes, hdr_last, hdr_data};
 
+  // Both outcomes of a take are worked out ahead of hdr_ready, which then
+  // picks one through a single mux. hdr_ready arrives late from the top.
   always_comb begin
     valid_next     = (hdr_ready || !hdr_valid) ? (next_valid && !reset_held) : hdr_valid;
     slot_read_next = out_take ? !slot_read : slot_read;
@@ -294,7 +299,16 @@ module hdr_split
         slot_valid_next[i] = slot_valid[i];
       end
     end
-    next_valid_next = slot_valid_next[slot_read_next];
+    for (int i = 0; i < 2; i++) begin
+      slot_valid_held[i] = (slot_load && slot_write == 1'(i)) || slot_valid[i];
+    end
+    next_if_held  = slot_valid_held[slot_read];
+    next_if_taken = slot_valid_held[!slot_read];
+    if ((hdr_ready || !hdr_valid) && next_valid && !reset_held) begin
+      next_valid_next = next_if_taken;
+    end else begin
+      next_valid_next = next_if_held;
+    end
   end
 
   always_ff @(posedge clk) begin

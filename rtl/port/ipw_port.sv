@@ -91,6 +91,8 @@ module ipw_port
   logic              beat_valid;
   logic [DATA_W-1:0] beat_data;
   logic [CTL_W-1:0]  beat_ctl;
+  logic [5:0]        beat_bytes;
+  logic              beat_shared;
 
   rx_capture u_capture (
     .clk       (lane_clk),
@@ -112,7 +114,9 @@ module ipw_port
     .read_pending   (read_pending),
     .beat_valid     (beat_valid),
     .beat_data      (beat_data),
-    .beat_ctl       (beat_ctl)
+    .beat_ctl       (beat_ctl),
+    .beat_bytes     (beat_bytes),
+    .beat_shared    (beat_shared)
   );
 
   // framing
@@ -149,6 +153,8 @@ module ipw_port
     .reset         (core_reset),
     .beat_valid    (beat_valid),
     .beat_ctl      (beat_ctl),
+    .beat_bytes    (beat_bytes),
+    .beat_shared   (beat_shared),
     .rx_in_reset   (rx_in_reset),
     .admit_enable  (admit_enable),
     .hdr_room      (hdr_room),

@@ -23,7 +23,9 @@ module rx_fifo
   output logic              read_pending,
   output logic              beat_valid,
   output logic [DATA_W-1:0] beat_data,
-  output logic [CTL_W-1:0]  beat_ctl
+  output logic [CTL_W-1:0]  beat_ctl,
+  output logic [5:0]        beat_bytes,
+  output logic              beat_shared
 );
 
   localparam int MODULUS = 2 * DEPTH;
@@ -201,8 +203,20 @@ module rx_fifo
     end
   end
 
+  // The beat's byte count and its shared-beat flag are decoded ahead of the
+  // read register, to keep them off the parser's admission and space paths.
+  logic [CTL_W-1:0] read_ctl;
+  logic [4:0]       read_count;
+  logic [1:0]       read_lane;
+
+  assign read_ctl   = read_entry[BEAT_W-1 -: CTL_W];
+  assign read_count = read_ctl[CTL_COUNT_LSB +: 5];
+  assign read_lane  = read_ctl[CTL_LANE_LSB +: 2];
+
   always_ff @(posedge core_gated_clk) begin
     {beat_ctl, beat_data} <= read_entry;
+    beat_bytes  <= read_ctl[CTL_END] ? ({1'b0, read_count} + 6'd1) : 6'd32;
+    beat_shared <= {read_lane, 3'b000} > read_count;
   end
 
 endmodule

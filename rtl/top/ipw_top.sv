@@ -150,8 +150,8 @@ module ipw_top
   input  logic         scan_clk,
   input  logic         scan_mode,
   input  logic         scan_en,
-  input  logic [71:0]  scan_in,
-  output logic [71:0]  scan_out
+  input  logic [79:0]  scan_in,
+  output logic [79:0]  scan_out
 );
 
 
@@ -578,7 +578,7 @@ module ipw_top
   );
 
   // the top's own chains are stitched later
-  assign scan_out[71:64] = '0;
+  assign scan_out[79:64] = '0;
 
   // registers beside the ports
   for (genvar p = 0; p < NUM_PORTS; p++) begin : gen_pipe
