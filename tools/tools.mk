@@ -11,6 +11,11 @@ SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
 PNR = laypnr -no_init -no_splash -exit
 PNR_VERSION := $(shell laypnr --version 2>/dev/null)
 
+# Repair settings and reports that the router alone has, by level
+PORT_OPTIMIZE_SETTINGS = tools/optimize_port.tcl
+TOP_OPTIMIZE_SETTINGS = tools/optimize_top.tcl
+TOP_EXTRA_REPORT = tools/report_top.tcl
+
 # Equivalence check
 EQUIV = eqcheck
 EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
@@ -32,4 +37,4 @@ layout_stage = echo "layout: $(2)"; env $(1) $(PNR) -threads $(THREADS) $(2) > $
 equivalence_check = echo "equivalence: $(3)"; THREADS=$(THREADS) tools/equiv.sh $(1) $(2) $(3) $(4) "$(5)" "$(6)" $(7)
 
 # $(call simulate,FILE_LIST,TOP,LOG): one simulation run, which fails on $error
-simulate = echo "simulation: $(3)"; $(SIM) -nospecify --seed 1 -f $(1) --top $(2) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+simulate = echo "simulation: $(3)"; $(SIM) -nospecify --seed 1 --threads 2 --build-threads 2 -f $(1) --top $(2) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
