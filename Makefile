@@ -1,6 +1,6 @@
 # Clavichord-IPW build
 
-THREADS ?= 4
+THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 BUILD = build
 
@@ -32,6 +32,9 @@ endef
 include tools/tools.mk
 include flow/ipw_port/rules.mk
 include flow/ipw_top/rules.mk
+include flow/flat/rules.mk
+-include flow/scan/rules.mk
+-include flow/power/rules.mk
 
 # Bench cases from the reference model
 .PHONY: cases xcheck ci
@@ -45,3 +48,24 @@ xcheck:
 # The test command of CI
 ci:
 	bash scripts/ci.sh
+
+# Both levels from a clean checkout to GDS, the sign-off command on each,
+# and the project's own checks
+.PHONY: signoff handoff
+signoff:
+	bash scripts/signoff.sh
+
+# Hand-off views of both levels: GDS, abstract, Liberty at each corner,
+# netlists, parasitics and constraints
+HANDOFF = $(BUILD)/handoff
+handoff: port port-spef top-gds top-spef
+	@mkdir -p $(HANDOFF)
+	cp $(PORT_GDS) $(PORT_VIEW_DIR)/ipw_port.lef $(PORT_VIEW_DIR)/ipw_port_ss.lib $(PORT_VIEW_DIR)/ipw_port_tt.lib \
+	  $(PORT_VIEW_DIR)/ipw_port_ff.lib $(HANDOFF)/
+	cp $(PORT_DIR)/10_route.v $(HANDOFF)/ipw_port.v
+	cp $(FLAT_PORT_SPEF) $(HANDOFF)/ipw_port.spef
+	cp $(TOP_GDS) $(HANDOFF)/ipw_top.gds
+	cp $(TOP_DIR)/11_route.v $(HANDOFF)/ipw_top.v
+	cp $(FLAT_TOP_SPEF) $(HANDOFF)/ipw_top.spef
+	cp constraints/*.sdc $(HANDOFF)/
+	@ls -l $(HANDOFF)

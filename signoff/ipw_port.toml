@@ -92,12 +92,6 @@ reason = "lockup latches where a scan chain passes from one clock tree to anothe
 
 # Crossings between the lane clock and core_clk
 [[crossing]]
-scheme = "other"
-from = ["*"]
-to = ["scan_out"]
-reason = "a chain of lane registers ends on its scan_out pin, which carries shift data alone; in functional mode the top reads no scan_out"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_fifo.write_gray"]
 reason = "the FIFO's write pointer, in a cyclic Gray code, into core_clk through two flops"

@@ -225,11 +225,19 @@ module ipw_tb;
     return $sformatf("%0.3f ns", $realtime);
   endfunction
 
+  // A run that has failed this often stops at once, so that a broken netlist
+  // or a mutant does not run on to the watchdog.
+  localparam int STOP_ERRORS = 25;
+
   function automatic void fail(string message);
     errors++;
     if (error_prints < error_limit) begin
       error_prints++;
       $display("ERROR at %s: %s", now_text(), message);
+    end
+    if (errors == STOP_ERRORS) begin
+      $display("BENCH FAIL (%0d errors, stopped early)", errors);
+      $finish;
     end
   endfunction
 

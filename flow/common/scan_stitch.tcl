@@ -1,11 +1,16 @@
-# Scan chains of ipw_port, stitched by location after global placement
+# Scan chains, stitched by location after global placement. The level's
+# stage script names stitch_from and stitch_stage; SCAN_FIRST_CHAIN is the
+# port index of the level's first chain, and SCAN_LANE_CLOCK, where a lane
+# clock exists, the driver of its net.
 source $::env(FLOW_DIR)/common/stage.tcl
-open_stage $::env(RESULTS)/5_place.odb
+open_stage $::env(RESULTS)/$stitch_from.odb
 
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chain_count $::env(SCAN_CHAINS)
+set first_chain $::env(SCAN_FIRST_CHAIN)
+set lane_clock [expr {[info exists ::env(SCAN_LANE_CLOCK)] ? $::env(SCAN_LANE_CLOCK) : ""}]
 set strip [expr {round($::env(SCAN_STRIP) * $dbu)}]
 
 # Scan flops by clock domain
@@ -18,19 +23,33 @@ foreach inst [$block getInsts] {
   dict lappend domains $clock $inst
 }
 
-# Domains from west to east, the lane's first, so that a chain changes
-# domain at most once or twice.
-set keyed {}
+# Lane and core flops
+# Every chain takes its share of the lane flops first and ends in the core
+# domains, so that scan_out is launched by core_clk in functional mode. A
+# scan_out from a lane register is an rx-to-core crossing whose launch takes
+# the lane's whole insertion in the partition's timing model, and lane 0's
+# chain pin is 600 um from the top's scan ports.
+set lane_domains {}
+set core_keyed {}
 dict for {clock insts} $domains {
+  set driver [[$block findNet $clock] getFirstOutput]
+  set driver_name [expr {$driver eq "NULL" ? "" : [[$driver getInst] getName]}]
+  if {$lane_clock ne "" && [string match $lane_clock $driver_name]} {
+    lappend lane_domains $clock
+    continue
+  }
   set sum 0.0
   foreach inst $insts {
     set sum [expr {$sum + [lindex [$inst getLocation] 0]}]
   }
-  lappend keyed [list [expr {$sum / [llength $insts]}] $clock]
+  lappend core_keyed [list [expr {$sum / [llength $insts]}] $clock]
 }
-set domain_order {}
-foreach item [lsort -real -index 0 $keyed] {
-  lappend domain_order [lindex $item 1]
+if {[llength $lane_domains] != ($lane_clock ne "" ? 1 : 0)} {
+  error "stitch: [llength $lane_domains] lane clock domains found"
+}
+set core_domains {}
+foreach item [lsort -real -index 0 $core_keyed] {
+  lappend core_domains [lindex $item 1]
 }
 
 # Serpentine order by location
@@ -54,64 +73,112 @@ proc serpentine {insts strip} {
 # Synchroniser first stages are followed at once by their second stage, so
 # that a first stage feeds nothing but the next flop of its synchroniser.
 proc second_stage {first} {
-  set net [[$first findITerm QN] getNet]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    set pin [[$iterm getMTerm] getName]
-    if {[string match SDFH* [[$inst getMaster] getName]] && $pin eq "D"} {
-      return $inst
-    }
-    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-      foreach load [[[$inst getFirstOutput] getNet] getITerms] {
-        set next [$load getInst]
-        if {[string match SDFH* [[$next getMaster] getName]] && [[$load getMTerm] getName] eq "D"} {
-          return $next
+  set pending [list [[$first findITerm QN] getNet]]
+  for {set depth 0} {$depth < 4 && [llength $pending]} {incr depth} {
+    set next_nets {}
+    foreach net $pending {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "D"} {
+          return $inst
+        }
+        if {[regexp {^(BUF|INV)} $master]} {
+          lappend next_nets [[$inst getFirstOutput] getNet]
         }
       }
     }
+    set pending $next_nets
   }
   return ""
 }
-set sequence {}
-foreach domain $domain_order {
-  set ordered [serpentine [dict get $domains $domain] $strip]
-  set firsts {}
-  set seconds {}
-  foreach inst $ordered {
-    if {[string match $::env(SCAN_SYNC_FIRST) [$inst getName]]} {
-      set second [second_stage $inst]
-      if {$second eq ""} {
-        error "stitch: no second stage found after [$inst getName]"
+proc domain_sequence {domain_list domains strip} {
+  set sequence {}
+  foreach domain $domain_list {
+    set ordered [serpentine [dict get $domains $domain] $strip]
+    set firsts {}
+    set seconds {}
+    foreach inst $ordered {
+      if {[string match $::env(SCAN_SYNC_FIRST) [$inst getName]]} {
+        set second [second_stage $inst]
+        if {$second eq ""} {
+          error "stitch: no second stage found after [$inst getName]"
+        }
+        dict set firsts [$inst getName] $second
+        lappend seconds $second
       }
-      dict set firsts [$inst getName] $second
-      lappend seconds $second
+    }
+    foreach inst $ordered {
+      if {$inst in $seconds} continue
+      lappend sequence $inst
+      if {[dict exists $firsts [$inst getName]]} {
+        lappend sequence [dict get $firsts [$inst getName]]
+      }
     }
   }
-  foreach inst $ordered {
-    if {$inst in $seconds} continue
-    lappend sequence $inst
-    if {[dict exists $firsts [$inst getName]]} {
-      lappend sequence [dict get $firsts [$inst getName]]
-    }
-  }
+  return $sequence
 }
-set flop_count [llength $sequence]
-puts "stitch: $flop_count scan flops in [llength $domain_order] clock domains"
+set lane_sequence [domain_sequence $lane_domains $domains $strip]
+set core_sequence [domain_sequence $core_domains $domains $strip]
 
-# Chains of equal length
-# A cut that would leave a chain ending on a synchroniser's first stage moves
-# one flop on.
-set chains {}
-set start 0
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set end [expr {round(double($flop_count) * ($chain + 1) / $chain_count) - 1}]
-  while {$end < $flop_count - 1 && [string match $::env(SCAN_SYNC_FIRST) [[lindex $sequence $end] getName]]} {
-    incr end
-  }
-  lappend chains [lrange $sequence $start $end]
-  set start [expr {$end + 1}]
+# Last flops
+# Each chain ends on the core flop nearest its scan_out pin, so that the
+# partition's part of that path is one clock-to-output and a short wire.
+proc port_location {name} {
+  set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+  return [list [$box xMin] [$box yMin]]
 }
+set last_flops {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  lassign [port_location "scan_out\[[expr {$first_chain + $chain}]\]"] port_x port_y
+  set best ""
+  set best_distance 0
+  foreach inst $core_sequence {
+    if {[string match $::env(SCAN_SYNC_FIRST) [$inst getName]]} continue
+    if {$inst in $last_flops} continue
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  lappend last_flops $best
+}
+set remaining {}
+foreach inst $core_sequence {
+  if {$inst ni $last_flops} {
+    lappend remaining $inst
+  }
+}
+set core_sequence $remaining
+
+# Equal shares of each sequence
+# A cut that would leave a share ending on a synchroniser's first stage
+# moves one flop on.
+proc shares {sequence count} {
+  set total [llength $sequence]
+  set result {}
+  set start 0
+  for {set index 0} {$index < $count} {incr index} {
+    set end [expr {round(double($total) * ($index + 1) / $count) - 1}]
+    while {$end < $total - 1 && [string match $::env(SCAN_SYNC_FIRST) [[lindex $sequence $end] getName]]} {
+      incr end
+    }
+    lappend result [lrange $sequence $start $end]
+    set start [expr {$end + 1}]
+  }
+  return $result
+}
+set lane_shares [shares $lane_sequence $chain_count]
+set core_shares [shares $core_sequence $chain_count]
+set chains {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  lappend chains [concat [lindex $lane_shares $chain] [lindex $core_shares $chain] [list [lindex $last_flops $chain]]]
+}
+set flop_count [expr {[llength $lane_sequence] + [llength $core_sequence] + [llength $last_flops]}]
+puts "stitch: $flop_count scan flops, [llength $lane_sequence] on the lane clock, in [expr {[llength $core_domains] + 1}] clock domains"
 set longest 0
 foreach chain $chains {
   set longest [expr {max($longest, [llength $chain])}]
@@ -128,10 +195,6 @@ proc place_beside {inst reference} {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
-proc port_location {name} {
-  set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
-  return [list [$box xMin] [$box yMin]]
-}
 
 set report [open $::env(REPORTS)/scan_chains.txt w]
 puts $report [format "%-6s %6s %8s %9s  %s" chain flops lockups inverted domains]
@@ -139,11 +202,12 @@ set lockup_total 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set flops [lindex $chains $chain]
 
-  set input_buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
-  lassign [port_location "scan_in\[$chain\]"] x y
+  set port [expr {$first_chain + $chain}]
+  set input_buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$port"]
+  lassign [port_location "scan_in\[$port\]"] x y
   $input_buffer setLocation $x $y
   $input_buffer setPlacementStatus PLACED
-  [$input_buffer findITerm A] connect [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  [$input_buffer findITerm A] connect [[$block findBTerm "scan_in\[$port\]"] getNet]
   set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
   [$input_buffer getFirstOutput] connect $previous
   set previous_clock ""
@@ -155,10 +219,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set clock [[$flop findITerm CLK] getNet]
     # Lockup latch on a change of clock domain: it is open while the
     # launching clock is low, so the receiving domain samples the bit half a
-    # shift cycle late, whatever the skew between the trees.
+    # shift cycle late, whatever the skew between the trees. It stands by the
+    # receiving flop, because its own path to that flop has half a cycle and
+    # the way in from the launching flop a whole one.
     if {$previous_clock ne "" && $clock ne $previous_clock} {
       set latch [odb::dbInst_create $block $latch_master "scan_lockup_${chain}_$lockups"]
-      place_beside $latch $previous_flop
+      place_beside $latch $flop
       [$latch findITerm D] connect $previous
       [$latch findITerm CLK] connect $previous_clock
       set previous [odb::dbNet_create $block "scan_lockup_${chain}_${lockups}_q"]
@@ -179,7 +245,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
   # The synthesized netlist ties every scan_out low through a port buffer;
   # that buffer now takes the chain's last flop.
-  set output_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set output_net [[$block findBTerm "scan_out\[$port\]"] getNet]
   set output_buffer [[$output_net getFirstOutput] getInst]
   set tie_net [[$output_buffer findITerm A] getNet]
   [$output_buffer findITerm A] disconnect
@@ -203,7 +269,7 @@ close $report
 puts "stitch: $chain_count chains, longest $longest flops, $lockup_total lockup latches"
 
 global_connect
-save_stage 5_stitch
+save_stage $stitch_stage
 
 # Netlist for the scan shift run
-write_verilog $::env(RESULTS)/5_stitch.v
+write_verilog $::env(RESULTS)/$stitch_stage.v

@@ -1,6 +1,7 @@
-# Scan flops for ipw_port: every DFFHQNx1 becomes an SDFHx1
+# Scan flops: every DFFHQNx1 becomes an SDFHx1. The level's stage script
+# names scan_from and scan_stage.
 source $::env(FLOW_DIR)/common/stage.tcl
-open_stage $::env(RESULTS)/3_pdn.odb
+open_stage $::env(RESULTS)/$scan_from.odb
 
 # The chains are stitched after the first global placement. Until then each
 # scan flop shifts in its own output (SI from QN), so it holds during shift,
@@ -40,4 +41,4 @@ foreach inst [$block getInsts] {
 puts "scan: $swapped flops swapped to SDFHx1"
 
 global_connect
-save_stage 4_scan
+save_stage $scan_stage

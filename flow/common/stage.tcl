@@ -42,6 +42,9 @@ proc open_stage {odb {corners {}} {tree_built 0}} {
   set_mode func
   read_sdc $::env(SDC_FILE)
   set_layout_rules
+  if {[info exists ::env(OPTIMIZE_SETTINGS)]} {
+    source $::env(OPTIMIZE_SETTINGS)
+  }
 }
 
 # Shift mode beside the functional one, at both corners, so that repair sees

@@ -69,6 +69,7 @@ PORT_SCAN_CHAINS = 8
 PORT_SCAN_MAX_LENGTH = 2000
 PORT_SCAN_STRIP = 3
 PORT_SCAN_SYNC_FIRST = *_sync.stage1*
+PORT_SCAN_LANE_CLOCK = u_lane_clock_mux*
 PORT_SCAN_LOCKUP_LATCH = DLLx1_ASAP7_75t_R
 PORT_IO_BUFFER = BUFx2_ASAP7_75t_R
 PORT_LANE_INPUT_CELL = HB3xp67_ASAP7_75t_R
@@ -123,7 +124,7 @@ PORT_PNR_ENV = DESIGN=ipw_port RESULTS=$(PORT_DIR) REPORTS=$(PORT_REPORTS) \
   CAPTURE_DENSITY=$(PORT_CAPTURE_DENSITY) \
   PIN_LAYERS_HORIZONTAL="$(PORT_PIN_LAYERS_HORIZONTAL)" PIN_LAYERS_VERTICAL="$(PORT_PIN_LAYERS_VERTICAL)" \
   PLACE_DENSITY=$(PORT_PLACE_DENSITY) \
-  SCAN_CHAINS=$(PORT_SCAN_CHAINS) SCAN_MAX_LENGTH=$(PORT_SCAN_MAX_LENGTH) SCAN_STRIP=$(PORT_SCAN_STRIP) \
+  SCAN_CHAINS=$(PORT_SCAN_CHAINS) SCAN_MAX_LENGTH=$(PORT_SCAN_MAX_LENGTH) SCAN_STRIP=$(PORT_SCAN_STRIP) SCAN_LANE_CLOCK="$(PORT_SCAN_LANE_CLOCK)" SCAN_FIRST_CHAIN=0 \
   SCAN_SYNC_FIRST="$(PORT_SCAN_SYNC_FIRST)" SCAN_LOCKUP_LATCH=$(PORT_SCAN_LOCKUP_LATCH) \
   IO_BUFFER=$(PORT_IO_BUFFER) LANE_INPUT_CELL=$(PORT_LANE_INPUT_CELL) \
   CLOCK_ESTIMATE_LAYER=$(PORT_CLOCK_ESTIMATE_LAYER) CLOCK_ROOT_BUFFER=$(PORT_CLOCK_ROOT_BUFFER) \
@@ -142,7 +143,8 @@ PORT_PNR_ENV = DESIGN=ipw_port RESULTS=$(PORT_DIR) REPORTS=$(PORT_REPORTS) \
   ROUTE_BOTTOM_LAYER=$(PORT_ROUTE_BOTTOM_LAYER) ROUTE_TOP_LAYER=$(PORT_ROUTE_TOP_LAYER) FILL_CELLS="$(PORT_FILL_CELLS)"
 
 PORT_SETTINGS = $(PORT_PNR_ENV) THREADS=$(THREADS) $(PNR_VERSION)
-PORT_SCRIPTS = flow/common/stage.tcl $(PORT_SDC) $(PORT_SHIFT_SDC)
+PORT_PNR_ENV += OPTIMIZE_SETTINGS=$(PORT_OPTIMIZE_SETTINGS)
+PORT_SCRIPTS = flow/common/stage.tcl $(PORT_SDC) $(PORT_SHIFT_SDC) $(PORT_OPTIMIZE_SETTINGS)
 
 PORT_STAGES = 2_floorplan 3_pdn 4_scan 5_place 5_stitch 6_repair 7_detail_place 8_cts 9_global_route
 
@@ -193,13 +195,13 @@ $(PORT_DIR)/3_pdn.inputs: $(PORT_DIR)/2_floorplan.odb FORCE
 	$(call input_stamp,$< $(PORT_SCRIPTS) flow/ipw_port/3_pdn.tcl,$(PORT_SETTINGS))
 
 $(PORT_DIR)/4_scan.inputs: $(PORT_DIR)/3_pdn.odb FORCE
-	$(call input_stamp,$< $(PORT_SCRIPTS) flow/ipw_port/4_scan.tcl,$(PORT_SETTINGS))
+	$(call input_stamp,$< $(PORT_SCRIPTS) flow/ipw_port/4_scan.tcl flow/common/scan_swap.tcl,$(PORT_SETTINGS))
 
 $(PORT_DIR)/5_place.inputs: $(PORT_DIR)/4_scan.odb FORCE
 	$(call input_stamp,$< $(PORT_SCRIPTS) flow/ipw_port/5_place.tcl,$(PORT_SETTINGS))
 
 $(PORT_DIR)/5_stitch.inputs: $(PORT_DIR)/5_place.odb FORCE
-	$(call input_stamp,$< $(PORT_SCRIPTS) flow/ipw_port/5_stitch.tcl,$(PORT_SETTINGS))
+	$(call input_stamp,$< $(PORT_SCRIPTS) flow/ipw_port/5_stitch.tcl flow/common/scan_stitch.tcl,$(PORT_SETTINGS))
 
 $(PORT_DIR)/6_repair.inputs: $(PORT_DIR)/5_stitch.odb FORCE
 	$(call input_stamp,$< $(PORT_SCRIPTS) flow/ipw_port/6_repair.tcl,$(PORT_SETTINGS))
@@ -314,3 +316,13 @@ port-equiv: $(PORT_DIR)/5_place.odb
 
 clean-port:
 	rm -rf $(PORT_DIR)/[1-9]_* $(PORT_LOGS) $(PORT_REPORTS)
+
+# Picture of the routed partition, drawn by the open tool from the DEF
+PORT_IMAGE = doc/images/ipw_port_routed.png
+.PHONY: port-image
+port-image: $(PORT_DIR)/10_route.odb
+	@mkdir -p $(dir $(PORT_IMAGE))
+	env $(PORT_CHECK_ENV) IMAGE_DEF=$(PORT_DIR)/10_route.def IMAGE_PNG=$(abspath $(PORT_IMAGE)) IMAGE_MODE=routing \
+	  IMAGE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/common/image.tcl > $(PORT_LOGS)/image.log 2>&1 \
+	  || { tail -20 $(PORT_LOGS)/image.log; exit 1; }
