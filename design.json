@@ -8,6 +8,7 @@
     "rtl/common/ipw_list_ram.sv",
     "rtl/common/ipw_reset_sync.sv",
     "rtl/common/ipw_stage_ram.sv",
+    "rtl/common/ipw_check_start.sv",
     "rtl/common/ipw_sync.sv",
     "rtl/port/beat_hold.sv",
     "rtl/port/frame_parse.sv",

@@ -5,6 +5,7 @@
     "rtl/common/ipw_clock_gate.sv",
     "rtl/common/ipw_clock_mux.sv",
     "rtl/common/ipw_reset_sync.sv",
+    "rtl/common/ipw_check_start.sv",
     "rtl/common/ipw_sync.sv",
     "rtl/common/ipw_stage_ram.sv",
     "rtl/port/rx_capture.sv",

@@ -29,6 +29,15 @@ module beat_hold
   output logic              empty
 );
 
+  // assertions wait for a reset
+  logic checking;
+
+  ipw_check_start u_check_start (
+    .clk      (clk),
+    .reset    (reset),
+    .checking (checking)
+  );
+
   localparam int DEPTH = 4;
 
   logic [DATA_W-1:0] entry_data        [DEPTH];
@@ -68,7 +77,7 @@ module beat_hold
   end
 
   always_ff @(posedge clk) begin
-    if (!reset && push) begin
+    if (checking && !reset && push) begin
       assert ((write_ptr - read_ptr) != 3'(DEPTH) || out_valid)
         else $error("beat hold overflow");
     end

@@ -28,6 +28,22 @@ module rx_fifo
   output logic              beat_shared
 );
 
+  // assertions wait for a reset of their own side
+  logic write_checking;
+  logic read_checking;
+
+  ipw_check_start u_write_check_start (
+    .clk      (rx_clk),
+    .reset    (rx_reset),
+    .checking (write_checking)
+  );
+
+  ipw_check_start u_read_check_start (
+    .clk      (core_clk),
+    .reset    (core_reset),
+    .checking (read_checking)
+  );
+
   localparam int MODULUS = 2 * DEPTH;
   localparam int PTR_W   = $clog2(MODULUS);
   localparam int FIRST   = ((1 << PTR_W) - MODULUS) / 2;
@@ -134,7 +150,7 @@ module rx_fifo
   end
 
   always_ff @(posedge rx_clk) begin
-    if (write && !rx_reset) begin
+    if (write_checking && write && !rx_reset) begin
       assert ($onehot(write_gray ^ to_gray(write_binary_next)))
         else $error("write pointer changes more than one bit");
     end
@@ -185,7 +201,7 @@ module rx_fifo
   end
 
   always_ff @(posedge core_clk) begin
-    if (read_pending) begin
+    if (read_checking && read_pending) begin
       assert ($onehot(read_gray ^ to_gray(read_binary_next)))
         else $error("read pointer changes more than one bit");
     end

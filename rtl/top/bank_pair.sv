@@ -25,6 +25,15 @@ module bank_pair (
   output logic [255:0] return_data_n
 );
 
+  // assertions wait for a reset
+  logic checking;
+
+  ipw_check_start u_check_start (
+    .clk      (clk),
+    .reset    (!rst_n),
+    .checking (checking)
+  );
+
   localparam int SLOTS   = 3;
   localparam int DEPTH   = 5;
   localparam int TAGS    = 15;
@@ -116,7 +125,7 @@ module bank_pair (
 
     // the read channel's credits keep each queue within its depth
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (checking && rst_n) begin
         assert (!(queue_push[b] && count == 3'(DEPTH) && !issue[b]))
           else $error("bank_pair: read queue overflow");
       end
@@ -257,7 +266,7 @@ module bank_pair (
 
   // a slot is never taken twice
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checking && rst_n) begin
       for (int b = 0; b < 2; b++) begin
         if (read_valid_q[b]) begin
           assert (!slot_valid[read_slot_q[b]] || (head_ready && head_slot == read_slot_q[b]))

@@ -24,6 +24,15 @@ module free_half
   output logic              near_full
 );
 
+  // assertions wait for a reset
+  logic checking;
+
+  ipw_check_start u_check_start (
+    .clk      (clk),
+    .reset    (!rst_n),
+    .checking (checking)
+  );
+
   localparam int ENTRIES    = 10;
   localparam int FILL_LEVEL = 3;
   localparam int SPILL_LEVEL = 6;
@@ -181,7 +190,7 @@ module free_half
   assign near_full  = count >= 4'(FULL_LEVEL);
 
   always_ff @(posedge clk) begin
-    if (rst_n && !init) begin
+    if (checking && rst_n && !init) begin
       assert (4'(kept) + 4'(in_count) <= 4'(ENTRIES))
         else $error("free_half: queue overflow");
       assert (!(pop_q && count == 4'd0))

@@ -16,6 +16,15 @@ module link_queue #(
   output logic [2:0]        count
 );
 
+  // assertions wait for a reset
+  logic checking;
+
+  ipw_check_start u_check_start (
+    .clk      (clk),
+    .reset    (!rst_n),
+    .checking (checking)
+  );
+
   logic [1:0]       write_ptr;
   logic [1:0]       read_ptr;
   logic [2:0]       push_count;
@@ -68,7 +77,7 @@ module link_queue #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checking && rst_n) begin
       assert (count + push_count - 3'(pop) <= 3'(DEPTH))
         else $error("link_queue: overflow");
     end

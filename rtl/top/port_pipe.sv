@@ -28,6 +28,15 @@ module port_pipe
   output logic              desc_ready
 );
 
+  // assertions wait for a reset
+  logic checking;
+
+  ipw_check_start u_check_start (
+    .clk      (clk),
+    .reset    (!rst_n),
+    .checking (checking)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n || withdraw) begin
       grant_valid <= 1'b0;
@@ -52,7 +61,7 @@ module port_pipe
 
   // a new offer never lands on one the port has not taken
   always_ff @(posedge clk) begin
-    if (rst_n && send_grant) begin
+    if (checking && rst_n && send_grant) begin
       assert (!grant_valid || grant_ready)
         else $error("port_pipe: grant offer overwritten");
     end

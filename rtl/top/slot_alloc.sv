@@ -23,6 +23,15 @@ module slot_alloc
   output logic [NUM_PORTS-1:0][DATA_W-1:0]       pair_data
 );
 
+  // assertions wait for a reset
+  logic checking;
+
+  ipw_check_start u_check_start (
+    .clk      (clk),
+    .reset    (!rst_n),
+    .checking (checking)
+  );
+
   localparam int WORD_W = 1 + WORD_ADDR_W + DATA_W;
 
   // Lanes 0 and 1 are up to 550 um from the write muxes, too far for one
@@ -114,7 +123,7 @@ module slot_alloc
 
     // every word must be in its own pair's slot
     always_ff @(posedge clk) begin
-      if (rst_n && mux_valid) begin
+      if (checking && rst_n && mux_valid) begin
         assert (mux_addr[2:0] == 3'(k))
           else $error("slot_alloc: word for pair %0d in the slot of pair %0d", mux_addr[2:0], k);
       end
