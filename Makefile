@@ -62,7 +62,7 @@ handoff: port port-spef top-gds top-spef
 	@mkdir -p $(HANDOFF)
 	cp $(PORT_GDS) $(PORT_VIEW_DIR)/ipw_port.lef $(PORT_VIEW_DIR)/ipw_port_ss.lib $(PORT_VIEW_DIR)/ipw_port_tt.lib \
 	  $(PORT_VIEW_DIR)/ipw_port_ff.lib $(HANDOFF)/
-	cp $(PORT_DIR)/10_route.v $(HANDOFF)/ipw_port.v
+	cp $(PORT_FINAL).v $(HANDOFF)/ipw_port.v
 	cp $(FLAT_PORT_SPEF) $(HANDOFF)/ipw_port.spef
 	cp $(TOP_GDS) $(HANDOFF)/ipw_top.gds
 	cp $(TOP_DIR)/11_route.v $(HANDOFF)/ipw_top.v

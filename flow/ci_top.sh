@@ -10,7 +10,7 @@ dir=build/ci_top
 threads=${THREADS:-4}
 run_make() {
   make --no-print-directory THREADS="$threads" PORT_DIR=build/ci_port TOP_DIR="$dir" \
-    TOP_PORT_SOURCE=build/ci_port/5_place.odb "$@"
+    TOP_PORT_VIEWS=abstract TOP_PORT_SOURCE=build/ci_port/5_place.odb "$@"
 }
 
 echo "== top synthesis and floorplan"

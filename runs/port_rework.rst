@@ -80,14 +80,42 @@ Two RTL changes followed the failing paths of run K:
      - -38.1 ps / -8.9 ns
      - -22.0 ps / -0.57 ns
      - +11.2 ps
+   * - M
+     - lockup latches by the receiving flop (the stitch shared with the top)
+     - -10.2 ps
+     - -12.9 ps / -0.67 ns
+     - -15.1 ps / -1.3 ns
+     - +1.5 ps / 0
+     - +12.5 ps
 
 Run J's -9.9 ps and run K's -51.9 ps differ more than their changes can
 explain, so some of it is the placement's own spread at this margin. The
 higher effort gained nothing at placement and was stopped. Run L's placed
 and tree figures are the best so far, and 0.57 ns of TNS is left at routing.
 
+Run M changed only where the lockup latches stand and met setup at the
+router's extraction, which again shows the spread at this margin rather
+than a gain of its own.
+
 A routed repair on run L's database (scratch, from the extracted wires)
 took back its first round and left 144 ends at -12.5 ps, the same count as
 before. These ends run from the packet's remaining length limit through the
 compare, the byte take and the header slot or the staging count, so they
 are RTL depth, not wire.
+
+Routed repair and sign-off
+--------------------------
+
+The first whole sign-off run on run M's layout (stopped once its timing
+checks had reported) passed placement, grid, structure, macros, crossings,
+equivalence, parasitics, electrical, corners, bench and LVS, and met setup
+at SS. It failed one hold check by 4.7 ps: shift mode at FF, from
+``scan_in[2]`` to the first register of its chain, a lane FIFO entry, whose
+clock comes the long way from the scan clock pin through the lane's mux. The
+router's extraction had read that path 18 ps longer.
+
+A stage of routed repair now follows the route (``11_eco``). It aims hold
+20 ps past zero and setup 2 ps, routes and extracts again, and keeps a round
+only if it gains. On run M it kept its first round: 1,467 hold buffers at
+608 ends, setup +3.6 ps at SS and hold +21.8 ps at FF (router's extraction).
+This is run N; the partition's GDS, views and sign-off come from it.

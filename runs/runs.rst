@@ -118,3 +118,63 @@ reaches the stage that measures them.
      - not run
      - 58,067 cells (synthesis)
      - top_rework (repeaters on the partition nets, chain pins in lane order)
+   * - K
+     - ipw_port
+     - routed
+     - -51.9 (router)
+     - -22.6
+     - +9.0 (FF)
+     - 1 gcell edge, free tracks
+     - 0
+     - not read
+     - port_rework
+   * - L
+     - ipw_port
+     - routed
+     - -22.0 (router)
+     - -0.57
+     - +11.2 (FF)
+     - not read
+     - 0
+     - 8,342
+     - port_rework
+   * - M
+     - ipw_port
+     - routed, GDS, views
+     - +1.5 (router)
+     - 0
+     - +12.5 (FF)
+     - not read
+     - 0
+     - not read
+     - port_rework
+   * - R6
+     - ipw_top
+     - detailed placement, trial global route
+     - -54.2
+     - -0.34
+     - not run
+     - 1 gcell edge
+     - not run
+     - 58,067 cells (synthesis)
+     - top_rework
+   * - R7
+     - ipw_top
+     - detailed placement, trial global route
+     - -33.0
+     - -0.17
+     - not run
+     - not read
+     - not run
+     - 174,995 (placed)
+     - top_rework
+   * - N
+     - ipw_port
+     - routed repair, GDS, views, sign-off
+     - +3.6 (router)
+     - 0
+     - +21.8 (FF)
+     - not read
+     - 0
+     - not read
+     - port_rework

@@ -109,3 +109,59 @@ fix lies in the partition (a shorter path to ``scan_out``) or in the pin
 sides. The write registers of lanes 6 and 7 miss by up to 156 ps, a
 page-manager check by 59 ps, two read outputs by 39 ps, and the header of
 lane 7 by 38 ps.
+
+Second pass
+-----------
+
+The second pass placed the top with the partition's second-pass layout
+(run L and after in the partition's record), first as the placed
+abstract and then through the routed partition's own views, and added the
+top's own scan chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Placement WNS / TNS
+     - Global route WNS / TNS
+   * - R5
+     - (last session)
+     - -276.3 ps / -4.81 ns
+     - -279.5 ps / -5.63 ns
+   * - R6
+     - partition chains end on core registers (placed abstract)
+     - -54.2 ps / -0.34 ns
+     - -168.9 ps / -3.87 ns
+   * - R7
+     - the routed partition's views, no rows in the channels between
+       partitions, sixteen top chains, repair once more after legalizing
+     - -33.0 ps / -0.17 ns
+     - -30.3 ps / -0.14 ns
+
+In R6 the partitions' scan ends left the failing paths, and the write buses
+of lanes 2 and 7 led them (-169 ps at global route). Their buffers stood in
+the 10 um channels between the partitions, on the straight line from each
+partition's south-edge bus to the write muxes, and their pins pulled the
+routes down into the channels, where the buses of all eight lanes run: a
+38 um hop between two such buffers came out at 41 fF, a detour of about
+200 um. The rows in the channels now end at the partitions' east edge, so
+the buses' buffers stand in the spine; the write paths left the list.
+
+The views of the routed partition carry its clock insertion (about 199 ps
+at SS). The router's timer already counts that before the top's tree is
+built, taking the partition's clock pin to be reached 176 ps early for a
+launch and 98 ps early for a capture. A negative latency set on the pins
+on top of that counted the insertion twice and showed the header-ready
+inputs 150 ps short; it was taken out again.
+
+Legalizing moved one repair buffer of a read channel's request path 217 um,
+out of the crowded strip between the north banks and the notch, and that
+path showed -200 ps. The detailed placement stage now repairs timing once
+more on the legal placement.
+
+What R7 leaves at placement: eleven ends, lane 7's header outputs (up to
+-33 ps; the partition launches them about 450 ps after its clock pin, its
+share is 530) and one read channel's address-ready flag (-6 ps). The trial
+global route adds the read channels' data select (-30 ps), the address of
+pair 7's banks (-26 ps) and a write rotation (-2 ps).

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# The project's test command: sign-off's bench and mutant checks on the top, the
+# The project's test command: sign-off's bench, coverage and mutant checks on the top, the
 # partition's flow through global placement with its checks and equivalence,
 # sign-off's early checks on both levels, and the top's floorplan check.
 set -uo pipefail
@@ -35,8 +35,8 @@ signoff_partial() {
 }
 
 mkdir -p build/ci
-step "top bench and mutants" signoff_partial build/ci/top_function.log \
-  signoff/ipw_top.toml --only lock,design,bench,mutants
+step "top bench, coverage and mutants" signoff_partial build/ci/top_function.log \
+  signoff/ipw_top.toml --only lock,design,bench,coverage,mutants
 step "partition flow, checks and equivalence" bash flow/ci_port.sh
 step "top flow and early checks" bash flow/ci_top.sh
 

@@ -119,5 +119,5 @@ reason = "the lane reset, asserted at any time and released through the lane's r
 
 [files]
 synth = "build/ipw_port/1_synth.v"
-def = "build/ipw_port/10_route.def"
+def = "build/ipw_port/11_eco.def"
 gds = "build/ipw_port/ipw_port.gds"

@@ -6,8 +6,8 @@ FLAT_LOGS = $(FLAT_DIR)/logs
 FLAT_THREADS = 4
 
 # Partition
-FLAT_PORT_ODB ?= $(PORT_DIR)/10_route.odb
-FLAT_PORT_NETLIST ?= $(PORT_DIR)/10_route.v
+FLAT_PORT_ODB ?= $(PORT_FINAL).odb
+FLAT_PORT_NETLIST ?= $(PORT_FINAL).v
 FLAT_PORT_SPEF ?= $(PORT_DIR)/ipw_port.spef
 FLAT_PORT_INSTANCES = u_port0 u_port1 u_port2 u_port3 u_port4 u_port5 u_port6 u_port7
 

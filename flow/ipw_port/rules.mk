@@ -1,6 +1,8 @@
 # ipw_port: synthesis to GDS, views and reports
 
 PORT_DIR ?= $(BUILD)/ipw_port
+# The last stage, whose database, DEF and netlist are the partition's own
+PORT_FINAL = $(PORT_DIR)/11_eco
 PORT_LOGS = $(PORT_DIR)/logs
 PORT_REPORTS = $(PORT_DIR)/reports
 
@@ -170,14 +172,15 @@ PORT_SHIFT_LOG = $(PORT_LOGS)/check_constraints_$(notdir $(basename $(PORT_CHECK
 # Equivalence of the placed netlist with the RTL
 PORT_EQUIV_CLOCKS = core_clk rx_clk scan_clk
 
-.PHONY: port-synth port-floorplan port-place port-stitch port-cts port-route port-gds port-views port-scan-sim port-reports port-report-area port port-check port-constraints port-equiv clean-port
+.PHONY: port-synth port-floorplan port-place port-stitch port-cts port-route port-eco port-gds port-views port-scan-sim port-reports port-report-area port port-check port-constraints port-equiv clean-port
 port-synth: $(PORT_DIR)/1_synth.v
 port-floorplan: $(PORT_DIR)/2_floorplan.odb
 port-place: $(PORT_DIR)/5_place.odb
 port-stitch: $(PORT_DIR)/5_stitch.odb
 port-cts: $(PORT_DIR)/8_cts.odb
 port-route: $(PORT_DIR)/10_route.odb
-port: port-route port-gds port-views
+port-eco: $(PORT_FINAL).odb
+port: port-eco port-gds port-views
 
 # Synthesis
 $(PORT_DIR)/1_synth.inputs: FORCE
@@ -223,6 +226,15 @@ $(PORT_DIR)/10_route.odb: $(PORT_DIR)/10_route.inputs
 	@mkdir -p $(PORT_LOGS) $(PORT_REPORTS)
 	@$(call layout_stage,$(PORT_PNR_ENV),flow/ipw_port/10_route.tcl,$(PORT_LOGS)/10_route.log)
 
+# The last misses, mended on the routed database by the router's own
+# routed repair (tools/), which also writes the DEF and netlist
+$(PORT_DIR)/11_eco.inputs: $(PORT_DIR)/10_route.odb FORCE
+	$(call input_stamp,$< $(PORT_SCRIPTS) flow/ipw_port/11_eco.tcl $(PORT_ROUTED_REPAIR),$(PORT_SETTINGS))
+
+$(PORT_DIR)/11_eco.odb: $(PORT_DIR)/11_eco.inputs
+	@mkdir -p $(PORT_LOGS) $(PORT_REPORTS)
+	@$(call layout_stage,$(PORT_PNR_ENV) ROUTED_REPAIR=$(PORT_ROUTED_REPAIR),flow/ipw_port/11_eco.tcl,$(PORT_LOGS)/11_eco.log)
+
 $(PORT_STAGES:%=$(PORT_DIR)/%.odb): $(PORT_DIR)/%.odb: $(PORT_DIR)/%.inputs
 	@mkdir -p $(PORT_LOGS) $(PORT_REPORTS)
 	@$(call layout_stage,$(PORT_PNR_ENV),flow/ipw_port/$*.tcl,$(PORT_LOGS)/$*.log)
@@ -234,27 +246,27 @@ PORT_GDS = $(PORT_DIR)/ipw_port.gds
 PORT_GDS_FILES = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 PORT_GDS_ALLOW_EMPTY = fake.*
 
-$(PORT_GDS): $(PORT_DIR)/10_route.odb flow/common/gds_merge.py
+$(PORT_GDS): $(PORT_FINAL).odb flow/common/gds_merge.py
 	@echo "gds: $@"
 	@klayout -zz -r flow/common/gds_merge.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  -rd lefs="$(PORT_LAYOUT_LEFS)" -rd def_file=$(PORT_DIR)/10_route.def -rd top=ipw_port \
+	  -rd lefs="$(PORT_LAYOUT_LEFS)" -rd def_file=$(PORT_FINAL).def -rd top=ipw_port \
 	  -rd gds_files="$(PORT_GDS_FILES)" -rd allow_empty="$(PORT_GDS_ALLOW_EMPTY)" -rd out=$@ \
 	  > $(PORT_LOGS)/gds.log 2>&1 || { tail -20 $(PORT_LOGS)/gds.log; rm -f $@; exit 1; }
 
 # Views for the top: the abstract, and Liberty at SS, TT and FF, each from a
 # session with that corner alone
 PORT_VIEW_DIR = $(PORT_DIR)/views
-PORT_VIEW_ENV = $(PORT_PNR_ENV) VIEW_DIR=$(PORT_VIEW_DIR)
+PORT_VIEW_ENV = $(PORT_PNR_ENV) VIEW_DIR=$(PORT_VIEW_DIR) VIEW_ODB=$(PORT_FINAL).odb
 
-$(PORT_VIEW_DIR)/ipw_port.lef $(PORT_VIEW_DIR)/ipw_port_ss.lib &: $(PORT_DIR)/10_route.odb flow/ipw_port/views.tcl
+$(PORT_VIEW_DIR)/ipw_port.lef $(PORT_VIEW_DIR)/ipw_port_ss.lib &: $(PORT_FINAL).odb flow/ipw_port/views.tcl
 	@mkdir -p $(PORT_VIEW_DIR)
 	@$(call layout_stage,$(PORT_VIEW_ENV) VIEW_CORNER=ss VIEW_LIB_FILES="$(PORT_LAYOUT_LIBS)" VIEW_LIB=$(PORT_VIEW_DIR)/ipw_port_ss.lib VIEW_LEF=$(PORT_VIEW_DIR)/ipw_port.lef,flow/ipw_port/views.tcl,$(PORT_LOGS)/views_ss.log)
 
-$(PORT_VIEW_DIR)/ipw_port_tt.lib: $(PORT_DIR)/10_route.odb flow/ipw_port/views.tcl
+$(PORT_VIEW_DIR)/ipw_port_tt.lib: $(PORT_FINAL).odb flow/ipw_port/views.tcl
 	@mkdir -p $(PORT_VIEW_DIR)
 	@$(call layout_stage,$(PORT_VIEW_ENV) VIEW_CORNER=tt VIEW_LIB_FILES="$(PORT_LAYOUT_TT_LIBS)" VIEW_LIB=$@,flow/ipw_port/views.tcl,$(PORT_LOGS)/views_tt.log)
 
-$(PORT_VIEW_DIR)/ipw_port_ff.lib: $(PORT_DIR)/10_route.odb flow/ipw_port/views.tcl
+$(PORT_VIEW_DIR)/ipw_port_ff.lib: $(PORT_FINAL).odb flow/ipw_port/views.tcl
 	@mkdir -p $(PORT_VIEW_DIR)
 	@$(call layout_stage,$(PORT_VIEW_ENV) VIEW_CORNER=ff VIEW_LIB_FILES="$(PORT_LAYOUT_FF_LIBS)" VIEW_LIB=$@,flow/ipw_port/views.tcl,$(PORT_LOGS)/views_ff.log)
 
@@ -262,7 +274,7 @@ port-gds: $(PORT_GDS)
 port-views: $(PORT_VIEW_DIR)/ipw_port.lef $(PORT_VIEW_DIR)/ipw_port_ss.lib $(PORT_VIEW_DIR)/ipw_port_tt.lib $(PORT_VIEW_DIR)/ipw_port_ff.lib
 
 # Scan shift through every chain of a netlist, by default the routed one
-PORT_SCAN_NETLIST ?= $(PORT_DIR)/10_route.v
+PORT_SCAN_NETLIST ?= $(PORT_FINAL).v
 PORT_SCAN_DIR = $(PORT_DIR)/scan_sim_$(notdir $(basename $(PORT_SCAN_NETLIST)))
 
 port-scan-sim:
@@ -272,8 +284,8 @@ port-scan-sim:
 
 # The project's own reports on the routed layout, each corner in a session
 # of its own. The limits are the partition's shares of the specification's.
-PORT_REPORT_ODB ?= $(PORT_DIR)/10_route.odb
-PORT_REPORT_DEF ?= $(PORT_DIR)/10_route.def
+PORT_REPORT_ODB ?= $(PORT_FINAL).odb
+PORT_REPORT_DEF ?= $(PORT_FINAL).def
 PORT_REPORT_LIMITS = REPORT_CAPTURE_FLOPS=266 REPORT_CAPTURE_SKEW=60 REPORT_CAPTURE_INSERTION=110 \
   REPORT_LANE_INSERTION=280 REPORT_DATA_SPREAD=80 REPORT_CORE_INSERTION=180 REPORT_CORE_SKEW=40 \
   REPORT_RAM_LEAD=$(PORT_RAM_CLOCK_LEAD) REPORT_RAM_CLOCK_PINS="$(PORT_RAM_CLOCK_PINS)" REPORT_GRAY_SKEW=300 \
@@ -320,9 +332,9 @@ clean-port:
 # Picture of the routed partition, drawn by the open tool from the DEF
 PORT_IMAGE = doc/images/ipw_port_routed.png
 .PHONY: port-image
-port-image: $(PORT_DIR)/10_route.odb
+port-image: $(PORT_FINAL).odb
 	@mkdir -p $(dir $(PORT_IMAGE))
-	env $(PORT_CHECK_ENV) IMAGE_DEF=$(PORT_DIR)/10_route.def IMAGE_PNG=$(abspath $(PORT_IMAGE)) IMAGE_MODE=routing \
+	env $(PORT_CHECK_ENV) IMAGE_DEF=$(PORT_FINAL).def IMAGE_PNG=$(abspath $(PORT_IMAGE)) IMAGE_MODE=routing \
 	  IMAGE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/common/image.tcl > $(PORT_LOGS)/image.log 2>&1 \
 	  || { tail -20 $(PORT_LOGS)/image.log; exit 1; }

@@ -6,7 +6,7 @@ source $::env(FLOW_DIR)/common/stage.tcl
 foreach lib $::env(VIEW_LIB_FILES) {
   read_liberty $lib
 }
-read_db $::env(RESULTS)/10_route.odb
+read_db $::env(VIEW_ODB)
 
 # The constraints without their driving cells: the model would count the
 # clock port's driver into every arc, about 25 ps that the top's own driver

@@ -47,6 +47,45 @@ foreach inst $ports {
   place $inst $port_x [on_rows [expr {$top_y - $lane * ($port_height + $channel)}]] R0
 }
 
+# Channels between partitions carry the bank-write buses and the scan and
+# control wires out to the spine. Cells placed there sat on the straight line
+# of each bus, and their pins pulled the routes down into the channels, so a
+# 40 um hop came out as a 200 um detour. The rows in the channels end at the
+# partitions' east edge, so the channels hold no cells.
+set column_east [expr {round(($port_x + 2.0) * $dbu) + [$port_master getWidth]}]
+set spans {}
+foreach inst $ports {
+  set box [$inst getBBox]
+  lappend spans [list [$box yMin] [$box yMax]]
+}
+set cut_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] >= $column_east} continue
+  set beside 0
+  foreach span $spans {
+    if {[$box yMin] < [lindex $span 1] && [$box yMax] > [lindex $span 0]} {
+      set beside 1
+    }
+  }
+  if {$beside} continue
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set spacing [$row getSpacing]
+  set row_x [lindex [$row getOrigin] 0]
+  set row_y [lindex [$row getOrigin] 1]
+  set start [expr {$row_x + $site_width * int(ceil(double($column_east - $row_x) / $site_width))}]
+  set sites [expr {([$box xMax] - $start) / $site_width}]
+  odb::dbRow_destroy $row
+  if {$sites > 0} {
+    odb::dbRow_create $block $name $site $start $row_y $orient HORIZONTAL $sites $spacing
+  }
+  incr cut_rows
+}
+puts "channels: $cut_rows rows end at the partitions' east edge"
+
 # Bank pairs: pairs 0 to 3 in the north row and 4 to 7 in the south row,
 # west to east after the write muxes. The west bank is mirrored so that
 # both banks of a pair face the shared channel with their pins.

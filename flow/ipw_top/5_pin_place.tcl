@@ -184,7 +184,7 @@ set spine_middle [expr {($column_x1 + $notch_x) / 2}]
 spread {scan_mode scan_en scan_clk core_rst_n} south [expr {$spine_middle - 30}] [expr {$spine_middle - 10}] {M5}
 spread {core_clk} south $spine_middle [expr {$spine_middle + 1}] {M5}
 set top_scan {}
-for {set chain 64} {$chain < 72} {incr chain} {
+for {set chain 64} {$chain < 80} {incr chain} {
   lappend top_scan "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 spread $top_scan south [expr {$spine_middle + 10}] [expr {$notch_x - 4}] {M5 M7}

@@ -20,4 +20,6 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_checks -path_delay max -group_path_count 5 -format full -fields {fanout capacitance slew} -digits 1 > $reports/9_setup_paths_routed.rpt
-report_failing_paths -format tsv -file $reports/9_failing_paths_routed.tsv
+if {[info exists ::env(EXTRA_REPORT)]} {
+  source $::env(EXTRA_REPORT)
+}

@@ -7,16 +7,29 @@ TOP_REPORTS = $(TOP_DIR)/reports
 # The partition is a hardened block here, so its RTL stays out of the top's synthesis.
 TOP_RTL ?= $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if not f.startswith(("rtl/port/", "macros/"))))')
 TOP_SDC = constraints/ipw_top.func.sdc
+TOP_SHIFT_SDC = constraints/ipw_top.shift.sdc
 
-# Partition views, made from its placed layout until the routed partition's
-# own views are given as TOP_PORT_LEF and TOP_PORT_LIB
+# Partition views: the routed partition's own, or for a quick placement
+# (TOP_PORT_VIEWS=abstract, as CI runs it) an abstract of its placed layout
+# at SS alone.
+TOP_PORT_VIEWS ?= routed
 TOP_PORT_SOURCE ?= $(PORT_DIR)/7_detail_place.odb
-TOP_PORT_LEF ?= $(TOP_DIR)/ipw_port.lef
-TOP_PORT_LIB ?= $(TOP_DIR)/ipw_port.lib
+ifeq ($(TOP_PORT_VIEWS),abstract)
+TOP_PORT_LEF = $(TOP_DIR)/ipw_port.lef
+TOP_PORT_LIB = $(TOP_DIR)/ipw_port.lib
+TOP_PORT_FAST_LIB =
+else
+TOP_PORT_LEF = $(PORT_VIEW_DIR)/ipw_port.lef
+TOP_PORT_LIB = $(PORT_VIEW_DIR)/ipw_port_ss.lib
+TOP_PORT_FAST_LIB = $(PORT_VIEW_DIR)/ipw_port_ff.lib
+endif
 
 # Kit views
-TOP_LIBS = $(SS_LIBS) $(LIB_DIR)/fakeram7_256x256.lib $(LIB_DIR)/fakeram7_256x32.lib $(TOP_PORT_LIB)
-TOP_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(TOP_PORT_LEF)
+TOP_RAM_LIBS = $(LIB_DIR)/fakeram7_256x256.lib $(LIB_DIR)/fakeram7_256x32.lib
+TOP_LIBS = $(SS_LIBS) $(TOP_RAM_LIBS) $(TOP_PORT_LIB)
+TOP_LAYOUT_LIBS = $(TOP_LIBS) $(PORT_SLVT_SS_LIBS)
+TOP_FAST_LIBS = $(subst _SS_,_FF_,$(SS_LIBS) $(PORT_SLVT_SS_LIBS)) $(TOP_RAM_LIBS) $(TOP_PORT_FAST_LIB)
+TOP_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(TOP_PORT_LEF) $(PORT_SLVT_LEF)
 
 # Synthesis, with the partition's register rules
 TOP_SYNTH_ENV = SYNTH_TOP=ipw_top \
@@ -46,15 +59,60 @@ TOP_DONT_USE = $(PORT_DONT_USE)
 TOP_PNR_ENV = DESIGN=ipw_top RESULTS=$(TOP_DIR) REPORTS=$(TOP_REPORTS) \
   FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
   TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) MACRO_LEFS="$(TOP_MACRO_LEFS)" \
-  LIB_FILES="$(TOP_LIBS)" SDC_FILE=$(TOP_SDC) \
+  LIB_FILES="$(TOP_LAYOUT_LIBS)" FAST_LIB_FILES="$(TOP_FAST_LIBS)" SDC_FILE=$(TOP_SDC) SHIFT_SDC_FILE=$(TOP_SHIFT_SDC) \
   DONT_USE_CELLS="$(TOP_DONT_USE)" \
   SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
   WIRE_LAYERS="$(TOP_WIRE_LAYERS)" PLACE_DENSITY=$(TOP_PLACE_DENSITY)
 
-TOP_SETTINGS = $(TOP_PNR_ENV) THREADS=$(THREADS) $(PNR_VERSION)
-TOP_SCRIPTS = flow/common/stage.tcl flow/ipw_top/outline.tcl $(TOP_SDC)
+# Clock trees
+# SLVT buffers, as in the partition. Each SRAM clock is hung on the tree
+# about 50 ps ahead of the registers that feed it.
+TOP_CLOCK_ESTIMATE_LAYER = M5
+TOP_CORE_CLOCK_MUX = u_clk_rst_test.u_core_clock_mux.u_mux
+TOP_APB_CLOCK_MUX = u_clk_rst_test.u_pclk_mux.u_mux
+TOP_CLOCK_ROOT_BUFFER = BUFx24_ASAP7_75t_SL
+TOP_CLOCK_TREE_BUFFERS = BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+TOP_CLOCK_CLUSTER_SIZE = 40
+TOP_CLOCK_MAX_SKEW = 40
+TOP_RAM_MASTERS = fakeram7_*
+TOP_RAM_CLOCK_PIN = clk
+TOP_RAM_CLOCK_LEAD = 50
+TOP_RAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
+TOP_RAM_CLOCK_DRIVER_DELAY = 35
+TOP_RAM_CLOCK_TOLERANCE = 15
+TOP_SETUP_MARGIN = 5
+TOP_HOLD_MARGIN = 10
 
-TOP_STAGES = 2_floorplan 3_macro_place 4_pdn 5_pin_place 6_place 7_repair 8_detail_place
+# Routing: M1 for pin access only, M7 the only layer over the partitions
+TOP_ROUTE_ADJUST_M2 = 0.3
+TOP_ROUTE_ADJUST = 0.15
+TOP_ROUTE_ADJUST_M6 = 0.2
+TOP_ROUTE_BOTTOM_LAYER = M1
+TOP_ROUTE_TOP_LAYER = M7
+TOP_FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
+  DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R
+
+TOP_PNR_ENV += CLOCK_ESTIMATE_LAYER=$(TOP_CLOCK_ESTIMATE_LAYER) \
+  CORE_CLOCK_MUX=$(TOP_CORE_CLOCK_MUX) APB_CLOCK_MUX=$(TOP_APB_CLOCK_MUX) \
+  CLOCK_ROOT_BUFFER=$(TOP_CLOCK_ROOT_BUFFER) CLOCK_TREE_BUFFERS="$(TOP_CLOCK_TREE_BUFFERS)" \
+  CLOCK_CLUSTER_SIZE=$(TOP_CLOCK_CLUSTER_SIZE) CLOCK_MAX_SKEW=$(TOP_CLOCK_MAX_SKEW) \
+  RAM_MASTERS="$(TOP_RAM_MASTERS)" RAM_CLOCK_PIN=$(TOP_RAM_CLOCK_PIN) RAM_CLOCK_LEAD=$(TOP_RAM_CLOCK_LEAD) \
+  RAM_CLOCK_BUFFER=$(TOP_RAM_CLOCK_BUFFER) RAM_CLOCK_DRIVER_DELAY=$(TOP_RAM_CLOCK_DRIVER_DELAY) \
+  RAM_CLOCK_TOLERANCE=$(TOP_RAM_CLOCK_TOLERANCE) SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+  ROUTE_ADJUST_M2=$(TOP_ROUTE_ADJUST_M2) ROUTE_ADJUST=$(TOP_ROUTE_ADJUST) ROUTE_ADJUST_M6=$(TOP_ROUTE_ADJUST_M6) \
+  ROUTE_BOTTOM_LAYER=$(TOP_ROUTE_BOTTOM_LAYER) ROUTE_TOP_LAYER=$(TOP_ROUTE_TOP_LAYER) FILL_CELLS="$(TOP_FILL_CELLS)"
+
+# Scan: sixteen chains of the top's own registers, on scan ports 64 to 79
+TOP_SCAN_CHAINS = 16
+TOP_PNR_ENV += SCAN_CHAINS=$(TOP_SCAN_CHAINS) SCAN_FIRST_CHAIN=64 SCAN_MAX_LENGTH=2000 SCAN_STRIP=3 \
+  SCAN_SYNC_FIRST="*_sync.stage1*" SCAN_LOCKUP_LATCH=DLLx1_ASAP7_75t_R IO_BUFFER=BUFx2_ASAP7_75t_R
+
+TOP_PNR_ENV += OPTIMIZE_SETTINGS=$(TOP_OPTIMIZE_SETTINGS) EXTRA_REPORT=$(TOP_EXTRA_REPORT)
+
+TOP_SETTINGS = $(TOP_PNR_ENV) THREADS=$(THREADS) $(PNR_VERSION)
+TOP_SCRIPTS = flow/common/stage.tcl flow/ipw_top/outline.tcl $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_OPTIMIZE_SETTINGS)
+
+TOP_STAGES = 2_floorplan 3_macro_place 4_pdn 5_pin_place 5_scan 6_place 6_stitch 7_repair 8_detail_place 9_cts 10_global_route
 
 # Floorplan check and picture
 TOP_CHECK_ENV = TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) MACRO_LEFS="$(TOP_MACRO_LEFS)" \
@@ -74,9 +132,9 @@ top: $(TOP_DIR)/8_detail_place.odb
 $(TOP_DIR)/ipw_port.inputs: $(TOP_PORT_SOURCE) FORCE
 	$(call input_stamp,$< flow/ipw_top/port_abstract.tcl $(PORT_SDC),$(PORT_PNR_ENV) $(PNR_VERSION))
 
-$(TOP_PORT_LEF) $(TOP_PORT_LIB) &: $(TOP_DIR)/ipw_port.inputs
+$(TOP_DIR)/ipw_port.lef $(TOP_DIR)/ipw_port.lib &: $(TOP_DIR)/ipw_port.inputs
 	@mkdir -p $(TOP_LOGS)
-	$(call layout_stage,$(PORT_PNR_ENV) PORT_ODB=$(TOP_PORT_SOURCE) ABSTRACT_LEF=$(TOP_PORT_LEF) ABSTRACT_LIB=$(TOP_PORT_LIB),flow/ipw_top/port_abstract.tcl,$(TOP_LOGS)/port_abstract.log)
+	$(call layout_stage,$(PORT_PNR_ENV) PORT_ODB=$(TOP_PORT_SOURCE) ABSTRACT_LEF=$(TOP_DIR)/ipw_port.lef ABSTRACT_LIB=$(TOP_DIR)/ipw_port.lib,flow/ipw_top/port_abstract.tcl,$(TOP_LOGS)/port_abstract.log)
 
 # Synthesis
 $(TOP_DIR)/1_synth.inputs: $(TOP_PORT_LIB) FORCE
@@ -99,14 +157,53 @@ $(TOP_DIR)/4_pdn.inputs: $(TOP_DIR)/3_macro_place.odb FORCE
 $(TOP_DIR)/5_pin_place.inputs: $(TOP_DIR)/4_pdn.odb FORCE
 	$(call input_stamp,$< $(TOP_SCRIPTS) flow/ipw_top/5_pin_place.tcl,$(TOP_SETTINGS))
 
-$(TOP_DIR)/6_place.inputs: $(TOP_DIR)/5_pin_place.odb FORCE
+$(TOP_DIR)/5_scan.inputs: $(TOP_DIR)/5_pin_place.odb FORCE
+	$(call input_stamp,$< $(TOP_SCRIPTS) flow/ipw_top/5_scan.tcl flow/common/scan_swap.tcl,$(TOP_SETTINGS))
+
+$(TOP_DIR)/6_place.inputs: $(TOP_DIR)/5_scan.odb FORCE
 	$(call input_stamp,$< $(TOP_SCRIPTS) flow/ipw_top/6_place.tcl,$(TOP_SETTINGS))
 
-$(TOP_DIR)/7_repair.inputs: $(TOP_DIR)/6_place.odb FORCE
+$(TOP_DIR)/6_stitch.inputs: $(TOP_DIR)/6_place.odb FORCE
+	$(call input_stamp,$< $(TOP_SCRIPTS) flow/ipw_top/6_stitch.tcl flow/common/scan_stitch.tcl,$(TOP_SETTINGS))
+
+$(TOP_DIR)/7_repair.inputs: $(TOP_DIR)/6_stitch.odb FORCE
 	$(call input_stamp,$< $(TOP_SCRIPTS) flow/ipw_top/7_repair.tcl,$(TOP_SETTINGS))
 
 $(TOP_DIR)/8_detail_place.inputs: $(TOP_DIR)/7_repair.odb FORCE
 	$(call input_stamp,$< $(TOP_SCRIPTS) flow/ipw_top/8_detail_place.tcl,$(TOP_SETTINGS))
+
+$(TOP_DIR)/9_cts.inputs: $(TOP_DIR)/8_detail_place.odb FORCE
+	$(call input_stamp,$< $(TOP_SCRIPTS) flow/ipw_top/9_cts.tcl,$(TOP_SETTINGS))
+
+$(TOP_DIR)/10_global_route.inputs: $(TOP_DIR)/9_cts.odb FORCE
+	$(call input_stamp,$< $(TOP_SCRIPTS) flow/ipw_top/10_global_route.tcl,$(TOP_SETTINGS))
+
+$(TOP_DIR)/11_route.inputs: $(TOP_DIR)/10_global_route.odb FORCE
+	$(call input_stamp,$< $(TOP_SCRIPTS) flow/ipw_top/11_route.tcl,$(TOP_SETTINGS))
+
+# The route writes its DEF and netlist itself, with the database.
+$(TOP_DIR)/11_route.odb: $(TOP_DIR)/11_route.inputs
+	@mkdir -p $(TOP_LOGS) $(TOP_REPORTS)
+	$(call layout_stage,$(TOP_PNR_ENV),flow/ipw_top/11_route.tcl,$(TOP_LOGS)/11_route.log)
+
+# GDS: the partition's own stream, the kit's cells, and empty SRAM cells, as
+# the kit has no layout of them
+TOP_GDS = $(TOP_DIR)/ipw_top.gds
+TOP_GDS_FILES = $(PORT_GDS_FILES) $(PORT_GDS)
+TOP_LAYOUT_LEFS = $(TECH_LEF) $(SC_LEF) $(TOP_MACRO_LEFS)
+
+$(TOP_GDS): $(TOP_DIR)/11_route.odb $(PORT_GDS) flow/common/gds_merge.py
+	@echo "gds: $@"
+	@klayout -zz -r flow/common/gds_merge.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(TOP_LAYOUT_LEFS)" -rd def_file=$(TOP_DIR)/11_route.def -rd top=ipw_top \
+	  -rd gds_files="$(TOP_GDS_FILES)" -rd allow_empty="fake.*" -rd out=$@ \
+	  > $(TOP_LOGS)/gds.log 2>&1 || { tail -20 $(TOP_LOGS)/gds.log; rm -f $@; exit 1; }
+
+.PHONY: top-cts top-global-route top-route top-gds top-image-routed
+top-cts: $(TOP_DIR)/9_cts.odb
+top-global-route: $(TOP_DIR)/10_global_route.odb
+top-route: $(TOP_DIR)/11_route.odb
+top-gds: $(TOP_GDS)
 
 $(TOP_STAGES:%=$(TOP_DIR)/%.odb): $(TOP_DIR)/%.odb: $(TOP_DIR)/%.inputs
 	@mkdir -p $(TOP_LOGS) $(TOP_REPORTS)
@@ -121,12 +218,21 @@ top-check: $(TOP_DIR)/8_detail_place.odb
 	$(call layout_stage,$(TOP_CHECK_ENV) CHECK_DEF=$(TOP_CHECK_DEF),flow/ipw_top/check_floorplan.tcl,$(TOP_LOGS)/check_floorplan.log)
 	@grep -E '^(PASS|FAIL|      )|check_floorplan' $(TOP_LOGS)/check_floorplan.log
 
-# The router draws no pictures, so the open tool draws this one from the DEF.
+# The router draws no pictures, so the open tool draws them from the DEF.
 top-image: $(TOP_DIR)/8_detail_place.odb
 	@mkdir -p $(dir $(TOP_IMAGE))
-	env $(TOP_CHECK_ENV) IMAGE_DEF=$(TOP_DIR)/8_detail_place.def IMAGE_PNG=$(abspath $(TOP_IMAGE)) QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/ipw_top/image.tcl > $(TOP_LOGS)/image.log 2>&1 \
+	env $(TOP_CHECK_ENV) IMAGE_DEF=$(TOP_DIR)/8_detail_place.def IMAGE_PNG=$(abspath $(TOP_IMAGE)) IMAGE_MODE=placement \
+	  IMAGE_RESOLUTION=1.0 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/common/image.tcl > $(TOP_LOGS)/image.log 2>&1 \
 	  || { tail -20 $(TOP_LOGS)/image.log; exit 1; }
+
+TOP_ROUTED_IMAGE = doc/images/ipw_top_routed.png
+top-image-routed: $(TOP_DIR)/11_route.odb
+	@mkdir -p $(dir $(TOP_ROUTED_IMAGE))
+	env $(TOP_CHECK_ENV) IMAGE_DEF=$(TOP_DIR)/11_route.def IMAGE_PNG=$(abspath $(TOP_ROUTED_IMAGE)) IMAGE_MODE=routing \
+	  IMAGE_RESOLUTION=1.0 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/common/image.tcl > $(TOP_LOGS)/image_routed.log 2>&1 \
+	  || { tail -20 $(TOP_LOGS)/image_routed.log; exit 1; }
 
 clean-top:
 	rm -rf $(TOP_DIR)/[1-9]_* $(TOP_DIR)/ipw_port.* $(TOP_LOGS) $(TOP_REPORTS)

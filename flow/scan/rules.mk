@@ -1,6 +1,6 @@
 # Scan shift through every chain of the top: the eight partitions and the top's own
 
-TOP_SCAN_PORT_NETLIST ?= $(PORT_DIR)/10_route.v
+TOP_SCAN_PORT_NETLIST ?= $(PORT_FINAL).v
 TOP_SCAN_PORT_REPORT ?= $(PORT_REPORTS)/scan_chains.txt
 TOP_SCAN_NETLIST ?= $(if $(wildcard $(TOP_DIR)/11_route.v),$(TOP_DIR)/11_route.v,$(TOP_DIR)/6_stitch.v)
 TOP_SCAN_REPORT ?= $(TOP_REPORTS)/scan_chains.txt
