@@ -325,7 +325,7 @@ wire crosses the banks.
    * - ``scan_in``, ``scan_out`` of the top's chains
      - south, east of the clock pins
      - M5, M7
-     - 16
+     - 32
    * - ``lnk*``, ``free*``
      - south, beside the page manager
      - M5, M7
@@ -568,8 +568,21 @@ static drop is 2% of the supply, the partitions' 1%.
 Status
 ------
 
-The top has been placed at full size from its first synthesis, with the
-partitions as abstracts taken from their placed layout, and timed at SS with
-ideal clocks and estimated wires. Clock trees, routing, scan stitching of the
-top's chains and the IR analysis have not been run, so the figures for the
-clocks and the grid above are budgets, not measurements.
+The partition is routed, and its whole sign-off has been run (the records
+in ``runs/``). The top is placed through the routed partition's views, its
+own sixteen scan chains are stitched, and its clock trees are built by the
+tree builder rather than the trunk drawn above; that tree reaches the top's
+registers 100 to 170 ps after the partitions' registers and is the next
+step. The top's figures for the clocks and the grid above are therefore
+still budgets, not measurements.
+
+Scan
+----
+
+The top's 18,800 flops need at least ten chains of 2,000, so the top has
+sixteen (chains 64 to 79), and the block eighty in all. Every chain ends on
+the core register nearest its ``scan_out`` pin, so that in functional mode a
+chain's output is launched by core_clk with one clock-to-output and a short
+wire inside its level. A partition chain takes its share of the lane
+registers first and then its share of the core registers; a lockup latch,
+placed by the receiving flop, stands at each change of clock tree.

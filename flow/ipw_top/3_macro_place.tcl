@@ -26,25 +26,42 @@ proc place {inst x y orientation} {
   $inst setPlacementStatus FIRM
 }
 
+# The SRAMs' M4 pins are 24 nm squares. Placed exactly on rows, they missed
+# the M4 tracks and the router found no access to 8,600 pins (DRT-0073);
+# without -exact the placer moves each SRAM onto the track grid.
+proc place_on_tracks {inst x y orientation} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  $inst setPlacementStatus FIRM
+}
+
 # positions on the row grid, so that no channel comes out wider than planned
 set row_height 0.27
 proc on_rows {value} {
   expr {floor($value / $::row_height + 1e-6) * $::row_height}
 }
 
-# partitions: lane 0 at the north, each above a channel of 37 rows (9.99 um)
+# partitions: lane 0 at the north, each above a channel of 9.948 um
+# A partition's pins lie on its own M4, M5 and M6 tracks, which have the
+# top's offsets and pitches (48 and 64 nm), so every partition stands on a
+# multiple of 192 nm. The partition is 59.94 um high, so a channel of
+# 9.948 um keeps each one on that grid.
 set ports [instances_of ipw_port]
 if {[llength $ports] != 8} {
   error "expected 8 ipw_port partitions, found [llength $ports]"
 }
 set port_master [[lindex $ports 0] getMaster]
 set port_height [expr {double([$port_master getHeight]) / $dbu}]
-set channel [expr {37 * $row_height}]
+set track_grid 0.192
+set channel 9.948
 set port_x 4.032
-set top_y [on_rows [expr {$height - 2.0 - $port_height}]]
+set lane_pitch [expr {$port_height + $channel}]
+if {abs($lane_pitch / $track_grid - round($lane_pitch / $track_grid)) > 1e-6} {
+  error "a lane pitch of $lane_pitch um leaves the partitions off the track grid"
+}
+set top_y [expr {floor(($height - 2.0 - $port_height) / $track_grid) * $track_grid}]
 foreach inst $ports {
   set lane [lindex [indices $inst] end]
-  place $inst $port_x [on_rows [expr {$top_y - $lane * ($port_height + $channel)}]] R0
+  place $inst $port_x [expr {$top_y - $lane * $lane_pitch}] R0
 }
 
 # Channels between partitions carry the bank-write buses and the scan and
@@ -109,7 +126,7 @@ foreach inst $banks {
   if {$bank == 1} {
     set x [expr {$x + $bank_width + $pair_channel}]
   }
-  place $inst [expr {round($x / 0.054) * 0.054}] [on_rows [lindex $row_y [expr {$pair / 4}]]] [expr {$bank == 0 ? "MY" : "R0"}]
+  place_on_tracks $inst [expr {round($x / 0.054) * 0.054}] [on_rows [lindex $row_y [expr {$pair / 4}]]] [expr {$bank == 0 ? "MY" : "R0"}]
 }
 
 # The two free lists, then the link banks, lying in one row along the
@@ -135,8 +152,36 @@ set strap_phase 5.022
 set step [expr {$strap_pitch * ceil(($list_length + 4.0) / $strap_pitch)}]
 set x [expr {$strap_phase + $strap_pitch * ceil(($notch_x + 36.0 - $strap_phase) / $strap_pitch)}]
 foreach inst [concat $frees $links] {
-  place $inst $x [on_rows 2.0] R270
+  place_on_tracks $inst $x [on_rows 2.0] R270
   set x [expr {$x + $step}]
+}
+
+# SRAM pins on the track crossings
+# The placer's snap lines up the upright banks' pins, but not those of the
+# lists lying on their side, whose pins came out 6 and 2 nm off the M5 and
+# M4 tracks. Each SRAM is moved by the few nanometres that put its first
+# signal pin on an M4 track and an M5 track; the pins share one pitch.
+proc track_shift {layer_name value direction} {
+  set block [ord::get_db_block]
+  set grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer $layer_name]]
+  if {$direction eq "y"} {
+    lassign [$grid getGridPatternY 0] origin count step
+  } else {
+    lassign [$grid getGridPatternX 0] origin count step
+  }
+  set offset [expr {($value - $origin) % $step}]
+  return [expr {$offset > $step / 2 ? $step - $offset : -$offset}]
+}
+foreach inst [concat $banks $lists] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    if {$found} break
+  }
+  lassign [$inst getLocation] x y
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$x + [track_shift M5 $pin_x x]}] [expr {$y + [track_shift M4 $pin_y y]}]
+  $inst setPlacementStatus FIRM
 }
 
 # Fences for the registers that the data flow pins to one place: each read

@@ -83,14 +83,15 @@ TOP_RAM_CLOCK_TOLERANCE = 15
 TOP_SETUP_MARGIN = 5
 TOP_HOLD_MARGIN = 10
 
-# Routing: M1 for pin access only, M7 the only layer over the partitions
+# Routing: M1 for pin access only, M7 the only layer over the partitions.
+# Fill takes both flavours, since the clock tree is SLVT; it is given to the
+# route stage alone.
 TOP_ROUTE_ADJUST_M2 = 0.3
 TOP_ROUTE_ADJUST = 0.15
 TOP_ROUTE_ADJUST_M6 = 0.2
 TOP_ROUTE_BOTTOM_LAYER = M1
 TOP_ROUTE_TOP_LAYER = M7
-TOP_FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
-  DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R
+TOP_FILL_CELLS = $(PORT_FILL_CELLS)
 
 TOP_PNR_ENV += CLOCK_ESTIMATE_LAYER=$(TOP_CLOCK_ESTIMATE_LAYER) \
   CORE_CLOCK_MUX=$(TOP_CORE_CLOCK_MUX) APB_CLOCK_MUX=$(TOP_APB_CLOCK_MUX) \
@@ -100,7 +101,7 @@ TOP_PNR_ENV += CLOCK_ESTIMATE_LAYER=$(TOP_CLOCK_ESTIMATE_LAYER) \
   RAM_CLOCK_BUFFER=$(TOP_RAM_CLOCK_BUFFER) RAM_CLOCK_DRIVER_DELAY=$(TOP_RAM_CLOCK_DRIVER_DELAY) \
   RAM_CLOCK_TOLERANCE=$(TOP_RAM_CLOCK_TOLERANCE) SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
   ROUTE_ADJUST_M2=$(TOP_ROUTE_ADJUST_M2) ROUTE_ADJUST=$(TOP_ROUTE_ADJUST) ROUTE_ADJUST_M6=$(TOP_ROUTE_ADJUST_M6) \
-  ROUTE_BOTTOM_LAYER=$(TOP_ROUTE_BOTTOM_LAYER) ROUTE_TOP_LAYER=$(TOP_ROUTE_TOP_LAYER) FILL_CELLS="$(TOP_FILL_CELLS)"
+  ROUTE_BOTTOM_LAYER=$(TOP_ROUTE_BOTTOM_LAYER) ROUTE_TOP_LAYER=$(TOP_ROUTE_TOP_LAYER)
 
 # Scan: sixteen chains of the top's own registers, on scan ports 64 to 79
 TOP_SCAN_CHAINS = 16
@@ -179,12 +180,12 @@ $(TOP_DIR)/10_global_route.inputs: $(TOP_DIR)/9_cts.odb FORCE
 	$(call input_stamp,$< $(TOP_SCRIPTS) flow/ipw_top/10_global_route.tcl,$(TOP_SETTINGS))
 
 $(TOP_DIR)/11_route.inputs: $(TOP_DIR)/10_global_route.odb FORCE
-	$(call input_stamp,$< $(TOP_SCRIPTS) flow/ipw_top/11_route.tcl,$(TOP_SETTINGS))
+	$(call input_stamp,$< $(TOP_SCRIPTS) flow/ipw_top/11_route.tcl,$(TOP_SETTINGS) FILL_CELLS="$(TOP_FILL_CELLS)")
 
 # The route writes its DEF and netlist itself, with the database.
 $(TOP_DIR)/11_route.odb: $(TOP_DIR)/11_route.inputs
 	@mkdir -p $(TOP_LOGS) $(TOP_REPORTS)
-	$(call layout_stage,$(TOP_PNR_ENV),flow/ipw_top/11_route.tcl,$(TOP_LOGS)/11_route.log)
+	$(call layout_stage,$(TOP_PNR_ENV) FILL_CELLS="$(TOP_FILL_CELLS)",flow/ipw_top/11_route.tcl,$(TOP_LOGS)/11_route.log)
 
 # GDS: the partition's own stream, the kit's cells, and empty SRAM cells, as
 # the kit has no layout of them

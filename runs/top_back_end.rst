@@ -1,0 +1,73 @@
+Top, clock trees to GDS
+=======================
+
+The first pass of the top's back end took run R7's placement through the
+clock trees, global routing with repair, detailed routing and the GDS merge.
+Setup is at SS and hold at FF, from the router's estimates before detailed
+routing and from its extraction after.
+
+Clock trees
+-----------
+
+The tree builder works from the core clock mux at the south edge and takes
+each partition's clock pin as a sink with the insertion that the partition's
+timing view gives (about 199 ps at SS), so that the top's registers are
+balanced against the partitions' registers rather than their pins. The
+SRAMs' clock pins are held out of the tree and hung on it afterwards at the
+tap that leads the mean register clock by about 50 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Tree cells
+     - Register clock at SS
+     - After the tree's repair
+   * - R8
+     - RVT, clusters of 30, skew bound 30 ps
+     - 483 to 704 ps, 17 levels deep; the scan enable's 19,000 loads, left
+       free of case analysis, led a repair that started at -2,030 ps
+     - stopped
+   * - R9
+     - SLVT, clusters of 40, skew bound 40 ps, scan enable held
+     - partition pins 186 ps, top registers up to 543 ps, mean 486 ps at the
+       SRAM hook-up
+     - setup -213.0 ps, hold +32.2 ps (SS) and +10.1 ps (FF)
+
+The tree is the weak part of this pass. The builder reaches the clock gates
+up to 310 ps before their registers and balances their branches against the
+rest, so the top's registers sit 100 to 170 ps after the partitions'
+registers (their pins at 186 to 275 ps plus about 192 ps inside), and the
+mean register clock (486 ps at the hook-up, over 600 ps once repair had
+sized the tree's loads) leaves little of the 595 ps insertion limit. A
+trunk of our own to the partition column, as the plan draws it, is the next
+step.
+
+Setup after the tree
+--------------------
+
+The worst ends after the tree are the partitions' ``scan_in`` pins in
+functional mode, up to -229 ps. Each partition chain begins on a lane
+register, so the path from a top scan input to it is a crossing from
+core_clk into the lane clock, bounded to one lane period without clock
+latency. The input's own delay, however, counts from the mean register
+clock (at_mean_arrival), which puts about 620 ps of tree into the arrival,
+and the chain pins of lanes 0 to 2 are 350 to 550 um from the scan ports.
+Starting each partition chain on the core register nearest its ``scan_in``
+pin makes these paths core to core, as the chain ends already are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - Setup WNS / TNS (SS)
+     - Hold WNS (FF)
+   * - R9
+     - clock trees, after repair
+     - -213.0 ps / -7.6 ns
+     - +10.1 ps (shift +1.2 ps)
+   * - R9
+     - global route, after repair
+     - -207.4 ps / -44.1 ns
+     - +11.8 ps (shift +1.2 ps)
