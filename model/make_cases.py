@@ -49,6 +49,13 @@ def traffic(rng, mac, uids, duration_ns, jumbo=False, short=False, first_lane=No
         first = False
 
 
+def cut_run(mac, uids, count, gap=0):
+    """Packets of two or three beats from lane 0, each cut by the next start."""
+    for index in range(count):
+        length = 64 if index % 3 == 0 else 96
+        mac.send(Packet(next(uids), length, no_end=True, gap=gap if index == 0 else 0))
+
+
 def framing_lane(lane, mac, uids):
     """Directed framing cases, one group of cases per lane."""
     def send(length, **options):
@@ -58,6 +65,10 @@ def framing_lane(lane, mac, uids):
         send(200, gap=2)
         send(9216 + 96, no_end=True, gap=1)
         send(300, lane=1)
+        send(100)
+
+        # the last header word of each cut packet waits for the next start to mark it
+        cut_run(mac, uids, 60, gap=1)
         send(100)
     elif lane == 1:
         send(9217, gap=2)
@@ -132,6 +143,21 @@ def directed(rng, lane, mac, uids):
     framing_lane(lane, mac, uids)
 
 
+def cut_packets(count):
+    def build(rng, lane, mac, uids):
+        cut_run(mac, uids, count)
+        mac.send(Packet(next(uids), 100))
+    return build
+
+
+# Every packet ends 34 B short of a pair boundary and the next starts after idle
+# beats, so once the port's pairs run out, a start finds room for one beat only.
+def pair_ends(rng, lane, mac, uids):
+    mac.send(Packet(next(uids), 222))
+    for _ in range(5):
+        mac.send(Packet(next(uids), 256, gap=4))
+
+
 # first beat after the lane reset starts a 64 B packet, the third starts the next one
 def start_at_release(duration_ns):
     def build(rng, lane, mac, uids):
@@ -182,7 +208,7 @@ RUNS = {
     ],
     "dry_list": [
         (range(1, LANES), mixed(1200), True, None, 128),
-        ([0], fixed(200, 200, 200, 200), True, None, 128),
+        ([0], pair_ends, True, None, 128),
         (ALL, jumbo(1800), False, None, 128),
     ],
     "framing": [(ALL, directed, False, None, 128)],
@@ -195,7 +221,9 @@ RUNS = {
     "backpressure": [
         (ALL, mixed(2000), True, None, 128),
         (ALL, mixed(800), False, None, 128),
-    ] + [(ALL, fixed(100), False, None, 128)] * 8,
+    ] + [(ALL, fixed(100), False, None, 128)] * 8 + [
+        ([0], cut_packets(60), True, None, 128),
+    ],
     "links": [([0], pair_steps(100, 256, 10, 100), False, None, 128)],
 }
 

@@ -2040,6 +2040,8 @@ module ipw_tb;
 
   task automatic run_dry_list();
     logic [31:0] value;
+    logic [31:0] dropped;
+    logic [31:0] runts;
     logic [31:0] status;
     int shortfall;
     int uid;
@@ -2071,12 +2073,22 @@ module ipw_tb;
     load_phase(1);
     wait_quiet(2000.0);
     if (!pk_ok.exists(uid) || !pk_ok[uid])
-      fail("the two-page packet stored with the free list empty did not read back whole");
+      fail("the first packet stored with the free list empty did not read back whole");
     whole = 0;
     for (int i = 0; i < lane_order[0].size(); i++)
       if (pk_phase[lane_order[0][i]] == 1 && delivered_whole(lane_order[0][i]))
         whole++;
-    note($sformatf("%0d of the four 200 B packets on port 0 stored whole with the free list empty", whole));
+    note($sformatf("%0d of the six packets on port 0 stored whole with the free list empty", whole));
+
+    // Each packet ends with 34 B left before a pair boundary, and pairs are granted whole.
+    // Once the pairs run out, the next start therefore has room for its first beat, is
+    // admitted and ends as a runt. A drop there means the room check was too careful.
+    apb_write(REG_SNAPSHOT, 32'h1);
+    apb_read(REG_COUNT_BASE + 12'h4, dropped);
+    apb_read(REG_COUNT_BASE + 12'h8, runts);
+    if (whole == 6 || dropped != 0 || runts != 6 - whole)
+      fail($sformatf("port 0 out of pages: %0d packets whole, DROP %0d, RUNT %0d, expected no drop and a runt for each other packet",
+                     whole, dropped, runts));
 
     while (held_pages.size() > 0) begin
       pick = random_below(held_pages.size());
@@ -2211,6 +2223,16 @@ module ipw_tb;
                        quiet_latency_max, phase - 1));
     end
     desc_ready_mode = 0;
+
+    // Short packets on lane 0, each cut by the next start, with a random header ready.
+    // The last word of each header copy is marked only by the cut, often while the word
+    // still waits in the header queue.
+    maybe_kind = KIND_WHOLE_OR_DROP;
+    hdr_ready_mode[0] = 2;
+    load_phase(10);
+    wait_lanes_idle();
+    hdr_ready_mode[0] = 0;
+    maybe_kind = KIND_MAYBE;
     end_of_run();
   endtask
 
