@@ -178,3 +178,33 @@ reaches the stage that measures them.
      - 0
      - not read
      - port_rework
+   * - R8
+     - ipw_top
+     - clock trees, stopped
+     - not read
+     - not read
+     - not run
+     - not run
+     - not run
+     - not read
+     - top_back_end (RVT tree 17 levels deep)
+   * - R9
+     - ipw_top
+     - global route; detailed route stopped (DRT-0073)
+     - -207.4
+     - -44.1
+     - +11.8 (FF)
+     - not read
+     - not run
+     - 175,799 (placed)
+     - top_back_end
+   * - R10
+     - ipw_top
+     - routed, GDS, whole sign-off
+     - -163.1 (router)
+     - -4.0
+     - +11.4 (FF)
+     - not read
+     - 7,590 (router's check)
+     - 175,947
+     - top_back_end

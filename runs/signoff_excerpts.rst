@@ -53,3 +53,36 @@ J's layout (``--only slack,clocks,crossings,rtl,equiv,structure``) failed
 only ``slack`` at setup, func, SS, by 13.5 ps on 20 endpoints from
 ``hdr_ready``. These reports were overwritten by later runs in the build
 folder; the figures are those recorded in the partition's run record.
+
+Partition, whole run on run N
+-----------------------------
+
+``signoff run signoff/ipw_port.toml`` on the partition's routed repair (run
+N), then ``--only gatesim`` again after the assertions were made to wait for
+a reset (the partition's netlist unchanged)::
+
+    PASS  lock, placement, size, grid, structure, macros, design, crossings,
+          equiv, coverage, bench, parasitics, electrical, corners, lvs,
+          routing, rtl, power, ir, exceptions, clocks, constrained, sdc
+    PASS  slack        42 of 42 items passed
+    FAIL  gatesim      0 of 20 items passed
+            fail synth/test=workload: fails from seed1, seed2, seed3, ones:
+            %Error: slot_alloc.sv:119: Assertion failed ...
+    FAIL  drc          3 of 4 items passed
+            fail rule/V0.M1.AUX.3: 1 of 'V0 must exactly be the same width as
+            M1 along the direction perpendicular to the M1 length' at
+            (151.06, 39.28) in ipw_port; stock blocks have none
+            note: the deck ran on 36 of the die's 144 windows
+    FAIL  mutants      1 of 2 items passed
+            fail all: 80 % (at least 85), 24 of 30 caught
+    OPEN  record       0 of 1 items passed
+    SIGNOFF FAIL ipw_port (not signed off): 24 passed; failed: mutants,
+      gatesim, drc; open: record
+
+    PASS  gatesim      20 of 20 items passed, 657 s   (rerun)
+
+The power and IR checks, which failed in the last pass on a fault of the
+command's activity run, passed in this run with sign-off 1.6d. Three directed
+cases in the bench then met the mutant draw: sign-off's mutant check, run
+alone on the partition, caught 27 of 30 and 16 of 20. The DRC marker stands in
+``signoff/pending``.

@@ -71,3 +71,62 @@ pin makes these paths core to core, as the chain ends already are.
      - global route, after repair
      - -207.4 ps / -44.1 ns
      - +11.8 ps (shift +1.2 ps)
+   * - R10
+     - clock trees, after repair
+     - -354.3 ps / -7.0 ns
+     - +6.6 ps (shift +5.8 ps)
+   * - R10
+     - global route, after repair
+     - -261.4 ps / -14.0 ns
+     - +3.9 ps (shift +11.9 ps)
+   * - R10
+     - detailed route (router's extraction)
+     - -163.1 ps / -4.0 ns
+     - +11.4 ps
+
+Detailed routing
+----------------
+
+R9's detailed route stopped at once: 8,602 pins had no access point
+(DRT-0073). The partitions stood on the row grid, 6 nm off the M4 tracks
+that their own pins sit on, and the SRAMs' 24 nm pin squares missed the M4
+and M5 track crossings by a few nanometres. Run R10 puts the partitions on a
+192 nm grid (channels of 9.948 um) and moves each SRAM onto the track
+crossings; it also gives the route stage SLVT fill for the clock tree's
+cells, whose lack had stopped fill placement (DPL-0050). The rest of R10 is
+R9 again, placed anew from the moved macros.
+
+R10 routed in four minutes but did not converge: 22,611 markers after the
+first pass, 680 after the fifth, and 684 at the end. The router's own check
+of the result counts 7,590:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - Markers
+     - Cause
+   * - the notch's west edge, x = 320 um
+     - 6,528
+     - every header pin's M4 or M6 end abuts the notch's routing blockage
+       (end-of-line spacing and overlap against a blockage, not against
+       metal)
+   * - the tops of the six list SRAMs, y = 10.2 um
+     - about 830
+     - the lists lie on their side, so their pins on the north edge sit
+       beside the SRAMs' own M4 supply shapes; shorts and spacing on M4
+   * - the partitions' east edge, x = 240 um, and the notch corner
+     - about 230
+     - via spacing at the dense east-edge pins (V5), a few on M5 and M6
+
+The extraction of the routed top refuses the 96 shorts among these
+(RCX-0577), so flat timing could not run on R10. Setup at SS is -163.1 ps
+by the router's extraction, led by the partitions' ``scan_in`` paths
+described above; hold is met at FF (+11.4 ps).
+
+Next steps, by cause: set the notch's routing blockage back from its edge
+by a spacing, stand the list SRAMs upright again or give their pin edge a
+routing halo clear of their supply shapes, spread the partition's east-edge
+pins over M4 and M6 with a via pitch between neighbours, start each
+partition chain on a core register, and build the trunk of the core clock
+to the partition column as the plan draws it.

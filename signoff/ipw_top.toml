@@ -48,3 +48,56 @@ reason = "the top's sixteen chains are stitched by location after global placeme
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to another"
+
+# Crossings between pclk and core_clk: a request and acknowledge handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.port_en", "u_apb_regs.request", "u_core_regs.acknowledge"]
+reason = "the APB side's request and port enables into core_clk, and the core side's acknowledge into pclk, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.request_write", "u_apb_regs.request_wdata", "u_apb_regs.request_addr"]
+reason = "an access's address, direction and data are held while the request is up, and the core side captures them only once the synchronised request shows"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.response_error", "u_core_regs.response_rdata"]
+reason = "the response is held while the acknowledge is up, and the APB side reads it only once the synchronised acknowledge shows"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_clk_rst_test.u_core_reset_sync.stage1", "u_clk_rst_test.u_core_reset_sync.stage2"]
+reason = "the core reset, asserted at any time and released through its synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_clk_rst_test.u_apb_reset_sync.stage1", "u_clk_rst_test.u_apb_reset_sync.stage2"]
+reason = "the APB reset, asserted at any time and released through its synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clk_rst_test.u_apb_reset_sync.stage2", "u_clk_rst_test.u_core_reset_sync.stage2"]
+reason = "each domain's synchronised reset, which the other domain reads only through its own synchroniser in the handshake above"
+
+# Into the partitions, whose own synchronisers are checked at their level
+[[crossing]]
+scheme = "other"
+from = ["rx_rst_n"]
+to = ["u_port*.rx_rst_n"]
+reason = "the lane reset goes straight to its partition, which releases it through its own synchroniser; the partition's own crossing check covers that"
+
+[[crossing]]
+scheme = "other"
+from = ["u_clk_rst_test.port_rst_n"]
+to = ["u_port*.core_rst_n"]
+reason = "the core reset of each port, which the partition synchronises into its lane clock; the partition's own crossing check covers that"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_port*.scan_in"]
+reason = "scan data, which the partition's chains shift only in shift mode; in functional mode scan_en deselects every scan input, and the first register of a partition chain is a lane register"
