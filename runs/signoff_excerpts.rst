@@ -86,3 +86,42 @@ command's activity run, passed in this run with sign-off 1.6d. Three directed
 cases in the bench then met the mutant draw: sign-off's mutant check, run
 alone on the partition, caught 27 of 30 and 16 of 20. The DRC marker stands in
 ``signoff/pending``.
+
+Top, first whole run on run R10
+-------------------------------
+
+``signoff run signoff/ipw_top.toml`` on the routed top of run R10, with the
+partition of run N as a hardened block::
+
+    PASS  lock, size, design, bench, placement, coverage, equiv, mutants,
+          parasitics, corners, macros, power, grid
+    FAIL  structure    5 of 7 items passed
+            fail constant_output: 76 constant outputs not listed ...
+            fail unread_input: 24 unread inputs not listed ...
+    ERROR rtl          0 of 1 items passed
+            error run: read_slang: these cells are in no Liberty file and
+            no [[macro]]: $mem_v2
+    FAIL  crossings    1 of 2 items passed
+            fail unlisted/func: 143 crossings with no [[crossing]] entry
+    FAIL  electrical   9 of 13 items passed
+            fail slew/func/SS: 38 pins over; worst rebuffer408/A 0.4987 ns
+            (at most 0.32)
+    FAIL  slack        40 of 42 items passed
+            fail setup/func/SS: -0.21438 ns (at least 0), scan_in[24] to
+            u_port3/scan_in[0]; 79 of 44946 endpoints miss
+            fail output_setup/func/SS: -0.00493 ns, u_port0/scan_out[0] to
+            scan_out[0]
+    FAIL  lvs          6 of 7 items passed
+            fail shorts: 2 shorts: VDD to _017131_ to _017163_ to _017223_,
+            VSS to _017141_ to _017173_ to _019515_
+    FAIL  ir           1 of 2 items passed
+            fail drop/VDD: 2.566 % (at most 2), 18 mV at
+            u_page_mgr.u_link.gen_bank[2].u_link.u_ram (571.584, 6.068)
+    ERROR sdc, exceptions, clocks, constrained
+            error run: openroad had not finished after 60 minutes
+
+Every hold check that finished passed, at both corners and in both modes.
+The structure, RTL and crossing items need entries or a change of the RTL's
+arrays (``signoff/pending``); slack, slew, LVS and IR follow from the
+layout causes recorded in ``runs/top_back_end.rst``.
+

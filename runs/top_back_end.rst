@@ -130,3 +130,59 @@ routing halo clear of their supply shapes, spread the partition's east-edge
 pins over M4 and M6 with a via pitch between neighbours, start each
 partition chain on a core register, and build the trunk of the core clock
 to the partition column as the plan draws it.
+
+Flat timing
+-----------
+
+``make flat-timing`` read both levels' netlists with sign-off's own
+parasitics of run N and run R10 (the router's own extraction of R10
+refuses its shorts), each partition copy by its instance path, at SS and FF
+in both modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Setup WNS / failing ends
+     - Hold WNS / failing ends
+     - core_clk insertion, skew
+   * - func SS
+     - -369.4 ps / 1,017
+     - +43.3 ps / 0
+     - 548.6 ps, 94.9 ps
+   * - func FF
+     - +128.4 ps / 0
+     - +10.5 ps / 0
+     - 388.9 ps, 81.2 ps
+   * - shift SS
+     - met
+     - -150.8 ps / 525
+     -
+   * - shift FF
+     - met
+     - -120.8 ps / 804
+     -
+
+Every lane passes at both corners across the two levels: capture skew
+5.7 ps, rx_clk insertion 117 ps to the capture flops and 203 ps to the
+other lane sinks at SS. The core clock's insertion and skew over all 84,582
+registers of both levels meet the specification's 595 ps and 100 ps, the
+skew by 5 ps.
+
+Functional setup fails in two classes: the partitions' ``scan_in``
+crossings (up to -369 ps, as at the top alone) and, new in flat timing, the
+header output stage behind ``hdr_ready`` in every partition (444 ends of
+``out_word_q`` and 36 of ``next_copy``), where the partitions' registers
+are clocked earlier than the top's mean, which the ports' budgets count
+from. Both follow from the clock tree described above.
+
+In shift mode the first flat run found every lane capture flop's D pin
+short of hold by up to 416 ps, because the top's shift constraints timed the
+lane pins against the scan clock; the partition's own shift constraints
+take them as asynchronous, and the top's now do the same (the layout of
+R10 predates that change). What remains are the D pins of the partition's
+core-side FIFO registers, fed by lane registers: in shift mode the scan clock
+reaches the lane registers straight from the partition's pin and the core
+registers through the top's tree, 500 ps later. These D pins are not
+selected in shift mode, but the timer times them; one chain's first scan
+input is among them too.

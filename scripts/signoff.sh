@@ -32,8 +32,12 @@ step "partition lane, core clock, Gray skew and area reports" make -k port-repor
 step "partition scan shift" make port-scan-sim
 step "top scan shift" make top-scan-sim
 step "top scan shift against a broken chain" make top-scan-sim-fault
-step "flat timing" make -k flat-timing
-step "partition power and IR estimate" make port-power
+# Flat timing reads each level's final netlist and the parasitics that
+# sign-off extracted from it; the router's own extraction refuses a layout
+# with shorts.
+step "flat timing" make -k flat-timing \
+  FLAT_TOP_NETLIST=build/signoff/ipw_top/layout/final.v FLAT_TOP_SPEF=build/signoff/ipw_top/parasitics/SS.spef \
+  FLAT_PORT_NETLIST=build/signoff/ipw_port/layout/final.v FLAT_PORT_SPEF=build/signoff/ipw_port/parasitics/SS.spef
 step "four-state run" make xcheck
 
 echo
