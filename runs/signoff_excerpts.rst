@@ -119,6 +119,10 @@ partition of run N as a hardened block::
             u_page_mgr.u_link.gen_bank[2].u_link.u_ram (571.584, 6.068)
     ERROR sdc, exceptions, clocks, constrained
             error run: openroad had not finished after 60 minutes
+    FAIL  routing      4 of 20 items passed
+            fail rules/Corner_Spacing/M4: 84 ... VDD and _017139_ at
+            363.427 10.212 um ...
+            fail rules/Lef58CutSpacingTable/V5: 18 ... at 240.012 411.376 um
 
 Every hold check that finished passed, at both corners and in both modes.
 The structure, RTL and crossing items need entries or a change of the RTL's
