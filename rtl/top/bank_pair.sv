@@ -71,7 +71,7 @@ module bank_pair (
   logic [1:0]         read_valid_q;
   logic [1:0]         read_slot_q [2];
 
-  logic [255:0]       slot_data [SLOTS];
+  logic [SLOTS-1:0][255:0] slot_data;  // packed: one register a slot, each under its own clock gate
   logic [SLOTS-1:0]   slot_load;
   logic [SLOTS-1:0]   slot_from_one;
   logic [SLOTS-1:0]   slot_clk;
@@ -82,7 +82,8 @@ module bank_pair (
 
   // read queue per bank, a ring whose entries have clock gates of their own
   for (genvar b = 0; b < 2; b++) begin : gen_queue
-    logic [ENTRY_W-1:0] entry [DEPTH];
+    // packed: each entry is a register of its own under its own clock gate
+    logic [DEPTH-1:0][ENTRY_W-1:0] entry;
     logic [2:0]         write_ptr;
     logic [2:0]         read_ptr;
     logic [2:0]         count;

@@ -27,7 +27,9 @@ module desc_collect
   localparam int SLOT_W = PORT_DESC_W + 2;
   localparam int CLOSE  = DESC_CLOSE - DESC_SEQ_LSB;
 
-  logic [PORT_DESC_W-1:0]   entry [NUM_PORTS][DEPTH];
+  // Packed, so that each entry stays a register of its own under its own
+  // clock gate rather than one array with several write clocks.
+  logic [NUM_PORTS-1:0][DEPTH-1:0][PORT_DESC_W-1:0] entry;
   logic [NUM_PORTS-1:0]     valid_q;
   logic [NUM_PORTS-1:0]     ready_copy;
   logic [NUM_PORTS-1:0]     ready_copy_d;

@@ -248,6 +248,13 @@ module ipw_top
 
   // The header copy runs from the partition's output stage to the pins
   // without a register, and the pin ready goes straight back.
+  //
+  // Each partition's scan_clk pin takes the core clock root, which carries
+  // scan_clk in scan mode, so that both of the partition's clock pins come
+  // off one tree with one latency while the chains shift. Taken from the
+  // scan_clk port, the lane side of each partition was clocked 300 ps or
+  // more ahead of its core side in shift mode, and flat timing missed hold
+  // by 151 ps. In functional mode the lane's own mux ignores this pin.
 
   ipw_port u_port0 (
     .rx_clk       (rx_clk[0]),
@@ -283,7 +290,7 @@ module ipw_top
     .count_drop   (count_drop[0]),
     .count_runt   (count_runt[0]),
     .count_trunc  (count_trunc[0]),
-    .scan_clk     (scan_clk),
+    .scan_clk     (clk),
     .scan_mode    (scan_mode),
     .scan_en      (scan_en),
     .scan_in      (scan_in[7:0]),
@@ -324,7 +331,7 @@ module ipw_top
     .count_drop   (count_drop[1]),
     .count_runt   (count_runt[1]),
     .count_trunc  (count_trunc[1]),
-    .scan_clk     (scan_clk),
+    .scan_clk     (clk),
     .scan_mode    (scan_mode),
     .scan_en      (scan_en),
     .scan_in      (scan_in[15:8]),
@@ -365,7 +372,7 @@ module ipw_top
     .count_drop   (count_drop[2]),
     .count_runt   (count_runt[2]),
     .count_trunc  (count_trunc[2]),
-    .scan_clk     (scan_clk),
+    .scan_clk     (clk),
     .scan_mode    (scan_mode),
     .scan_en      (scan_en),
     .scan_in      (scan_in[23:16]),
@@ -406,7 +413,7 @@ module ipw_top
     .count_drop   (count_drop[3]),
     .count_runt   (count_runt[3]),
     .count_trunc  (count_trunc[3]),
-    .scan_clk     (scan_clk),
+    .scan_clk     (clk),
     .scan_mode    (scan_mode),
     .scan_en      (scan_en),
     .scan_in      (scan_in[31:24]),
@@ -447,7 +454,7 @@ module ipw_top
     .count_drop   (count_drop[4]),
     .count_runt   (count_runt[4]),
     .count_trunc  (count_trunc[4]),
-    .scan_clk     (scan_clk),
+    .scan_clk     (clk),
     .scan_mode    (scan_mode),
     .scan_en      (scan_en),
     .scan_in      (scan_in[39:32]),
@@ -488,7 +495,7 @@ module ipw_top
     .count_drop   (count_drop[5]),
     .count_runt   (count_runt[5]),
     .count_trunc  (count_trunc[5]),
-    .scan_clk     (scan_clk),
+    .scan_clk     (clk),
     .scan_mode    (scan_mode),
     .scan_en      (scan_en),
     .scan_in      (scan_in[47:40]),
@@ -529,7 +536,7 @@ module ipw_top
     .count_drop   (count_drop[6]),
     .count_runt   (count_runt[6]),
     .count_trunc  (count_trunc[6]),
-    .scan_clk     (scan_clk),
+    .scan_clk     (clk),
     .scan_mode    (scan_mode),
     .scan_en      (scan_en),
     .scan_in      (scan_in[55:48]),
@@ -570,7 +577,7 @@ module ipw_top
     .count_drop   (count_drop[7]),
     .count_runt   (count_runt[7]),
     .count_trunc  (count_trunc[7]),
-    .scan_clk     (scan_clk),
+    .scan_clk     (clk),
     .scan_mode    (scan_mode),
     .scan_en      (scan_en),
     .scan_in      (scan_in[63:56]),

@@ -51,7 +51,8 @@ module page_mgr
   // list state
   logic [1:0]              init_count;
   logic                    init;
-  logic [31:0]             page_out [PAGES / 32];
+  // packed: each row is a register of its own under its own clock gate
+  logic [PAGES/32-1:0][31:0] page_out;
   logic [31:0]             set_row [2];
   logic [31:0]             set_col [2];
   logic [31:0]             clear_row [2];
