@@ -15,6 +15,7 @@ PNR_VERSION := $(shell laypnr --version 2>/dev/null)
 PORT_OPTIMIZE_SETTINGS = tools/optimize_port.tcl
 PORT_ROUTED_REPAIR = tools/eco_port.tcl
 TOP_OPTIMIZE_SETTINGS = tools/optimize_top.tcl
+TOP_ROUTED_REPAIR = tools/eco_top.tcl
 TOP_EXTRA_REPORT = tools/report_top.tcl
 
 # Equivalence check
