@@ -74,10 +74,17 @@ set south_outputs [get_ports {wr_valid wr_addr[*] wr_data[*]}]
 set_output_delay {*}$core_outside -max 180 $south_outputs
 set_output_delay {*}$core_outside -min 0 $south_outputs
 
-# Scan chain ends, 30% of the period
-set_input_delay {*}$core_outside -max 283 [get_ports {scan_in[*]}]
+# Scan chain ends
+# Each is wired to one of the top's scan pins on the south edge through
+# buffers only. The specification gives them 30% of the period (283 ps) at
+# the top's pins. The longest route, from lane 0's east edge to the south
+# pins, is about 590 um, or 350 ps of buffered wire at 0.6 ps/um, so each
+# side sees 630 ps. With 283 ps here, as at the top's pins, the partition
+# took 250 ps inside and the top missed by 114 to 136 ps (run R12).
+set scan_outside 630
+set_input_delay {*}$core_outside -max $scan_outside [get_ports {scan_in[*]}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_outside -max 283 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -max $scan_outside [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 
 # Crossings

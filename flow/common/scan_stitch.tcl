@@ -24,11 +24,12 @@ foreach inst [$block getInsts] {
 }
 
 # Lane and core flops
-# Every chain takes its share of the lane flops first and ends in the core
-# domains, so that scan_out is launched by core_clk in functional mode. A
-# scan_out from a lane register is an rx-to-core crossing whose launch takes
-# the lane's whole insertion in the partition's timing model, and lane 0's
-# chain pin is 600 um from the top's scan ports.
+# Every chain starts on the core flop nearest its scan_in pin, takes its
+# share of the lane flops and ends in the core domains, so that scan_in is
+# captured and scan_out launched by core_clk in functional mode. A scan pin
+# on a lane register is a crossing between core_clk and the lane clock
+# whose far side takes the lane's whole insertion in the partition's timing
+# model, and lane 0's chain pins are 600 um from the top's scan ports.
 set lane_domains {}
 set core_keyed {}
 dict for {clock insts} $domains {
@@ -122,38 +123,6 @@ proc domain_sequence {domain_list domains strip} {
 set lane_sequence [domain_sequence $lane_domains $domains $strip]
 set core_sequence [domain_sequence $core_domains $domains $strip]
 
-# Last flops
-# Each chain ends on the core flop nearest its scan_out pin, so that the
-# partition's part of that path is one clock-to-output and a short wire.
-proc port_location {name} {
-  set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
-  return [list [$box xMin] [$box yMin]]
-}
-set last_flops {}
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  lassign [port_location "scan_out\[[expr {$first_chain + $chain}]\]"] port_x port_y
-  set best ""
-  set best_distance 0
-  foreach inst $core_sequence {
-    if {[string match $::env(SCAN_SYNC_FIRST) [$inst getName]]} continue
-    if {$inst in $last_flops} continue
-    lassign [$inst getLocation] x y
-    set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $inst
-      set best_distance $distance
-    }
-  }
-  lappend last_flops $best
-}
-set remaining {}
-foreach inst $core_sequence {
-  if {$inst ni $last_flops} {
-    lappend remaining $inst
-  }
-}
-set core_sequence $remaining
-
 # Equal shares of each sequence
 # A cut that would leave a share ending on a synchroniser's first stage
 # moves one flop on.
@@ -173,11 +142,86 @@ proc shares {sequence count} {
 }
 set lane_shares [shares $lane_sequence $chain_count]
 set core_shares [shares $core_sequence $chain_count]
+
+# First and last flops
+# Each chain starts on the core flop nearest its scan_in pin and ends on the
+# core flop nearest its scan_out pin, so that the partition's part of either
+# path is a short wire and one setup or clock-to-output. Each is taken from
+# the clock domain of its neighbour in the chain where it can be: at the top,
+# with a lockup latch by the far end of such a jump, the jump had half a
+# cycle less and missed by 191 ps in functional mode (run R11). A chain that
+# starts on lane flops takes any core flop first. Neither end flop is a
+# synchroniser's first stage or its second, which must follow the first; a
+# flop taken from another chain's share leaves that share.
+proc port_location {name} {
+  set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+  return [list [$box xMin] [$box yMin]]
+}
+proc clock_of {inst} {
+  [[$inst findITerm CLK] getNet] getName
+}
+set synchroniser_flops {}
+foreach inst $core_sequence {
+  if {[string match $::env(SCAN_SYNC_FIRST) [$inst getName]]} {
+    lappend synchroniser_flops $inst [second_stage $inst]
+  }
+}
+set taken [dict create]
+proc nearest_core_flop {port domain} {
+  global core_sequence synchroniser_flops taken
+  lassign [port_location $port] port_x port_y
+  foreach pass {domain any} {
+    set best ""
+    set best_distance 0
+    foreach inst $core_sequence {
+      if {[dict exists $taken $inst]} continue
+      if {$inst in $synchroniser_flops} continue
+      if {$pass eq "domain" && $domain ne "" && [clock_of $inst] ne $domain} continue
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $inst
+        set best_distance $distance
+      }
+    }
+    if {$best ne ""} break
+  }
+  if {$best eq ""} {
+    error "stitch: no core flop left for $port"
+  }
+  dict set taken $best 1
+  return $best
+}
+proc drop_taken {} {
+  global core_shares taken
+  set core_shares [lmap share $core_shares {
+    lmap inst $share { expr {[dict exists $taken $inst] ? [continue] : $inst} }
+  }]
+}
+set first_flops {}
+set last_flops {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set share [lindex $core_shares $chain]
+  set domain [expr {[llength $share] ? [clock_of [lindex $share end]] : ""}]
+  lappend last_flops [nearest_core_flop "scan_out\[[expr {$first_chain + $chain}]\]" $domain]
+  drop_taken
+}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set share [lindex $core_shares $chain]
+  set domain ""
+  if {[llength [lindex $lane_shares $chain]] == 0 && [llength $share]} {
+    set domain [clock_of [lindex $share 0]]
+  }
+  lappend first_flops [nearest_core_flop "scan_in\[[expr {$first_chain + $chain}]\]" $domain]
+  drop_taken
+}
+set core_sequence [concat {*}$core_shares]
 set chains {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  lappend chains [concat [lindex $lane_shares $chain] [lindex $core_shares $chain] [list [lindex $last_flops $chain]]]
+  lappend chains [concat [list [lindex $first_flops $chain]] [lindex $lane_shares $chain] \
+                    [lindex $core_shares $chain] [list [lindex $last_flops $chain]]]
 }
-set flop_count [expr {[llength $lane_sequence] + [llength $core_sequence] + [llength $last_flops]}]
+set flop_count [expr {[llength $lane_sequence] + [llength $core_sequence] + 2 * $chain_count}]
 puts "stitch: $flop_count scan flops, [llength $lane_sequence] on the lane clock, in [expr {[llength $core_domains] + 1}] clock domains"
 set longest 0
 foreach chain $chains {

@@ -70,8 +70,10 @@ proc port_names {patterns} {
   return $names
 }
 
-# Edge stretches under the straps, widened by a track on each side
-set pitch 0.064
+# Edge stretches under the straps, widened by three M6 tracks on each side:
+# with one, the top's wires to the pins beside a strap broke the M6
+# end-of-line keep-out against the strap's end (run R10).
+set pitch [expr {3 * 0.064}]
 set strap_spans {west {} east {}}
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} continue
@@ -125,7 +127,9 @@ set east_ports [port_names {core_rst_n port_en page_512 wr_pair* grant_* rel_* h
 set south_ports [port_names {wr_valid wr_addr* wr_data*}]
 set_io_pin_constraint -pin_names $west_ports -region left:*
 set_io_pin_constraint -pin_names $east_ports -region right:*
-set south_start [expr {[lindex $ram_spans 0 0] - $::env(RAM_CHANNEL)}]
+# The south pins start three RAM channels west of the RAM row, so that they
+# keep their spacing on the stretches between the RAMs and west of them.
+set south_start [expr {[lindex $ram_spans 0 0] - 3 * $::env(RAM_CHANNEL)}]
 set_io_pin_constraint -pin_names $south_ports -region bottom:$south_start-[expr {[um [$core xMax]] - 1}]
 
 set excluded {}
@@ -137,7 +141,13 @@ foreach {edge side} {west left east right} {
     lappend excluded -exclude $side:[format %.3f [lindex $span 0]]-[format %.3f [lindex $span 1]]
   }
 }
+# Pins stand PIN_SPACING tracks apart. One track apart, the top's vias onto
+# neighbouring pins broke the V5 cut spacing and the M5 end-of-line rules at
+# the east edge (run R10): two V5 cuts 64 nm apart leave 32 nm where the
+# rule wants 34. Two tracks apart they leave 96 nm. Four tracks spread the
+# logic behind the pins so far that the partition missed setup by 15 ps
+# (run P), against 1 ps with two (run Q).
 place_pins -hor_layers $::env(PIN_LAYERS_HORIZONTAL) -ver_layers $::env(PIN_LAYERS_VERTICAL) \
-  -min_distance 1 -min_distance_in_tracks {*}$excluded
+  -min_distance $::env(PIN_SPACING) -min_distance_in_tracks {*}$excluded
 
 save_stage 3_pdn

@@ -233,10 +233,6 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Early clock for the staging RAMs
-# Their 50 ps hold time would otherwise want buffers on every input, so
-# their clock pins are hung on the core tree where it arrives about 50 ps
-# before the mean register clock. Each RAM gets a driver at its pins.
 proc rise_arrival {pin corner} {
   with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
   if {[regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
@@ -244,6 +240,82 @@ proc rise_arrival {pin corner} {
   }
   return ""
 }
+
+# Free and gated core trees balanced
+# The builder balances each tree on its own. With the pins spread out (run
+# P), the gated tree's registers came out about 30 ps after the free
+# tree's, and paths from gated to free registers missed by that much. The
+# earlier tree's root net gets a clock buffer at a time until the two
+# means lie within the tolerance.
+proc tree_registers {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[regexp {^(BUF|CKINV|INV)} [$master getName]]} {
+        lappend pending [[$inst getFirstOutput] getNet]
+      } elseif {[$master isSequential] && ![$master isBlock]} {
+        lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $found
+}
+proc mean_arrival {pins} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [rise_arrival [get_pins $pin] slow]
+    if {$arrival ne ""} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "cts: no register arrival found on a core tree"
+  }
+  return [expr {$sum / $count}]
+}
+set tree_roots [dict create free $core_tree_net gated $gated_net]
+set tree_pins [dict create]
+dict for {name net} $tree_roots {
+  set pins [tree_registers $net]
+  # every eighth register stands for its tree
+  dict set tree_pins $name [lmap {pin skip1 skip2 skip3 skip4 skip5 skip6 skip7} $pins { set pin }]
+}
+set balance_buffers 0
+while {1} {
+  set free_mean [mean_arrival [dict get $tree_pins free]]
+  set gated_mean [mean_arrival [dict get $tree_pins gated]]
+  puts [format "cts: free core tree at %.1f ps, gated at %.1f ps" $free_mean $gated_mean]
+  if {abs($free_mean - $gated_mean) <= $::env(CLOCK_BALANCE_TOLERANCE)} break
+  if {$balance_buffers >= 4} {
+    error "cts: the core trees still differ by [expr {$gated_mean - $free_mean}] ps after $balance_buffers buffers"
+  }
+  set early [expr {$free_mean < $gated_mean ? [dict get $tree_roots free] : [dict get $tree_roots gated]}]
+  set driver [[$early getFirstOutput] getInst]
+  set loads [lmap iterm [$early getITerms] { expr {[$iterm isInputSignal] ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue]} }]
+  lassign [$driver getLocation] x y
+  set buffer [insert_buffer -buffer_cell $::env(CLOCK_BALANCE_BUFFER) -load_pins $loads \
+                -location [list [expr {$x / double($dbu) + 1.0}] [expr {$y / double($dbu)}]] \
+                -buffer_name core_tree_balance]
+  incr balance_buffers
+  dict set tree_roots [expr {$early eq [dict get $tree_roots free] ? "free" : "gated"}] \
+    [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet]
+  estimate_parasitics -placement
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Early clock for the staging RAMs
+# Their 50 ps hold time would otherwise want buffers on every input, so
+# their clock pins are hung on the core tree where it arrives about 50 ps
+# before the mean register clock. Each RAM gets a driver at its pins.
 set register_mean [mean_clock_arrival core_clk slow]
 set ram_target [expr {$register_mean - $::env(RAM_CLOCK_LEAD)}]
 set candidates {}
@@ -331,11 +403,15 @@ add_shift_mode -placement
 
 # Repair
 # Hold is repaired with the kit's delay cells, which the platform's list of
-# unused cells bars.
-unset_dont_use [get_lib_cells */HB*]
+# unused cells bars. They are freed for the hold repair alone: freed for the
+# setup repair too, it used them as buffers, and a slow HB1xp67 stood twice
+# on the partition's worst path and once on the top's worst scan input (runs
+# P and R11).
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_dont_use [get_lib_cells */HB*]
 detailed_placement
 check_placement -verbose
 

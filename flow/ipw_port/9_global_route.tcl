@@ -3,7 +3,6 @@ source $::env(FLOW_DIR)/common/stage.tcl
 open_stage $::env(RESULTS)/8_cts.odb {slow fast} 1
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
-unset_dont_use [get_lib_cells */HB*]
 
 # M2 loses a share to the rails and pin access, and M6 to the supply straps.
 set_global_routing_layer_adjustment M2 $::env(ROUTE_ADJUST_M2)
@@ -18,7 +17,10 @@ add_shift_mode -global_routing
 report_corner_slack global_route {slow fast}
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+# the delay cells serve the hold repair alone, as behind the tree
+unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_dont_use [get_lib_cells */HB*]
 detailed_placement
 check_placement -verbose
 
