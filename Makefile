@@ -65,7 +65,7 @@ handoff: port port-spef top-gds top-spef
 	cp $(PORT_FINAL).v $(HANDOFF)/ipw_port.v
 	cp $(FLAT_PORT_SPEF) $(HANDOFF)/ipw_port.spef
 	cp $(TOP_GDS) $(HANDOFF)/ipw_top.gds
-	cp $(TOP_DIR)/11_route.v $(HANDOFF)/ipw_top.v
+	cp $(TOP_FINAL).v $(HANDOFF)/ipw_top.v
 	cp $(FLAT_TOP_SPEF) $(HANDOFF)/ipw_top.spef
 	cp constraints/*.sdc $(HANDOFF)/
 	@ls -l $(HANDOFF)

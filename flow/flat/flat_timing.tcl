@@ -134,10 +134,26 @@ if {"core_clk" ni $clocks && "scan_clk" ni $clocks} {
 if {"core_clk" in $clocks} {
   set registers {}
   set rams {}
+  # Each partition's scan_clk pin carries the core clock to its lane clock
+  # mux, whose unselected input it is in this mode: the timer lists the lane
+  # registers under core_clk too, though only their lane clock arrives.
+  set lane_pins [dict create]
+  foreach clock $clocks {
+    if {[string match rx_clk* $clock]} {
+      foreach pin [all_registers -clock $clock -clock_pins] {
+        dict set lane_pins [get_full_name $pin] 1
+      }
+    }
+  }
   foreach pin [all_registers -clock core_clk -clock_pins] {
+    if {[dict exists $lane_pins [get_full_name $pin]]} continue
     set instance [$pin instance]
     set cell [get_property $instance ref_name]
     if {[string match ICG* $cell]} continue
+    # Lockup latches, which only scan uses, are no registers of the clock
+    # budget; the timer lists their falling-edge clock pins with no rising
+    # arrival.
+    if {[string match DLL* $cell]} continue
     if {[string match fake* $cell]} {
       foreach name $::env(FLAT_RAM_CLOCK_PINS) {
         lappend rams {*}[get_pins -quiet -of_objects $instance -filter "name == $name"]

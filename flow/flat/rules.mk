@@ -22,8 +22,8 @@ FLAT_TOP_ODB ?= $(TOP_DIR)/8_detail_place.odb
 FLAT_TOP_NETLIST ?= $(FLAT_DIR)/ipw_top_placed.v
 FLAT_TOP_SPEF ?= $(FLAT_DIR)/ipw_top_estimate.spef
 else
-FLAT_TOP_ODB ?= $(TOP_DIR)/11_route.odb
-FLAT_TOP_NETLIST ?= $(TOP_DIR)/11_route.v
+FLAT_TOP_ODB ?= $(TOP_FINAL).odb
+FLAT_TOP_NETLIST ?= $(TOP_FINAL).v
 FLAT_TOP_SPEF ?= $(TOP_DIR)/ipw_top.spef
 endif
 

@@ -2,7 +2,6 @@
 source $::env(FLOW_DIR)/common/stage.tcl
 open_stage $::env(RESULTS)/9_cts.odb {slow fast} 1
 set_propagated_clock [all_clocks]
-unset_dont_use [get_lib_cells */HB*]
 
 # M2 loses a share to the rails and pin access, and M6 and M7 to the supply
 # straps. Over the partitions only M7 is free.
@@ -16,9 +15,15 @@ global_route -congestion_report_file $reports/10_congestion.rpt
 estimate_parasitics -global_routing
 add_shift_mode -global_routing
 report_corner_slack global_route {slow fast}
+# the scan enable is freed for the electrical repair, as at placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+# the delay cells serve the hold repair alone, as behind the tree
+unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_dont_use [get_lib_cells */HB*]
 detailed_placement
 check_placement -verbose
 

@@ -129,38 +129,32 @@ foreach inst $banks {
   place_on_tracks $inst [expr {round($x / 0.054) * 0.054}] [on_rows [lindex $row_y [expr {$pair / 4}]]] [expr {$bank == 0 ? "MY" : "R0"}]
 }
 
-# The two free lists, then the link banks, lying in one row along the
-# bottom of the south strip with their pins facing north to the page
-# manager. The free lists come first, nearest the spine, because the
-# partitions' releases and idle flags end there. Upright the SRAMs would
-# wall off M1 to M4 across most of the strip, through which the partitions'
-# grants and descriptors run east.
+# The two free lists, then the link banks, in one row along the bottom of
+# the south strip. The free lists come first, nearest the spine, because the
+# partitions' releases and idle flags end there. They stand upright, pins to
+# the west, as the banks do. Lying on their side (run R10) their M4 pins
+# faced north across the M4 direction, beside the ends of the SRAMs' own M4
+# supply lines, and the router's pin access shorted to those lines (2 LVS
+# shorts, 755 M4 short and 282 spacing markers). Upright, each SRAM walls
+# off M1 to M4 over 8.4 um of the strip only; M6 passes over it.
 set lists [instances_of fakeram7_256x32]
 set links [lmap inst $lists { expr {[string match *link* [$inst getName]] ? $inst : [continue]} }]
 set frees [lmap inst $lists { expr {[string match *link* [$inst getName]] ? [continue] : $inst} }]
 if {[llength $links] != 4 || [llength $frees] != 2} {
   error "expected 4 link banks and 2 free lists, found [llength $links] and [llength $frees]"
 }
-
-# Lying down, an SRAM's supply pins are M4 lines 0.768 um apart, which the
-# M5 straps (5.4 um pitch) meet at some offsets only, and a shift of 1 um
-# left a free list's VSS unconnected. Each SRAM therefore stands at the
-# same offset from the strap grid, one that connects both supplies.
-set list_length [expr {double([[[lindex $lists 0] getMaster] getHeight]) / $dbu}]
-set strap_pitch 5.4
-set strap_phase 5.022
-set step [expr {$strap_pitch * ceil(($list_length + 4.0) / $strap_pitch)}]
-set x [expr {$strap_phase + $strap_pitch * ceil(($notch_x + 36.0 - $strap_phase) / $strap_pitch)}]
+set list_step 48.6
+set x [expr {$notch_x + 36.0}]
 foreach inst [concat $frees $links] {
-  place_on_tracks $inst $x [on_rows 2.0] R270
-  set x [expr {$x + $step}]
+  place_on_tracks $inst [expr {round($x / 0.054) * 0.054}] [on_rows 2.0] R0
+  set x [expr {$x + $list_step}]
 }
 
 # SRAM pins on the track crossings
-# The placer's snap lines up the upright banks' pins, but not those of the
-# lists lying on their side, whose pins came out 6 and 2 nm off the M5 and
-# M4 tracks. Each SRAM is moved by the few nanometres that put its first
-# signal pin on an M4 track and an M5 track; the pins share one pitch.
+# The placer's snap did not put every SRAM's pins on the track crossings
+# (6 and 2 nm off the M5 and M4 tracks in run R10). Each SRAM is moved by the
+# few nanometres that put its first signal pin on an M4 track and an M5
+# track; the pins share one pitch.
 proc track_shift {layer_name value direction} {
   set block [ord::get_db_block]
   set grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer $layer_name]]

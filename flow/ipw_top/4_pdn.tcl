@@ -21,7 +21,11 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # partitions bring their supply on M6 straps
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells ipw_port -halo {0 0 0 0}
+# The core grid keeps 1 um off each partition's east edge: its M6 straps
+# ended 96 nm from the partition's pins there, and the router's wires to
+# the pins beside each strap end broke M6 end-of-line and spacing rules
+# (161 markers in run R12).
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells ipw_port -halo {0 0 1 0}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # SRAMs bring their supply on M4

@@ -69,19 +69,35 @@ proc spread {ports side from to layers} {
       set supply($layer,$side) [supply_stretches $layer $side]
     }
     lassign [track_pattern $layer] origin pitch
-    set track [expr {int(ceil(($from + ($index + 0.5) * $step - $origin) / $pitch))}]
-    while {1} {
-      set along [expr {$origin + $track * $pitch}]
-      set free [expr {![info exists used($layer,$side,$track)]}]
-      foreach stretch $supply($layer,$side) {
-        if {$along >= [lindex $stretch 0] && $along <= [lindex $stretch 1]} {
-          set free 0
-          break
+    # The next free track up from the pin's share of the stretch, or, where
+    # that would pass the stretch's end, the next one down: run R12 put
+    # rd0_data_valid on the notch's corner, against its blockage.
+    set start [expr {int(ceil(($from + ($index + 0.5) * $step - $origin) / $pitch))}]
+    set found ""
+    foreach direction {1 -1} {
+      set track $start
+      while {$found eq ""} {
+        set along [expr {$origin + $track * $pitch}]
+        if {$along > $to || $along < $from} break
+        set free [expr {![info exists used($layer,$side,$track)]}]
+        foreach stretch $supply($layer,$side) {
+          if {$along >= [lindex $stretch 0] && $along <= [lindex $stretch 1]} {
+            set free 0
+            break
+          }
         }
+        if {$free} {
+          set found $track
+        }
+        incr track $direction
       }
-      if {$free} break
-      incr track
+      if {$found ne ""} break
     }
+    if {$found eq ""} {
+      error "pins: no free $layer track for $port on the $side edge between $from and $to"
+    }
+    set track $found
+    set along [expr {$origin + $track * $pitch}]
     set used($layer,$side,$track) 1
     set thickness [expr {[[[ord::get_db_tech] findLayer $layer] getWidth] / double($dbu)}]
     switch $side {

@@ -15,6 +15,10 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 set repeater_cell BUFx12f_ASAP7_75t_R
 set repeater_step 160.0
 set repeater_lead 10.0
+# Nets from 60 um up get at least one repeater near their driver: below the
+# step, a 200 um scan input was left to the repair, which took 410 ps over
+# it (run R12).
+set repeater_min 60.0
 set block [ord::get_db_block]
 set partitions [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq "ipw_port" ? $inst : [continue]} }]
 set column_east 0
@@ -84,7 +88,7 @@ proc input_chain {iterm} {
 # rest evenly spaced. A path whose end lies under the partition column turns
 # at the spine's west edge, because no cell stands over a partition.
 proc plan_repeaters {from to load_pin} {
-  global repeater_cell repeater_step repeater_lead spine_west
+  global repeater_cell repeater_step repeater_lead repeater_min spine_west
   set points [list $from]
   if {[lindex $from 0] < $spine_west - 1.0} {
     lappend points [list $spine_west [lindex $from 1]]
@@ -100,11 +104,11 @@ proc plan_repeaters {from to load_pin} {
     lappend legs [list $start $end $length $leg]
     set length [expr {$length + $leg}]
   }
-  if {$length < $repeater_step} {
+  if {$length < $repeater_min} {
     return 0
   }
 
-  set count [expr {int(ceil(($length - $repeater_lead) / $repeater_step))}]
+  set count [expr {max(1, int(ceil(($length - $repeater_lead) / $repeater_step)))}]
   set positions {}
   for {set index 0} {$index < $count} {incr index} {
     set along [expr {$repeater_lead + $index * ($length - $repeater_lead) / $count}]
@@ -160,7 +164,7 @@ foreach inst $partitions {
       set load_pin "[$inst getName]/$pin"
     }
     set length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
-    if {$length < $repeater_step} continue
+    if {$length < $repeater_min} continue
     if {[llength $old] > 0} {
       remove_buffers [lmap buffer $old { $buffer getName }]
     }
@@ -176,7 +180,13 @@ if {$planned == 0} {
   error "no partition net found for repeaters"
 }
 
+# The scan enable's buffer tree
+# Held at 0 by case analysis, the scan enable has no slew to repair, and its
+# tree was left with 38 pins over the 320 ps limit (run R10). It is freed
+# for the electrical repair alone, which then buffers its 19,000 loads.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
 
 save_stage 7_repair

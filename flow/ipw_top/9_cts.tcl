@@ -47,19 +47,19 @@ foreach inst [$block getInsts] {
   $iterm disconnect
 }
 puts "cts: [llength $ram_clock_pins] SRAM clock pins held out of the tree"
+set port_insts [lsort -dictionary [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq "ipw_port" ? [$inst getName] : [continue]} }]]
+
 detailed_placement
 
 # SLVT clock cells
 # Placement and repair keep to RVT; the cells of the clock network are freed
 # for this stage alone. In RVT the tree came out 17 levels deep, with the
 # registers at 483 to 704 ps.
-set clock_cells [concat $::env(CLOCK_TREE_BUFFERS) $::env(CLOCK_ROOT_BUFFER) $::env(RAM_CLOCK_BUFFER)]
+set clock_cells [concat $::env(CLOCK_TREE_BUFFERS) $::env(CLOCK_ROOT_BUFFER) $::env(RAM_CLOCK_BUFFER) \
+  $::env(PORT_CLOCK_PAD_BUFFER)]
 unset_dont_use [get_lib_cells [lmap cell $clock_cells {string cat */ $cell}]]
 
 # Trees
-# The partitions' clock pins carry their own insertion in their timing
-# view, and the builder balances the top's registers against the partitions'
-# registers behind those pins, not against the pins.
 clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) \
   -buf_list $::env(CLOCK_TREE_BUFFERS) \
   -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) \
@@ -69,11 +69,6 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Early clock for the SRAMs
-# Their 50 ps hold time would otherwise want buffers on every input, so each
-# SRAM's clock pin is hung on the core tree where it arrives about 50 ps
-# before the mean register clock, from the nearest tap that does so, with a
-# driver of its own beside the pin.
 proc rise_arrival {pin corner} {
   with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
   if {[regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
@@ -81,8 +76,9 @@ proc rise_arrival {pin corner} {
   }
   return ""
 }
+
+# Taps of the core tree: each buffer's output and its arrival at SS
 set register_mean [mean_clock_arrival core_clk slow]
-set ram_target [expr {$register_mean - $::env(RAM_CLOCK_LEAD)}]
 set root_net [[[$block findInst $::env(CORE_CLOCK_MUX)] findITerm Y] getNet]
 set candidates {}
 set pending [list $root_net]
@@ -105,21 +101,15 @@ if {[llength $candidates] == 0} {
   error "cts: no tap found on the core tree"
 }
 
-set driver_delay $::env(RAM_CLOCK_DRIVER_DELAY)
-set tolerance $::env(RAM_CLOCK_TOLERANCE)
-set index 0
-set worst_miss 0.0
-foreach iterm $ram_clock_pins {
-  set ram [$iterm getInst]
-  set box [$iterm getBBox]
-  set ram_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set ram_y [expr {([$box yMin] + [$box yMax]) / 2}]
+# The tap for a sink at (x, y) that, with a driver of driver_delay, comes
+# nearest the target arrival; among those within the tolerance, the nearest.
+proc pick_tap {target driver_delay x0 y0 tolerance} {
   set ranked {}
-  foreach candidate $candidates {
+  foreach candidate $::candidates {
     lassign $candidate arrival inst net
     lassign [$inst getLocation] x y
-    lappend ranked [list [expr {abs($arrival + $driver_delay - $ram_target)}] \
-                      [expr {abs($x - $ram_x) + abs($y - $ram_y)}] $arrival $net]
+    lappend ranked [list [expr {abs($arrival + $driver_delay - $target)}] \
+                      [expr {abs($x - $x0) + abs($y - $y0)}] $arrival $net]
   }
   set ranked [lsort -real -index 0 $ranked]
   set best_miss [lindex $ranked 0 0]
@@ -129,7 +119,94 @@ foreach iterm $ram_clock_pins {
       lappend near $item
     }
   }
-  lassign [lindex [lsort -integer -index 1 $near] 0] miss distance tap_arrival tap_net
+  return [lindex [lsort -integer -index 1 $near] 0]
+}
+
+# Partitions balanced to the top's registers
+# The builder takes each partition's core_clk pin as a sink with the view's
+# insertion behind it. In run R10, with the scan clock pins on their own
+# net, it left the pins at 186 to 275 ps and the top's registers 100 to
+# 170 ps after the partitions' registers: the port budgets, which count from
+# the mean register clock, lost that much on every path into a partition.
+# With both clock pins of a partition on the core clock the builder brought
+# the partitions' registers to within 60 ps after the top's (trial with run
+# N's views). Hanging the pins on taps of the finished tree instead could
+# not reach them in time: the tree's earliest taps arrive at about 220 ps,
+# up to 560 um away. So the builder's placing stands; each partition's scan
+# clock pin joins its core_clk pin's net, so that in shift mode both pins see
+# one latency, as the partition's own timing assumes; and a partition whose
+# registers come out early is padded with clock buffers up to the top's
+# mean register clock.
+proc view_insertion {lib_file} {
+  set file [open $lib_file]
+  set text [read $file]
+  close $file
+  set start [string first {pin("core_clk")} $text]
+  set at [string first {max_clock_tree_path} $text $start]
+  if {$start < 0 || $at < 0} {
+    error "cts: no clock-tree path of core_clk in $lib_file"
+  }
+  if {![regexp {cell_rise\([^)]*\) \{\s*values\("([^"]+)"\)} [string range $text $at end] -> values]} {
+    error "cts: the clock-tree path of core_clk in $lib_file has no values"
+  }
+  set values [lsort -real [split [string map {" " ""} $values] ,]]
+  return [lindex $values [expr {[llength $values] / 2}]]
+}
+set port_insertion [view_insertion $::env(PORT_CLOCK_LIB)]
+set pin_target [expr {$register_mean - $port_insertion}]
+set pad_count 0
+foreach name $port_insts {
+  set inst [$block findInst $name]
+  set core_iterm [$inst findITerm core_clk]
+  lassign [$core_iterm getAvgXY] found pin_x pin_y
+  set scan_iterm [$inst findITerm scan_clk]
+  if {[$scan_iterm getNet] ne [$core_iterm getNet]} {
+    $scan_iterm disconnect
+    $scan_iterm connect [$core_iterm getNet]
+  }
+  estimate_parasitics -placement
+  set pins [list "$name/core_clk" "$name/scan_clk"]
+  set arrival [rise_arrival [get_pins "$name/core_clk"] slow]
+  if {$arrival eq ""} {
+    error "cts: no core_clk arrival at $name"
+  }
+  set hung $arrival
+  set index 0
+  while {$pin_target - $arrival > $::env(PORT_CLOCK_PAD_TOLERANCE)} {
+    if {$index >= $::env(PORT_CLOCK_PAD_MAX)} {
+      error "cts: $name/core_clk still $arrival ps against $pin_target ps after $index buffers"
+    }
+    set location [list [expr {$pin_x / double($dbu) + 3.0}] [expr {$pin_y / double($dbu)}]]
+    insert_buffer -buffer_cell $::env(PORT_CLOCK_PAD_BUFFER) -load_pins $pins -location $location \
+      -buffer_name "port_clock_pad_${name}_$index"
+    incr index
+    incr pad_count
+    estimate_parasitics -placement
+    set arrival [rise_arrival [get_pins "$name/core_clk"] slow]
+  }
+  puts [format "cts: %s clock pins at %.1f ps, %.1f ps after %d pad buffers (aim %.1f ps)" \
+          $name $hung $arrival $index $pin_target]
+}
+detailed_placement
+estimate_parasitics -placement
+puts [format "cts: top registers at %.1f ps, partition insertion %.1f ps, %d pad buffers" \
+        $register_mean $port_insertion $pad_count]
+
+# Early clock for the SRAMs
+# Their 50 ps hold time would otherwise want buffers on every input, so each
+# SRAM's clock pin is hung on the core tree where it arrives about 50 ps
+# before the mean register clock, from the nearest tap that does so, with a
+# driver of its own beside the pin.
+set ram_target [expr {$register_mean - $::env(RAM_CLOCK_LEAD)}]
+set index 0
+set worst_miss 0.0
+foreach iterm $ram_clock_pins {
+  set ram [$iterm getInst]
+  set box [$iterm getBBox]
+  set ram_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set ram_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  lassign [pick_tap $ram_target $::env(RAM_CLOCK_DRIVER_DELAY) $ram_x $ram_y $::env(RAM_CLOCK_TOLERANCE)] \
+    miss distance tap_arrival tap_net
   set worst_miss [expr {max($worst_miss, $miss)}]
   set net [odb::dbNet_create $block "ram_clk_$index"]
   $iterm connect $net
@@ -146,8 +223,8 @@ set_dont_use [get_lib_cells [lmap cell $clock_cells {string cat */ $cell}]]
 # Constraints behind the tree
 # The port budgets move to the tree's mean arrival, and the shift mode is
 # timed beside the functional one for the hold of the scan paths. The scan
-# enable keeps its case analysis: free, its 19,000 loads stood as one
-# unbuffered net and its paths led the repair.
+# enable keeps its case analysis for timing repair, where free its paths
+# led the repair, and is freed for the electrical repair of its tree.
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -155,11 +232,17 @@ add_shift_mode -placement
 
 # Repair
 # Hold is repaired with the kit's delay cells, which the platform's list of
-# unused cells bars.
-unset_dont_use [get_lib_cells */HB*]
+# unused cells bars. They are freed for the hold repair alone: freed for the
+# setup repair too, it used them as buffers, and a slow HB1xp67 stood twice
+# on the partition's worst path and once on the top's worst scan input (runs
+# P and R11).
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_dont_use [get_lib_cells */HB*]
 detailed_placement
 check_placement -verbose
 

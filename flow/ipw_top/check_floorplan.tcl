@@ -149,7 +149,7 @@ foreach entry $banks {
 }
 foreach inst $lists {
   set box [$inst getBBox]
-  verdict [expr {[pin_side $inst] eq "north" && [um [$box yMin]] < 10.0 && [um [$box xMin]] >= $notch_x}] \
+  verdict [expr {[pin_side $inst] eq "west" && [um [$box yMin]] < 10.0 && [um [$box xMin]] >= $notch_x}] \
     [format "%s %s on the south strip at (%.1f, %.1f), pins %s" \
        [$inst getName] [$inst getOrient] [um [$box xMin]] [um [$box yMin]] [pin_side $inst]]
 }

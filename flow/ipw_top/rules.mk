@@ -80,6 +80,11 @@ TOP_RAM_CLOCK_LEAD = 50
 TOP_RAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
 TOP_RAM_CLOCK_DRIVER_DELAY = 35
 TOP_RAM_CLOCK_TOLERANCE = 15
+# A partition whose registers come out ahead of the top's mean register
+# clock gets these buffers ahead of its clock pins, to within the tolerance (ps).
+TOP_PORT_CLOCK_PAD_BUFFER = BUFx4_ASAP7_75t_SL
+TOP_PORT_CLOCK_PAD_TOLERANCE = 8
+TOP_PORT_CLOCK_PAD_MAX = 16
 TOP_SETUP_MARGIN = 5
 TOP_HOLD_MARGIN = 10
 
@@ -99,7 +104,10 @@ TOP_PNR_ENV += CLOCK_ESTIMATE_LAYER=$(TOP_CLOCK_ESTIMATE_LAYER) \
   CLOCK_CLUSTER_SIZE=$(TOP_CLOCK_CLUSTER_SIZE) CLOCK_MAX_SKEW=$(TOP_CLOCK_MAX_SKEW) \
   RAM_MASTERS="$(TOP_RAM_MASTERS)" RAM_CLOCK_PIN=$(TOP_RAM_CLOCK_PIN) RAM_CLOCK_LEAD=$(TOP_RAM_CLOCK_LEAD) \
   RAM_CLOCK_BUFFER=$(TOP_RAM_CLOCK_BUFFER) RAM_CLOCK_DRIVER_DELAY=$(TOP_RAM_CLOCK_DRIVER_DELAY) \
-  RAM_CLOCK_TOLERANCE=$(TOP_RAM_CLOCK_TOLERANCE) SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+  RAM_CLOCK_TOLERANCE=$(TOP_RAM_CLOCK_TOLERANCE) PORT_CLOCK_LIB=$(TOP_PORT_LIB) \
+  PORT_CLOCK_PAD_BUFFER=$(TOP_PORT_CLOCK_PAD_BUFFER) PORT_CLOCK_PAD_TOLERANCE=$(TOP_PORT_CLOCK_PAD_TOLERANCE) \
+  PORT_CLOCK_PAD_MAX=$(TOP_PORT_CLOCK_PAD_MAX) \
+  SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
   ROUTE_ADJUST_M2=$(TOP_ROUTE_ADJUST_M2) ROUTE_ADJUST=$(TOP_ROUTE_ADJUST) ROUTE_ADJUST_M6=$(TOP_ROUTE_ADJUST_M6) \
   ROUTE_BOTTOM_LAYER=$(TOP_ROUTE_BOTTOM_LAYER) ROUTE_TOP_LAYER=$(TOP_ROUTE_TOP_LAYER)
 
@@ -187,23 +195,35 @@ $(TOP_DIR)/11_route.odb: $(TOP_DIR)/11_route.inputs
 	@mkdir -p $(TOP_LOGS) $(TOP_REPORTS)
 	$(call layout_stage,$(TOP_PNR_ENV) FILL_CELLS="$(TOP_FILL_CELLS)",flow/ipw_top/11_route.tcl,$(TOP_LOGS)/11_route.log)
 
+# Routed repair of the last setup and hold misses
+$(TOP_DIR)/12_eco.inputs: $(TOP_DIR)/11_route.odb FORCE
+	$(call input_stamp,$< $(TOP_SCRIPTS) flow/ipw_top/12_eco.tcl $(TOP_ROUTED_REPAIR),$(TOP_SETTINGS))
+
+$(TOP_DIR)/12_eco.odb: $(TOP_DIR)/12_eco.inputs
+	@mkdir -p $(TOP_LOGS) $(TOP_REPORTS)
+	$(call layout_stage,$(TOP_PNR_ENV) ROUTED_REPAIR=$(TOP_ROUTED_REPAIR),flow/ipw_top/12_eco.tcl,$(TOP_LOGS)/12_eco.log)
+
+# The last stage, whose database, DEF and netlist are the top's own
+TOP_FINAL = $(TOP_DIR)/12_eco
+
 # GDS: the partition's own stream, the kit's cells, and empty SRAM cells, as
 # the kit has no layout of them
 TOP_GDS = $(TOP_DIR)/ipw_top.gds
 TOP_GDS_FILES = $(PORT_GDS_FILES) $(PORT_GDS)
 TOP_LAYOUT_LEFS = $(TECH_LEF) $(SC_LEF) $(TOP_MACRO_LEFS)
 
-$(TOP_GDS): $(TOP_DIR)/11_route.odb $(PORT_GDS) flow/common/gds_merge.py
+$(TOP_GDS): $(TOP_FINAL).odb $(PORT_GDS) flow/common/gds_merge.py
 	@echo "gds: $@"
 	@klayout -zz -r flow/common/gds_merge.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  -rd lefs="$(TOP_LAYOUT_LEFS)" -rd def_file=$(TOP_DIR)/11_route.def -rd top=ipw_top \
+	  -rd lefs="$(TOP_LAYOUT_LEFS)" -rd def_file=$(TOP_FINAL).def -rd top=ipw_top \
 	  -rd gds_files="$(TOP_GDS_FILES)" -rd allow_empty="fake.*" -rd out=$@ \
 	  > $(TOP_LOGS)/gds.log 2>&1 || { tail -20 $(TOP_LOGS)/gds.log; rm -f $@; exit 1; }
 
-.PHONY: top-cts top-global-route top-route top-gds top-image-routed
+.PHONY: top-cts top-global-route top-route top-eco top-gds top-image-routed
 top-cts: $(TOP_DIR)/9_cts.odb
 top-global-route: $(TOP_DIR)/10_global_route.odb
 top-route: $(TOP_DIR)/11_route.odb
+top-eco: $(TOP_FINAL).odb
 top-gds: $(TOP_GDS)
 
 $(TOP_STAGES:%=$(TOP_DIR)/%.odb): $(TOP_DIR)/%.odb: $(TOP_DIR)/%.inputs
@@ -228,9 +248,9 @@ top-image: $(TOP_DIR)/8_detail_place.odb
 	  || { tail -20 $(TOP_LOGS)/image.log; exit 1; }
 
 TOP_ROUTED_IMAGE = doc/images/ipw_top_routed.png
-top-image-routed: $(TOP_DIR)/11_route.odb
+top-image-routed: $(TOP_FINAL).odb
 	@mkdir -p $(dir $(TOP_ROUTED_IMAGE))
-	env $(TOP_CHECK_ENV) IMAGE_DEF=$(TOP_DIR)/11_route.def IMAGE_PNG=$(abspath $(TOP_ROUTED_IMAGE)) IMAGE_MODE=routing \
+	env $(TOP_CHECK_ENV) IMAGE_DEF=$(TOP_FINAL).def IMAGE_PNG=$(abspath $(TOP_ROUTED_IMAGE)) IMAGE_MODE=routing \
 	  IMAGE_RESOLUTION=1.0 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/common/image.tcl > $(TOP_LOGS)/image_routed.log 2>&1 \
 	  || { tail -20 $(TOP_LOGS)/image_routed.log; exit 1; }

@@ -2,7 +2,7 @@
 
 TOP_SCAN_PORT_NETLIST ?= $(PORT_FINAL).v
 TOP_SCAN_PORT_REPORT ?= $(PORT_REPORTS)/scan_chains.txt
-TOP_SCAN_NETLIST ?= $(if $(wildcard $(TOP_DIR)/11_route.v),$(TOP_DIR)/11_route.v,$(TOP_DIR)/6_stitch.v)
+TOP_SCAN_NETLIST ?= $(if $(wildcard $(TOP_FINAL).v),$(TOP_FINAL).v,$(TOP_DIR)/6_stitch.v)
 TOP_SCAN_REPORT ?= $(TOP_REPORTS)/scan_chains.txt
 TOP_SCAN_DIR = $(TOP_DIR)/scan_sim/$(notdir $(basename $(TOP_SCAN_NETLIST)))
 TOP_SCAN_FAULTS = $(TOP_DIR)/scan_sim/faults
