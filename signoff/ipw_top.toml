@@ -1,9 +1,12 @@
 include = "signoff/ipw_top.limits.toml"
 design = "design.json"
+# The timing audit of the routed top did not finish within the default
+# hour (run R10); four hours serve its 4,551 outputs and 4,779 inputs.
+patience = 4
 
 [files]
 synth = "build/ipw_top/1_synth.v"
-def = "build/ipw_top/11_route.def"
+def = "build/ipw_top/12_eco.def"
 gds = "build/ipw_top/ipw_top.gds"
 
 [[mode]]
@@ -43,6 +46,34 @@ ports = ["scan_in[64]", "scan_in[65]", "scan_in[66]", "scan_in[67]", "scan_in[68
          "scan_out[64]", "scan_out[65]", "scan_out[66]", "scan_out[67]", "scan_out[68]", "scan_out[69]", "scan_out[70]", "scan_out[71]", "scan_out[72]", "scan_out[73]", "scan_out[74]", "scan_out[75]", "scan_out[76]", "scan_out[77]", "scan_out[78]", "scan_out[79]"]
 stage = "layout"
 reason = "the top's sixteen chains are stitched by location after global placement; the RTL and the synthesized netlist tie scan_out[79:64] low and leave scan_in[79:64] unread"
+
+# Outputs that synthesis ties: in each descriptor slot, the reserved bits
+# 63:47, and the low two bits of the port field, which are the slot's own
+# number, since slot s carries only ports s and s + 4.
+[[allow]]
+what = "constant_output"
+names = ["desc_data[1]", "desc_data[2]", "desc_data[47]", "desc_data[48]", "desc_data[49]", "desc_data[50]",
+         "desc_data[51]", "desc_data[52]", "desc_data[53]", "desc_data[54]", "desc_data[55]",
+         "desc_data[56]", "desc_data[57]", "desc_data[58]", "desc_data[59]", "desc_data[60]",
+         "desc_data[61]", "desc_data[62]", "desc_data[63]", "desc_data[65]", "desc_data[66]",
+         "desc_data[111]", "desc_data[112]", "desc_data[113]", "desc_data[114]", "desc_data[115]",
+         "desc_data[116]", "desc_data[117]", "desc_data[118]", "desc_data[119]", "desc_data[120]",
+         "desc_data[121]", "desc_data[122]", "desc_data[123]", "desc_data[124]", "desc_data[125]",
+         "desc_data[126]", "desc_data[127]", "desc_data[129]", "desc_data[130]", "desc_data[175]",
+         "desc_data[176]", "desc_data[177]", "desc_data[178]", "desc_data[179]", "desc_data[180]",
+         "desc_data[181]", "desc_data[182]", "desc_data[183]", "desc_data[184]", "desc_data[185]",
+         "desc_data[186]", "desc_data[187]", "desc_data[188]", "desc_data[189]", "desc_data[190]",
+         "desc_data[191]", "desc_data[193]", "desc_data[194]", "desc_data[239]", "desc_data[240]",
+         "desc_data[241]", "desc_data[242]", "desc_data[243]", "desc_data[244]", "desc_data[245]",
+         "desc_data[246]", "desc_data[247]", "desc_data[248]", "desc_data[249]", "desc_data[250]",
+         "desc_data[251]", "desc_data[252]", "desc_data[253]", "desc_data[254]", "desc_data[255]"]
+reason = "the reserved bits 63:47 of each 64-bit descriptor slot read as 0, as the interface gives; slot s carries the descriptors of ports s and s + 4 only, so bits 2:1 of its port field always hold s"
+
+# APB write data above bit 7: no register has a writable field there.
+[[allow]]
+what = "unread_input"
+names = ["pwdata[8]", "pwdata[9]", "pwdata[10]", "pwdata[11]", "pwdata[12]", "pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "the APB registers' writable fields (the port enables) lie in bits 7:0; writes to bits 31:8 are ignored, as the interface gives"
 
 [[allow]]
 what = "latch"
@@ -100,4 +131,4 @@ reason = "the core reset of each port, which the partition synchronises into its
 scheme = "other"
 from = ["scan_in"]
 to = ["u_port*.scan_in"]
-reason = "scan data, which the partition's chains shift only in shift mode; in functional mode scan_en deselects every scan input, and the first register of a partition chain is a lane register"
+reason = "scan data, which the partition's chains shift only in shift mode; in functional mode scan_en deselects every scan input, and the first register of each partition chain is a core_clk register beside its scan_in pin"
