@@ -653,7 +653,9 @@ all on ``core_clk`` unless stated:
      - one-cycle pulses that step the counters
    * - ``scan_clk``, ``scan_mode``, ``scan_en``
      - in
-     - scan control; ``scan_clk`` feeds the lane's own clock mux
+     - scan control; ``scan_clk`` feeds the lane's own clock mux, and the top
+       ties it to the core clock root, which carries the scan clock in scan
+       mode, so that both clock pins come off one tree
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - in, out
      - the partition's chains

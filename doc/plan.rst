@@ -263,17 +263,21 @@ Floorplan
      - x 716 to 756, channel k from y 260 - 32.5 (k + 1) to 260 - 32.5 k
      -
    * - free lists 0 and 1, then link banks 0 to 3
-     - y 1.89; x 356, then every 46 um
-     - R270
+     - y 2; x 356, then every 48.6 um
+     - R0
 
 The kit's SRAMs have every signal pin on their west edge. Bank 0 of each pair
 is mirrored, so that the two banks face the pair's channel, where the read
 queues, the reorder buffer and the 2:1 read mux of the pair sit between the
-pins. The six list SRAMs lie along the bottom of the south strip, turned so
-that their pins face north to the page manager, with the free lists nearest
-the spine because the partitions' releases and idle flags end there. Standing
-upright they walled off M1 to M4 across most of the strip, and the global
-route overflowed there. No row lies within 2 um of a macro.
+pins. The six list SRAMs stand along the bottom of the south strip, pins to
+the west, with the free lists nearest the spine because the partitions'
+releases and idle flags end there. An earlier floorplan laid them on their
+side, pins facing north, to keep M1 to M4 of the strip open; but turned so,
+their M4 pins run across the M4 direction beside the ends of their own M4
+supply lines, and the router's pin access shorted to those lines (run R10:
+2 LVS shorts and about 830 router markers). Upright, each closes M1 to M4
+over 8.4 um of the strip's width and 42 um of its 52 um height, and M6
+passes over it. No row lies within 2 um of a macro.
 
 Two groups of registers are fenced to the zones that the data flow gives
 them: each read channel's registers to the 40 um at the east edge beside its
@@ -436,8 +440,8 @@ The row traffic alone would fill M6 over the banks to 95%, which the router
 will not reach. That is why the south arm has 40 um of gaps between and
 beside the bank rows: with M2, M4 and M6 there they add 2,262 tracks, and a
 cut through the banks then runs at 30 to 40%. Where a cut also crosses one of
-the list SRAMs lying in the south strip, the strip loses M2 and M4 over
-8.4 um of its height, which the table counts. The notch south edge moved from
+the list SRAMs standing in the south strip, the strip loses M2 and M4 over
+42 um of its height. The notch south edge moved from
 230 to 260 um to make room for them.
 
 The spine is 80.8 um wide. At the notch corner it carries lanes 0 to 3's
@@ -455,7 +459,7 @@ gap above the north bank row that offers 549 tracks on M4 and M6, on top of
 the write-mux zone below it; the global route overflowed there by up to 17
 times a gcell's capacity. Spreading all header pins along the west edge
 removed that turn. With that, the wider write-mux zone and the list SRAMs
-lying down, the global route of the placed top leaves two gcell edges over
+then lying down, the global route of the placed top leaves two gcell edges over
 capacity, both at the notch corner.
 
 Clocks
@@ -568,21 +572,32 @@ static drop is 2% of the supply, the partitions' 1%.
 Status
 ------
 
-The partition is routed, and its whole sign-off has been run (the records
-in ``runs/``). The top is placed through the routed partition's views, its
-own sixteen scan chains are stitched, and its clock trees are built by the
-tree builder rather than the trunk drawn above; that tree reaches the top's
-registers 100 to 170 ps after the partitions' registers and is the next
-step. The top's figures for the clocks and the grid above are therefore
-still budgets, not measurements.
+Both levels are routed and have had a whole sign-off run each (the records
+in ``runs/``). The top's clock trees are still built by the tree builder
+rather than the trunk drawn above. With both clock pins of each partition on
+the core clock, the builder puts the partitions' registers 40 ps or so after
+the top's mean register clock (run R13: top registers at 465 to 500 ps,
+partitions' at 503 to 543 ps, at SS), where in run R10 they came 100 to
+170 ps before it; the trunk, which would let them meet it, is the next step
+for the clocks. Across both levels the core clock's insertion (543 ps) and
+skew (79 ps) meet their limits.
 
 Scan
 ----
 
 The top's 18,800 flops need at least ten chains of 2,000, so the top has
-sixteen (chains 64 to 79), and the block eighty in all. Every chain ends on
-the core register nearest its ``scan_out`` pin, so that in functional mode a
-chain's output is launched by core_clk with one clock-to-output and a short
-wire inside its level. A partition chain takes its share of the lane
-registers first and then its share of the core registers; a lockup latch,
-placed by the receiving flop, stands at each change of clock tree.
+sixteen (chains 64 to 79), and the block eighty in all. Every chain starts
+on the core register nearest its ``scan_in`` pin and ends on the core
+register nearest its ``scan_out`` pin, so that in functional mode a chain's
+input is captured and its output launched by core_clk, each with a short wire
+inside its level. Each end register is taken from the clock tree of its
+neighbour in the chain where one is near, so that the long hop to it needs
+no lockup latch. Between its two ends a partition chain takes its share of
+the lane registers and then its share of the core registers; a lockup
+latch, placed by the receiving flop, stands at each change of clock tree.
+
+The scan enable gets a buffer tree from the electrical repair, which frees
+it of its case analysis for that step alone. Each partition's ``scan_clk``
+pin takes the core clock root, as its ``core_clk`` pin does, so that in
+shift mode the lane and core sides of a partition are clocked off one tree
+with one latency.

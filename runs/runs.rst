@@ -208,3 +208,83 @@ reaches the stage that measures them.
      - 7,590 (router's check)
      - 175,947
      - top_back_end
+   * - P
+     - ipw_port
+     - routed repair
+     - -15.1 (router)
+     - -0.73
+     - +20.3 (FF)
+     - not read
+     - not run
+     - not read
+     - second_route (pins four tracks apart)
+   * - Q
+     - ipw_port
+     - routed repair
+     - -0.9 (router)
+     - -0.001
+     - +20.3 (FF)
+     - not read
+     - not run
+     - not read
+     - second_route (pins two tracks apart, 6 threads)
+   * - S
+     - ipw_port
+     - routed repair, GDS, views; sign-off stopped
+     - +3.3 (router)
+     - 0
+     - +20.3 (FF)
+     - not read
+     - not run
+     - not read
+     - second_route
+   * - T1, T2
+     - ipw_top
+     - trials to the clock trees on run N's views
+     - not read
+     - not read
+     - not run
+     - not run
+     - not run
+     - not read
+     - second_route
+   * - R11
+     - ipw_top
+     - clock trees, global route stopped
+     - -191.6 (after the tree)
+     - -10.0
+     - +10.2 (FF)
+     - not read
+     - not run
+     - not read
+     - second_route
+   * - R12
+     - ipw_top
+     - routed, GDS
+     - -81.4 (router)
+     - -3.3
+     - +9.1 (FF)
+     - 9 gcell edges
+     - 6,723 (router's check)
+     - not read
+     - second_route
+   * - T
+     - ipw_port
+     - routed repair, GDS, views, whole sign-off (SIGNOFF PASS)
+     - +2.7 (router), +4.8 (sign-off)
+     - 0
+     - +20.4 (FF), +19.9 (sign-off)
+     - not read
+     - 0 (sign-off)
+     - 7,508
+     - second_route
+   * - R13
+     - ipw_top
+     - routed, routed repair, GDS, whole sign-off
+     - -66.5 (router)
+     - -4.8
+     - +10.6 (FF)
+     - 6 gcell edges
+     - 6,529 (router's check), 6,528 of them at the notch's edge
+     - 176,786 (with the partitions)
+     - second_route

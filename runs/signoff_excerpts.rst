@@ -129,3 +129,81 @@ The structure, RTL and crossing items need entries or a change of the RTL's
 arrays (``signoff/pending``); slack, slew, LVS and IR follow from the
 layout causes recorded in ``runs/top_back_end.rst``.
 
+
+Partition, whole run on run T
+-----------------------------
+
+``signoff run signoff/ipw_port.toml`` on the partition's routed repair of
+run T::
+
+    PASS  lock, placement, size, structure, grid, design, crossings, equiv,
+          lvs, macros, parasitics, electrical, corners, rtl, routing,
+          coverage, power, bench, gatesim, ir, exceptions, clocks,
+          constrained, sdc
+    PASS  slack        42 of 42 items passed, 613 s
+    PASS  mutants      2 of 2 items passed, 2320 s
+    FAIL  drc          3 of 4 items passed, 2065 s
+            fail pending/*: nothing fails under the pending row ipw_port:drc:
+            remove the row
+    OPEN  record       0 of 1 items passed, 0 s
+    figures: ... setup_slack_ns=0.004844 hold_slack_ns=0.019881
+             ir_drop_pct=0.944 power_mw=48.998 mutants_percent=90.0
+             control_mutants_percent=80.0 drc_violations=0
+    SIGNOFF FAIL ipw_port (not signed off): 26 passed; failed: drc; open:
+      record
+
+The DRC marker of run N is gone, and its pending row with it; the run failed
+only on that row. The deck ran on 36 of the die's 144 windows.
+
+Rerun on the same layout with the row removed, recording its figures
+(``signoff run signoff/ipw_port.toml --record``)::
+
+    PASS  ... 27 checks, among them slack, drc, lvs, routing, gatesim,
+          mutants, ir, power, rtl, equiv, crossings, exceptions, clocks
+    N/A   record       17 figures were written to runs/signoff.csv, not
+          compared
+    SIGNOFF PASS ipw_port: 27 passed; not applicable: frozen, antenna,
+      rebuilt, levels, goals, faults, record
+
+Top, whole run on run R13
+-------------------------
+
+``signoff run signoff/ipw_top.toml`` on the routed top of run R13, with the
+partition of run T as a hardened block::
+
+    PASS  lock, size, structure, design, bench, coverage, placement,
+          crossings, grid, equiv, gatesim, parasitics, corners, mutants,
+          macros, power, drc, clocks, constrained, sdc, goals
+    FAIL  rtl, electrical, ir, lvs, routing
+            fail pending/*: nothing fails under the pending row ...: remove
+            the row
+    OPEN  slack        40 of 42 items passed, 1314 s
+            fail setup/func/SS: -0.075547 ns (at least 0), rd3_addr[8] to
+            gen_pair[3].u_rd_chan.rd_addr_ready$_DFF_P_/D; 94 of 44937
+            endpoints miss, by 1.879 ns in all
+            fail output_setup/func/SS: -0.022025 ns (at least 0),
+            u_port7/hdr_data[248] to hdr7_data[248]; 15 of 4551 endpoints
+            miss, by 0.1332 ns in all
+    PASS  drc          3 of 3 items passed, 7729 s
+            note: the deck ran on 867 of the die's 4332 windows
+    FAIL  exceptions   2 of 3 items passed, 8652 s
+            fail paths: 4 of 23 exceptions match no path in any mode:
+            set_max_delay at constraints/ipw_top.func.sdc:138,
+            set_false_path at constraints/ipw_top.func.sdc:139,
+            set_max_delay at constraints/ipw_top.shift.sdc:61,
+            set_false_path at constraints/ipw_top.shift.sdc:63
+    FAIL  levels       0 of 1 items passed
+            fail ipw_port: build/signoff/ipw_port/report.json says FAIL
+    OPEN  record       0 of 1 items passed
+    figures: ... setup_slack_ns=-0.075547 hold_slack_ns=0.011796
+             ir_drop_pct=0.785 power_mw=574.83 drc_violations=0
+             mutants_percent=96.7 control_mutants_percent=85.0
+             lines_percent=99.6 branches_percent=98.9
+    SIGNOFF FAIL ipw_top (not signed off): 21 passed; failed: rtl, routing,
+      ir, lvs, electrical, exceptions, levels; open: slack, record
+
+RTL comparison, slew, IR, LVS and routing now pass: they failed only on
+their pending rows, written for run R10, which are gone. Every hold check
+passed. The timing audit finished this time, 8,652 s into the run (with
+``patience = 4``). The four unmatched exceptions and the partition's
+stale row behind ``levels`` stand in ``signoff/pending``.

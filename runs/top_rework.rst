@@ -14,7 +14,7 @@ found in the flow, not the RTL:
   flat blocks, 32 ohm/um, a mean over wires that lie mostly on M2 and M3. A
   183 um wire cost 94 ps. Pricing signal wires on M4 and M5, where the top's
   long buses run, gives 60 ps.
-* Repair gave up early (RSZ-9960), because the partition's abstract was stale
+* Repair gave up early, because the partition's abstract was stale
   (583 ps of setup at ``hdr_ready``) and the lanes' crossing through the
   partitions' scan outputs had no bound. It left slew-fix chains of small
   buffers 40 to 50 um apart at 1 to 2 ps/um. The abstract was rebuilt, the
