@@ -44,9 +44,31 @@ module rd_chan #(
   end
 
   // credits per bank queue
+  // The address pins arrive late in the cycle, so the next count and the
+  // next ready are worked out for each outcome of the request (none, bank
+  // 0, bank 1) from registers alone, and the pins only pick one of them.
+  logic [2:0] credits_kept [2];
+  logic [2:0] credits_taken [2];
+  logic       ready_kept;
+  logic       ready_take0;
+  logic       ready_take1;
+  logic       take0;
+  logic       take1;
+
   for (genvar b = 0; b < 2; b++) begin : gen_credit
-    assign credits_next[b] = credits[b] - 3'(accept & (rd_addr[8] == 1'(b))) + 3'(issued[b]);
+    assign credits_kept[b]  = credits[b] + 3'(issued[b]);
+    assign credits_taken[b] = credits[b] - 3'd1 + 3'(issued[b]);
   end
+
+  assign ready_kept  = (credits_kept[0]  != 3'd0) & (credits_kept[1]  != 3'd0);
+  assign ready_take0 = (credits_taken[0] != 3'd0) & (credits_kept[1]  != 3'd0);
+  assign ready_take1 = (credits_kept[0]  != 3'd0) & (credits_taken[1] != 3'd0);
+
+  assign take0 = accept & ~rd_addr[8];
+  assign take1 = accept &  rd_addr[8];
+
+  assign credits_next[0] = take0 ? credits_taken[0] : credits_kept[0];
+  assign credits_next[1] = take1 ? credits_taken[1] : credits_kept[1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -56,7 +78,7 @@ module rd_chan #(
     end else begin
       credits[0]    <= credits_next[0];
       credits[1]    <= credits_next[1];
-      rd_addr_ready <= (credits_next[0] != 3'd0) & (credits_next[1] != 3'd0);
+      rd_addr_ready <= take0 ? ready_take0 : take1 ? ready_take1 : ready_kept;
     end
   end
 
