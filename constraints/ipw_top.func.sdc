@@ -129,12 +129,6 @@ for {set lane 0} {$lane < 8} {incr lane} {
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk$lane]
 }
 
-# The lanes cross into the core inside the partitions: read flat, through
-# the FIFOs' Gray-coded pointers and data; read by the partitions' timing
-# views, through the scan chains that end on a lane register and leave by
-# a core-timed scan_out pin. Either keeps a datapath-only bound of one core
-# period and no hold check, for the same reason.
-for {set lane 0} {$lane < 8} {incr lane} {
-  set_max_delay 941.18 -ignore_clock_latency -from [get_clocks rx_clk$lane] -to [get_clocks core_clk]
-  set_false_path -hold -from [get_clocks rx_clk$lane] -to [get_clocks core_clk]
-}
+# The lanes' crossings into the core lie inside the partitions, which this
+# level reads through their timing views, so their bound is in the flat-only
+# constraints (ipw_top.func.flat.sdc) that flat timing reads after this file.

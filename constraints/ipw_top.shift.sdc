@@ -52,12 +52,6 @@ set resets [get_ports "core_rst_n rx_rst_n* presetn"]
 set_max_delay 10000 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
-# In shift mode the lanes' data and sideband pins reach only the D pins of
-# the partitions' capture flops, which take SI, so these pins are taken as
-# asynchronous, as in the partition's own shift constraints. Flat timing
-# found every such D pin short of hold by up to 416 ps at SS, against a
-# scan clock that reaches the capture flops through each lane's mux.
-set lane_pins [get_ports "rx*_data* rx*_ctl*"]
-set_max_delay 10000 -ignore_clock_latency -from $lane_pins
-# The lane pins carry no data that is captured in this mode, so a hold check on them has no meaning.
-set_false_path -hold -from $lane_pins
+# The lanes' data and sideband pins reach only the partitions' capture
+# flops, which this level reads through their timing views; their bound is
+# in the flat-only constraints (ipw_top.shift.flat.sdc).

@@ -45,6 +45,9 @@ foreach instance $instances {
 # as after the tree.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+# Exceptions on paths that lie inside the partitions, which only a flat
+# read has
+read_sdc $::env(FLAT_SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # Annotation

@@ -84,6 +84,7 @@ $(FLAT_RUNS:%=flat-timing-%): flat-timing-%: $(FLAT_INPUTS)
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
 	  FLAT_PORT_NETLIST=$(FLAT_PORT_NETLIST) FLAT_PORT_SPEF=$(FLAT_PORT_SPEF) \
 	  FLAT_PORT_INSTANCES="$(FLAT_PORT_INSTANCES)" \
-	  SDC_FILE=constraints/ipw_top.$(firstword $(subst _, ,$*)).sdc FLAT_REPORTS=$(FLAT_DIR)/$*,flow/flat/flat_timing.tcl,$(FLAT_LOGS)/$*.log); \
+	  SDC_FILE=constraints/ipw_top.$(firstword $(subst _, ,$*)).sdc \
+	  FLAT_SDC_FILE=constraints/ipw_top.$(firstword $(subst _, ,$*)).flat.sdc FLAT_REPORTS=$(FLAT_DIR)/$*,flow/flat/flat_timing.tcl,$(FLAT_LOGS)/$*.log); \
 	  status=$$?; grep -E '^(PASS|FAIL|NOTE)|^core_clk|^flat_timing' $(FLAT_LOGS)/$*.log; \
 	  if [ $$status -ne 0 ]; then grep -E '^(Error|\[ERROR)' $(FLAT_LOGS)/$*.log | tail -5; exit 1; fi
