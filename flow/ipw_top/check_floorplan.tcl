@@ -166,7 +166,9 @@ proc pin_place {bterm} {
   if {$x0 <= 0} { return [list west $layer] }
   if {$x1 >= $width} { return [list east $layer] }
   if {$y0 <= 0} { return [list south $layer] }
-  if {abs($x1 - $notch_x) < 0.01 && $y0 >= $notch_y} { return [list notch_west $layer] }
+  # Pins on the notch's edge stand up to 80 nm inside it, off the
+  # router's obstruction there.
+  if {abs($x1 - $notch_x) < 0.1 && $y0 >= $notch_y} { return [list notch_west $layer] }
   if {abs($y1 - $notch_y) < 0.01 && $x0 >= $notch_x} { return [list notch_south $layer] }
   return [list inside $layer]
 }
