@@ -288,3 +288,55 @@ reaches the stage that measures them.
      - 6,529 (router's check), 6,528 of them at the notch's edge
      - 176,786 (with the partitions)
      - second_route
+   * - T (again)
+     - ipw_port
+     - rebuilt from the committed files on a new machine; whole sign-off
+       (SIGNOFF PASS, record unchanged)
+     - +2.7 (router), +4.8 (sign-off)
+     - 0
+     - +20.4 (FF), +19.9 (sign-off)
+     - not read
+     - 0 (sign-off)
+     - 7,508
+     - closure
+   * - R14
+     - ipw_top
+     - routed, routed repair (no change), GDS
+     - -46.8 (router)
+     - -1.1
+     - +12.3 (FF)
+     - 27 gcell edges
+     - 6,528 (router's check), all at the notch's edge
+     - 176,822 (at global route)
+     - closure
+   * - T4
+     - ipw_top
+     - trial on R14's placement: top registers delayed to the partitions'
+       arrival; global route
+     - -104.3 (global route)
+     - -1.4
+     - +11.2 (FF, global route)
+     - not read
+     - not run
+     - not read
+     - closure
+   * - R15
+     - ipw_top
+     - routed, routed repair, GDS, whole sign-off
+     - -60.2 (router)
+     - -4.2
+     - +19.9 (FF)
+     - 14 gcell edges
+     - 2,176 (router's check), all at the notch's edge
+     - 176,620 (with the partitions)
+     - closure
+   * - R16
+     - ipw_top
+     - routed, routed repair, GDS
+     - -74.3 (router)
+     - -14.6
+     - +20.0 (FF)
+     - 62 gcell edges
+     - 0 (router's check)
+     - 177,072 (with the partitions)
+     - closure
