@@ -131,6 +131,41 @@ Causes still open
 - Partition 0's scan outputs and scan inputs run the column's full height
   to the south edge.
 
+Run R15, whole sign-off
+-----------------------
+
+``signoff run signoff/ipw_top.toml`` on run R15 (2 h 28 min): SIGNOFF FAIL,
+24 checks passed. Every check that failed or stayed open, with its cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - setup at SS -30.7 ps on 18 ends, from ``rd7_addr_valid`` into
+       ``rd_addr_ready`` (TNS -200.5 ps); output setup at SS -15.6 ps on 6
+       ends, partition 0's ``scan_out[6]`` (TNS -26.2 ps); every other
+       corner and mode met; hold met (+18.7 ps)
+   * - electrical
+     - ``rd2_addr_valid`` meets logic with no buffer: the setup repair at
+       global route removed its port buffer and the hold buffer ahead of it
+   * - drc
+     - one V0.M1.AUX.3 marker at (666.55, 149.72) um, inside the cell
+       ``_099619_`` (OAI21x1); the deck ran on 867 of the die's 4,332
+       windows
+   * - exceptions, levels
+     - failed only on their pending rows, under which nothing fails any
+       more: the 19 exceptions all match paths, and the top read the
+       partition's passing run; the rows are gone
+   * - record
+     - no row for the top until a whole run passes
+
+Figures of the run: 58,726 synthesized cells, cell area 15,946 um2 outside
+the partitions, wire 3.27 m, power 575.6 mW (estimate: the SRAMs' power is
+their Liberty's), 96,845 timed ends, 19 exceptions over 170 ends; IR drop
+0.78% (VSS) and 0.73% (VDD); mutants 29 of 30 and 17 of 20.
+
 Flat timing of run R15 with run T
 ---------------------------------
 

@@ -207,3 +207,44 @@ their pending rows, written for run R10, which are gone. Every hold check
 passed. The timing audit finished this time, 8,652 s into the run (with
 ``patience = 4``). The four unmatched exceptions and the partition's
 stale row behind ``levels`` stand in ``signoff/pending``.
+
+Top, whole run on run R15
+-------------------------
+
+``signoff run signoff/ipw_top.toml`` on the top's run R15 (partition run
+T), as printed, notes left out::
+
+    PASS  bench        24 of 24 items passed, 156 s
+    PASS  coverage     3 of 3 items passed, 305 s
+    PASS  crossings    11 of 11 items passed, 326 s
+    PASS  equiv        6 of 6 items passed, 552 s
+    PASS  gatesim      22 of 22 items passed, 1107 s
+    PASS  rtl          6 of 6 items passed, 1261 s
+    FAIL  electrical   12 of 13 items passed, 1415 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: rd2_addr_valid
+    OPEN  slack        40 of 42 items passed, 1429 s
+            fail setup/func/SS: -0.030676 ns (at least 0), rd7_addr_valid to
+              gen_pair[7].u_rd_chan.rd_addr_ready$_DFF_P_/D; 18 of 44937 endpoints miss
+            fail output_setup/func/SS: -0.015563 ns (at least 0), u_port0/scan_out[6]
+              to scan_out[6]; 6 of 4551 endpoints miss
+    PASS  mutants      2 of 2 items passed, 1772 s
+    PASS  lvs          7 of 7 items passed, 2773 s
+    PASS  ir           2 of 2 items passed, 4011 s
+    PASS  routing      6 of 6 items passed, 5548 s
+    FAIL  drc          3 of 4 items passed, 8039 s
+            fail rule/V0.M1.AUX.3: 1 of 'V0 must exactly be the same width as M1
+              along the direction perpendicular to the M1 length' at (666.55, 149.72)
+            note: the deck ran on 867 of the die's 4332 windows
+    FAIL  exceptions   3 of 4 items passed, 8883 s
+            fail pending/*: nothing fails under the pending row ipw_top:exceptions
+    PASS  clocks       13 of 13 items passed, 8885 s
+    PASS  constrained  19 of 19 items passed, 8886 s
+    PASS  sdc          32 of 32 items passed, 8898 s
+    FAIL  levels       1 of 2 items passed, 0 s
+            fail pending/*: nothing fails under the pending row ipw_top:levels
+    OPEN  record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL ipw_top (not signed off): 24 passed; failed: drc, electrical,
+      exceptions, levels; open: slack, record
+
+The two pending rows that failed ``exceptions`` and ``levels`` are removed.
+
