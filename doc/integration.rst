@@ -275,6 +275,11 @@ the north, each beside its lane's pins.
 Layers above M7 are left to the chip. The IR drop in the chip's grid down to
 the block's supply pins adds to the block's share.
 
+The header pins on the notch's west edge stand 48 nm inside the die's edge,
+because the router takes the notch for an obstruction and counts a pin that
+touches it as a short; a wire from the packet processor crosses that gap to
+reach them. Every other pin touches its edge.
+
 The pin counts below are taken from the port list of ``ipw_top``.
 
 .. list-table::

@@ -220,7 +220,10 @@ The die is a rectilinear polygon with its notch cut out. The router's grid
 still covers the bounding box, so the notch also carries routing
 obstructions on M1 to M7 and a placement blockage. They stand 50 nm off
 the notch edges, so that the header pins there keep their spacing while no
-wire fits in the gap.
+wire fits in the gap. The router still takes the notch itself for an
+obstruction, so the header pins stand 48 nm inside its edge (run R15); at
+that distance it still counts one spacing marker a pin, which 72 nm would
+clear (``runs/closure.rst``).
 
 The south arm is 436 um wide: a 54 um zone for the write muxes, four pairs of
 2 x 33.25 um banks around a 12 um channel each, 8 um between pairs, and a
