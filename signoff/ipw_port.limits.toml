@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 44000
+cells = 76000
 
 [timing]
 max_delay_ns = 1.28
@@ -32,3 +32,7 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeregfile_64x64 = 0.6
+
+[[goal]]
+figure = "die_area_um2"
+max = 14250

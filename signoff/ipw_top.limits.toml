@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 40000
+cells = 120000
 
 [timing]
 max_delay_ns = 10.0
@@ -101,3 +101,7 @@ max = 5
 [[goal]]
 figure = "bench_header_latency_cycles"
 max = 14
+
+[[goal]]
+figure = "die_area_um2"
+max = 428000
