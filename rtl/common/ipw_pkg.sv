@@ -2,7 +2,7 @@
 package ipw_pkg;
 
   // clock-crossing FIFO entries per port (5 to 7 accepted)
-  localparam int FIFO_DEPTH = 6;
+  localparam int FIFO_DEPTH = 5;
 
   localparam int NUM_PORTS   = 8;
   localparam int DATA_W      = 256;
