@@ -97,3 +97,25 @@ proc report_corner_slack {stage corners} {
             [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
   }
 }
+
+# Port buffers
+# Every port buffer is kept from later repairs: a setup repair at the top's
+# global route once removed an input's buffer with the hold buffer ahead of
+# it, and left the port driving logic directly (run R15). Buffers may still
+# be added on either side of it.
+proc keep_port_buffers {} {
+  set kept 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} continue
+    set inst [[lindex $iterms 0] getInst]
+    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr kept
+    }
+  }
+  puts "port buffers kept from repair: $kept"
+  return $kept
+}

@@ -25,6 +25,8 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+keep_port_buffers
+
 estimate_parasitics -placement
 # scan_en is held by case analysis in the functional constraints, and its
 # net still needs a buffer tree for the 10,000 scan enables.

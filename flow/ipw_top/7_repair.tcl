@@ -5,6 +5,7 @@ set_wire_rc -signal -layers $::env(WIRE_LAYERS)
 
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+keep_port_buffers
 
 # Repeaters of the partitions' long nets
 # Repair cut the header nets of lanes 4 to 7 and the partitions' scan nets
