@@ -44,13 +44,38 @@ set_layout_rules
 # Block every routing layer and placement over the notch as well. The
 # router's grid covers the bounding box, and without these it would run
 # wires through the packet processor. The blockage stands 50 nm off the
-# notch edges, so that the pins there keep their spacing to it while no
-# wire fits in the gap.
+# notch edges, so that the pins on the edges keep their spacing to it while
+# no wire fits in the gap.
+#
+# The polygon die comes with obstructions of its own on the notch's exact
+# outline, which the header pins would touch, and the router takes any
+# obstruction for metal as wide as itself and wants 72 nm from it (2,176
+# spacing markers in run R15). Those on the routing and cut layers are
+# removed, and ours are given each layer's minimum width for the spacing
+# rules, so that the pins sit on the edge where the packet processor's pins
+# will abut them.
 set tech [ord::get_db_tech]
+set notch_corner [list [expr {round($notch_x * $dbu)}] [expr {round($notch_y * $dbu)}]]
+set removed 0
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  set layer [$box getTechLayer]
+  if {$layer eq "NULL" || [$layer getType] ni {ROUTING CUT}} continue
+  if {[list [$box xMin] [$box yMin]] eq $notch_corner} {
+    odb::dbObstruction_destroy $obstruction
+    incr removed
+  }
+}
+if {$removed == 0} {
+  error "floorplan: the die's own notch obstructions were not found"
+}
+
 set gap 0.05
 set notch [lmap value [list [expr {$notch_x + $gap}] [expr {$notch_y + $gap}] $width $height] { expr {round($value * $dbu)} }]
-foreach layer {M1 M2 M3 M4 M5 M6 M7} {
-  odb::dbObstruction_create $block [$tech findLayer $layer] {*}$notch
+foreach name {M1 M2 M3 M4 M5 M6 M7} {
+  set layer [$tech findLayer $name]
+  set obstruction [odb::dbObstruction_create $block $layer {*}$notch]
+  $obstruction setEffectiveWidth [$layer getWidth]
 }
 odb::dbBlockage_create $block {*}$notch
 

@@ -7,14 +7,6 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 lassign [outline] width height notch_x notch_y
 set pin_depth 0.4
-# Pins on the notch's edge stand this far inside it (um): the router takes
-# the notch for an obstruction, and a pin whose end touched it counted as a
-# short, a spacing and an end-of-line marker on each of the 2,176 header
-# pins of run R14, after which the routed repair refused to work on a route
-# "far from closing". 48 nm is the M4 and M6 corner spacing, over their
-# end-to-end spacing of 40 nm.
-set notch_pin_inset 0.048
-
 # tracks of a pin layer across its edge: origin and step in microns
 proc track_pattern {layer} {
   set block [ord::get_db_block]
@@ -65,7 +57,7 @@ proc supply_stretches {layer side} {
 # alternating between layers, each pin on the next free track of its
 # layer that no supply wire touches.
 proc spread {ports side from to layers} {
-  global width notch_x pin_depth dbu used supply notch_pin_inset
+  global width notch_x pin_depth dbu used supply
   set count [llength $ports]
   set step [expr {($to - $from) / double($count)}]
   set half [expr {$pin_depth / 2}]
@@ -110,7 +102,7 @@ proc spread {ports side from to layers} {
     switch $side {
       west        { set location [list $half $along] }
       east        { set location [list [expr {$width - $half}] $along] }
-      notch_west  { set location [list [expr {$notch_x - $notch_pin_inset - $half}] $along] }
+      notch_west  { set location [list [expr {$notch_x - $half}] $along] }
       south       { set location [list $along $half] }
     }
     if {$side in {west east notch_west}} {
