@@ -57,17 +57,19 @@ set east_outputs [get_ports {grant_ready rel_valid rel_page[*] desc_valid desc_d
 set_output_delay {*}$core_outside -max 120 $east_outputs
 set_output_delay {*}$core_outside -min 0 $east_outputs
 
-# Header pins are wired to the top's header pins through buffers only. The
-# specification gives them 380 ps at the top's pins. The longest route, from
-# lane 7's east edge to the notch corner, is about 280 um, or 170 ps of
-# buffered wire at 0.6 ps/um, so each side sees 550 ps. That leaves hdr_ready
-# 941 - 550 - 28 = 363 ps, less setup and derate, inside the partition.
+# Header pins meet the top's header slice, a register pair at the notch
+# corner whose ready output is itself a flop. The longest route, from lane
+# 7's east edge to the notch corner, is about 280 um, or 170 ps of buffered
+# wire at 0.6 ps/um. Outside the partition the header ready takes the
+# slice's clock to output, the wire and the skew share (95 + 170 + 40 = 305,
+# so 310), and the header outputs the wire, the slice's setup and the skew
+# share (170 + 50 + 40 = 260).
 set header_input [get_ports hdr_ready]
-set_input_delay {*}$core_outside -max 550 $header_input
+set_input_delay {*}$core_outside -max 310 $header_input
 set_input_delay {*}$core_outside -min 0 $header_input
 
 set header_outputs [get_ports {hdr_valid hdr_data[*] hdr_last hdr_bytes[*] hdr_seq[*]}]
-set_output_delay {*}$core_outside -max 550 $header_outputs
+set_output_delay {*}$core_outside -max 260 $header_outputs
 set_output_delay {*}$core_outside -min 0 $header_outputs
 
 set south_outputs [get_ports {wr_valid wr_addr[*] wr_data[*]}]
@@ -75,13 +77,13 @@ set_output_delay {*}$core_outside -max 180 $south_outputs
 set_output_delay {*}$core_outside -min 0 $south_outputs
 
 # Scan chain ends
-# Each is wired to one of the top's scan pins on the south edge through
-# buffers only. The specification gives them 30% of the period (283 ps) at
-# the top's pins. The longest route, from lane 0's east edge to the south
-# pins, is about 590 um, or 350 ps of buffered wire at 0.6 ps/um, so each
-# side sees 630 ps. With 283 ps here, as at the top's pins, the partition
-# took 250 ps inside and the top missed by 114 to 136 ps (run R12).
-set scan_outside 630
+# Each is wired through buffers only to one of the top's scan pins at the
+# edge nearest the partition's chain pins: the notch's west edge for lanes
+# 0 to 4, the south edge under the column for lanes 5 to 7. The
+# specification gives them 30% of the period (283 ps) at the top's pins. The
+# longest route, from lane 5's chain pins to the south edge, is about 240
+# um, or 145 ps of buffered wire at 0.6 ps/um, so each side sees 430 ps.
+set scan_outside 430
 set_input_delay {*}$core_outside -max $scan_outside [get_ports {scan_in[*]}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_outside -max $scan_outside [get_ports {scan_out[*]}]
