@@ -159,6 +159,32 @@ for {set lane 0} {$lane < 8} {incr lane} {
   spread $ports west [expr {$y0 + 0.5}] [expr {$y1 - 0.5}] {M4 M6}
 }
 
+# Partitions' chains
+# Each partition's chain pins lie on its east edge, the inputs at its foot
+# and the outputs at its head. Lanes 0 to 4 face the notch's west edge, so
+# their chain pins go there, each level with its partition pin; the chains
+# of lane 0 ran 500 um to the south edge before (run R15). Lanes 5 to 7
+# keep theirs on the south edge under the column.
+proc partition_pin_level {port} {
+  global block dbu
+  set net [[$block findBTerm $port] getNet]
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "ipw_port"} {
+      lassign [$iterm getAvgXY] found x y
+      return [expr {$y / double($dbu)}]
+    }
+  }
+  error "pins: $port reaches no partition"
+}
+foreach lane {0 1 2 3 4} {
+  for {set chain [expr {8 * $lane}]} {$chain < 8 * $lane + 8} {incr chain} {
+    foreach port [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+      set level [expr {max([partition_pin_level $port], $notch_y + 1.0)}]
+      spread [list $port] notch_west [expr {$level - 1.0}] [expr {$level + 1.0}] {M4 M6}
+    }
+  }
+}
+
 # Header copies: all on the notch's west edge, 37 um a lane, in lane order
 # from the corner up, lane 7 first. Each lane then turns east in the order
 # in which it comes up the spine, so that no lane crosses another, and the
@@ -180,21 +206,18 @@ for {set channel 0} {$channel < 8} {incr channel} {
   spread $ports east [expr {$top - $channel_span + 0.5}] [expr {$top - 0.5}] {M4 M6}
 }
 
-# South edge, west to east: the partitions' chains under the column,
+# South edge, west to east: lanes 5 to 7's chains under the column,
 # clocks and controls under the spine, then the top's chains, links and
 # returns, descriptors and APB along the south strip.
 lassign [partition_box 7] column_x0 column_y0 column_x1 column_y1
-# The partitions' chain pins sit at the top of each partition's east edge,
-# so lane 0's run the full height of the column. Each lane gets 16 um of
-# the edge, lane 7 furthest west and lane 0 at the east end, nearest the
-# spine, which keeps the far lanes' wires straight.
+# Lanes 5 to 7 get 16 um of the edge each, lane 7 furthest west.
 set partition_scan {}
-foreach lane {7 6 5 4 3 2 1 0} {
+foreach lane {7 6 5} {
   for {set chain [expr {8 * $lane}]} {$chain < 8 * $lane + 8} {incr chain} {
     lappend partition_scan "scan_in\[$chain\]" "scan_out\[$chain\]"
   }
 }
-spread $partition_scan south [expr {$column_x1 - 16 - 128}] [expr {$column_x1 - 16}] {M5 M7}
+spread $partition_scan south [expr {$column_x1 - 16 - 48}] [expr {$column_x1 - 16}] {M5 M7}
 set spine_middle [expr {($column_x1 + $notch_x) / 2}]
 spread {scan_mode scan_en scan_clk core_rst_n} south [expr {$spine_middle - 30}] [expr {$spine_middle - 10}] {M5}
 spread {core_clk} south $spine_middle [expr {$spine_middle + 1}] {M5}

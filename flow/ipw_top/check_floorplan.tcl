@@ -166,13 +166,16 @@ proc pin_place {bterm} {
   if {$x0 <= 0} { return [list west $layer] }
   if {$x1 >= $width} { return [list east $layer] }
   if {$y0 <= 0} { return [list south $layer] }
-  # Pins on the notch's edge stand up to 80 nm inside it, off the
-  # router's obstruction there.
-  if {abs($x1 - $notch_x) < 0.1 && $y0 >= $notch_y} { return [list notch_west $layer] }
+  if {abs($x1 - $notch_x) < 0.01 && $y0 >= $notch_y} { return [list notch_west $layer] }
   if {abs($y1 - $notch_y) < 0.01 && $x0 >= $notch_x} { return [list notch_south $layer] }
   return [list inside $layer]
 }
-set plan {
+# chains of lanes 0 to 4 on the notch's west edge, the rest south
+set plan {}
+for {set chain 0} {$chain < 40} {incr chain} {
+  lappend plan [list "scan_in\\\[$chain\\\]" notch_west {M4 M6}] [list "scan_out\\\[$chain\\\]" notch_west {M4 M6}]
+}
+lappend plan {*}{
   {rx_clk* west {M4 M6}} {rx_rst_n* west {M4 M6}} {rx[0-7]_* west {M4 M6}}
   {hdr[0-7]_* notch_west {M4 M6}}
   {rd[0-7]_* east {M4 M6}}
