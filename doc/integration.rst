@@ -275,10 +275,9 @@ the north, each beside its lane's pins.
 Layers above M7 are left to the chip. The IR drop in the chip's grid down to
 the block's supply pins adds to the block's share.
 
-The header pins on the notch's west edge stand 48 nm inside the die's edge,
-because the router takes the notch for an obstruction and counts a pin that
-touches it as a short; a wire from the packet processor crosses that gap to
-reach them. Every other pin touches its edge.
+The header pins on the notch's west edge touch the die's edge, as every
+other pin touches its own, so the packet processor's pins can abut them. The
+block's routing obstructions over the notch stand 50 nm off its edges.
 
 The pin counts below are taken from the port list of ``ipw_top``.
 
@@ -292,16 +291,18 @@ The pin counts below are taken from the port list of ``ipw_top``.
      - ``rx_clk[7:0]``, ``rx_rst_n[7:0]``, ``rx{p}_data``, ``rx{p}_ctl``, in
        lane order
      - 2,144
-   * - notch corner (the notch's west edge and the west end of its south edge)
-     - ``hdr{p}_*``
-     - 2,176
+   * - notch west edge
+     - ``hdr{p}_*``, and ``scan_in``, ``scan_out`` of chains 0 to 39 (lanes 0
+       to 4), each level with its partition
+     - 2,256
    * - east
      - ``rd{k}_*``
      - 2,144
    * - south
      - ``desc_*``, ``free_*``, ``lnk_*``, APB, ``core_clk``, ``core_rst_n``,
-       ``scan_*``
-     - 547
+       ``scan_clk``, ``scan_mode``, ``scan_en``, and ``scan_in``,
+       ``scan_out`` of chains 40 to 79
+     - 467
 
 Scan
 ----

@@ -219,11 +219,13 @@ placement it fills about an eighth of the rows that the macros leave.
 The die is a rectilinear polygon with its notch cut out. The router's grid
 still covers the bounding box, so the notch also carries routing
 obstructions on M1 to M7 and a placement blockage. They stand 50 nm off
-the notch edges, so that the header pins there keep their spacing while no
-wire fits in the gap. The router still takes the notch itself for an
-obstruction, so the header pins stand 48 nm inside its edge (run R15); at
-that distance it still counts one spacing marker a pin, which 72 nm would
-clear (``runs/closure.rst``).
+the notch edges, so that the header pins on the edge keep their spacing
+while no wire fits in the gap. The router takes an obstruction for metal as
+wide as itself and wants 72 nm from it, so ours carry each layer's minimum
+width for the spacing rules, and the obstructions that the polygon die
+brings on the notch's exact outline are removed from the routing and cut
+layers. The header pins then sit on the notch's edge, where the packet
+processor's pins abut them (``runs/closure.rst``).
 
 The south arm is 436 um wide: a 54 um zone for the write muxes, four pairs of
 2 x 33.25 um banks around a 12 um channel each, 8 um between pairs, and a
@@ -320,10 +322,14 @@ wire crosses the banks.
        row
      - M4, M6
      - 2,144
-   * - ``scan_in``, ``scan_out`` of the partitions' chains
+   * - ``scan_in``, ``scan_out`` of lanes 0 to 4's chains
+     - notch west edge, each level with its partition's chain pin
+     - M4
+     - 80
+   * - ``scan_in``, ``scan_out`` of lanes 5 to 7's chains
      - south, under the partition column
      - M5, M7
-     - 128
+     - 48
    * - ``core_clk``, ``core_rst_n``, ``scan_clk``, ``scan_mode``,
        ``scan_en``
      - south, under the spine, ``core_clk`` in the middle
