@@ -46,6 +46,23 @@ the lanes share.
      - sixteen ``fakeram7_256x256`` (banks), four ``fakeram7_256x32`` (page
        links), two ``fakeram7_256x32`` (free lists)
 
+The planned sizes were corrected at RTL freeze from the synthesized counts:
+38,000 cells for each partition and 60,000 for the top, about 360,000 for
+the block against the requirements' estimate of 196,000. Most of the
+difference is registers. Every 256-bit path is registered at each stage
+(capture, FIFO, realignment, packing, staging and the header output in the
+partition; the write and read registers of every pair, the read channels and
+the descriptor output at the top), and each ASAP7 scan flop has only an
+inverted output, so every register bit also takes an inverter. The top adds
+its own pipelines for the bank-write buses and the controls beside each
+partition. The clock-crossing FIFO depth ``FIFO_DEPTH`` takes 5, the value of
+its range (5 to 7) nearest the requirements' size. An entry is read about
+four core cycles (under three rx_clk periods) after it is written, through
+the pointer's two synchroniser flops, up to a cycle of phase and the read
+register, so five entries leave about two rx_clk periods before the writer
+comes round to it again. The partition synthesizes to 38,445 cells with it
+(9,810 registers).
+
 Port p owns bank pair (p + t) mod 8 in core cycle t, so every port writes
 every pair, at most one word a cycle, and a page is burst at one word per
 cycle in rotation. Writes go west to east: from the partitions, down or
@@ -532,8 +549,8 @@ the branches differ.
      - Partition
    * - ``core_clk`` insertion, pin to every sink
      - 595 ps
-     - 380 ps to each partition's ``core_clk`` pin
-     - 180 ps
+     - 340 ps to each partition's ``core_clk`` pin
+     - 220 ps
    * - ``core_clk`` skew, flat
      - 100 ps
      - 40 ps between partition pins and top sinks
@@ -563,10 +580,17 @@ the branches differ.
      - 2%
      - 1%
 
-With the shares above, a top register is due at about 560 ps and an SRAM
-clock pin at about 510 ps. The trunk and branches are some 570 um of wire
-from the pin to the farthest partition pin, which a buffered tree on M5 and
-M7 covers in well under the 380 ps share (est.).
+The insertion shares were first 380 ps for the top and 180 ps for the
+partition. The partition's tree as built takes 205 to 210 ps at SS (run T):
+its clock passes the scan clock mux and the port's clock gate, about 60 ps,
+before a four-level tree over its 235 um width. Only the sum across the
+levels counts against the limit, so the split follows what was built. The
+top's trunk and branches, some 570 um of wire from the pin to the farthest
+partition pin, reach the partition pins in about 320 ps at SS (flat timing
+of R15 with T: the partitions' registers at 478.5 to 526.8 ps). The split is
+therefore 340 ps for the top and 220 ps for the partition, 560 ps in all,
+which leaves 35 ps of the 595 ps limit. With these shares a top register is
+due at about 540 ps and an SRAM clock pin at about 490 ps.
 
 Supply grid
 -----------
