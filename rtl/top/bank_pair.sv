@@ -35,12 +35,14 @@ module bank_pair (
   );
 
   localparam int SLOTS   = 3;
-  localparam int DEPTH   = 5;
+  localparam int DEPTH   = 6;
   localparam int TAGS    = 15;
   localparam int ENTRY_W = 4 + 8;
 
   // Tags count modulo 15, a multiple of the slot count above the 14 reads
   // that can be queued or in flight at once, so a tag also names its slot.
+  // The read channel keeps that bound with a total of ten credits, while
+  // each queue holds six for the extra credit a bank has there.
   function automatic logic [3:0] tag_after(input logic [3:0] tag);
     return (tag == 4'(TAGS - 1)) ? 4'd0 : tag + 4'd1;
   endfunction

@@ -1,9 +1,11 @@
 // East-edge registers of one read channel.
-// The request register drives the pair's read queues, which it fills against
-// a credit count per bank, so the ready pin comes from a flop. Credits come
-// back when the pair issues a read.
+// Every pin of the channel lands in a flop first, and we see a request as taken
+// a cycle later, from the registered valid and the ready that was on the pin.
+// The request register feeds the pair's read queues against a credit count per
+// bank and one for both, and the credits come back when the pair issues a read.
 module rd_chan #(
-  parameter int QUEUE_DEPTH = 5
+  parameter int QUEUE_DEPTH = 6,
+  parameter int IN_FLIGHT   = 10
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -23,62 +25,55 @@ module rd_chan #(
   input  logic [255:0] return_data_n
 );
 
-  logic         accept;
-  logic [255:0] rd_data_n;
-  logic [2:0]   credits [2];
-  logic [2:0]   credits_next [2];
-
-  assign accept = rd_addr_valid & rd_addr_ready;
+  logic       valid_q;
+  logic       ready_d;
+  logic [1:0] taken;
+  logic [2:0] credits [2];
+  logic [2:0] credits_next [2];
+  logic [3:0] total;
+  logic [3:0] total_next;
 
   // request register
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      request_valid <= 1'b0;
-    end else begin
-      request_valid <= accept;
-    end
-  end
-
-  always_ff @(posedge clk) begin
+    valid_q      <= rd_addr_valid;
     request_addr <= rd_addr;
   end
 
-  // credits per bank queue
-  // The address pins arrive late in the cycle, so the next count and the
-  // next ready are worked out for each outcome of the request (none, bank
-  // 0, bank 1) from registers alone, and the pins only pick one of them.
-  logic [2:0] credits_kept [2];
-  logic [2:0] credits_taken [2];
-  logic       ready_kept;
-  logic       ready_take0;
-  logic       ready_take1;
-  logic       take0;
-  logic       take1;
-
-  for (genvar b = 0; b < 2; b++) begin : gen_credit
-    assign credits_kept[b]  = credits[b] + 3'(issued[b]);
-    assign credits_taken[b] = credits[b] - 3'd1 + 3'(issued[b]);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_d <= 1'b0;
+    end else begin
+      ready_d <= rd_addr_ready;
+    end
   end
 
-  assign ready_kept  = (credits_kept[0]  != 3'd0) & (credits_kept[1]  != 3'd0);
-  assign ready_take0 = (credits_taken[0] != 3'd0) & (credits_kept[1]  != 3'd0);
-  assign ready_take1 = (credits_kept[0]  != 3'd0) & (credits_taken[1] != 3'd0);
+  assign request_valid = valid_q & ready_d;
+  assign taken         = {request_valid & request_addr[8], request_valid & ~request_addr[8]};
 
-  assign take0 = accept & ~rd_addr[8];
-  assign take1 = accept &  rd_addr[8];
+  // credits
+  // The request on the pins now is not known yet, so while ready is high we
+  // hold back one credit of each bank and of the total for it. The extra
+  // credit a bank has over the old depth of five covers that, and the total
+  // keeps the reads in the pair within what its tags can tell apart.
+  for (genvar b = 0; b < 2; b++) begin : gen_credit
+    assign credits_next[b] = credits[b] - 3'(taken[b]) + 3'(issued[b]);
+  end
 
-  assign credits_next[0] = take0 ? credits_taken[0] : credits_kept[0];
-  assign credits_next[1] = take1 ? credits_taken[1] : credits_kept[1];
+  assign total_next = total - 4'(request_valid) + 4'(issued[0]) + 4'(issued[1]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits[0]    <= 3'(QUEUE_DEPTH);
       credits[1]    <= 3'(QUEUE_DEPTH);
+      total         <= 4'(IN_FLIGHT);
       rd_addr_ready <= 1'b0;
     end else begin
       credits[0]    <= credits_next[0];
       credits[1]    <= credits_next[1];
-      rd_addr_ready <= take0 ? ready_take0 : take1 ? ready_take1 : ready_kept;
+      total         <= total_next;
+      rd_addr_ready <= (credits_next[0] > 3'(rd_addr_ready)) &
+                       (credits_next[1] > 3'(rd_addr_ready)) &
+                       (total_next > 4'(rd_addr_ready));
     end
   end
 
@@ -91,11 +86,9 @@ module rd_chan #(
     end
   end
 
-  // the pair returns each word inverted, as the banks hold it
+  // the banks hold every word inverted
   always_ff @(posedge clk) begin
-    rd_data_n <= return_data_n;
+    rd_data <= ~return_data_n;
   end
-
-  assign rd_data = ~rd_data_n;
 
 endmodule
