@@ -50,9 +50,16 @@ module link_store
   logic [LINK_W-1:0]  bank_forward [4];
   logic [PAGE_W-1:0]  read_behind;
 
-  logic               accept;
+  logic [PAGE_W-1:0]  addr_q;
+  logic               valid_q;
+  logic               ready_d;
+  logic               arrive;
   logic [PAGE_W-1:0]  read_head;
+  logic [PAGE_W-1:0]  read_next;
+  logic               read_valid;
   logic [1:0]         read_count;
+  logic [1:0]         read_count_next;
+  logic               head_empty;
   logic               read_issue;
   logic               read_yield;
   logic [1:0]         read_wait;
@@ -98,40 +105,65 @@ module link_store
     );
   end
 
-  // read queue: the head register and one entry behind it
-  assign accept = lnk_addr_valid & lnk_addr_ready;
+  // pin registers
+  always_ff @(posedge clk) begin
+    addr_q  <= lnk_addr;
+    valid_q <= lnk_addr_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_d <= 1'b0;
+    end else begin
+      ready_d <= lnk_addr_ready;
+    end
+  end
+
+  assign arrive = valid_q & ready_d;
+
+  // read queue
+  // A request taken at the last edge waits in the pin register as the tail,
+  // and issues from there when the head register is empty. This keeps the
+  // queue and its latency the same as when the pins loaded the head register.
+  assign read_next       = head_empty ? addr_q : read_head;
+  assign read_valid      = ~head_empty | arrive;
+  assign read_count_next = read_count + 2'(arrive) - 2'(read_issue);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_count <= '0;
+      head_empty <= 1'b1;
     end else begin
-      read_count <= read_count + 2'(accept) - 2'(read_issue);
+      read_count <= read_count_next;
+      head_empty <= read_count_next == 2'd0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (read_count == 2'd0 || (read_count == 2'd1 && read_issue)) begin
-      read_head <= lnk_addr;
+      read_head <= addr_q;
     end else if (read_issue) begin
       read_head <= read_behind;
     end
     if ((read_count == 2'd1 && !read_issue) || (read_count == 2'd2 && read_issue)) begin
-      read_behind <= lnk_addr;
+      read_behind <= addr_q;
     end
   end
 
+  // The request on the pins now may still arrive, so we count it while the
+  // ready is high.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lnk_addr_ready <= 1'b0;
     end else begin
-      lnk_addr_ready <= (read_count + 2'(accept) - 2'(read_issue)) <= 2'd1;
+      lnk_addr_ready <= (read_count_next + 2'(lnk_addr_ready)) <= 2'd1;
     end
   end
 
   // bank arbitration
   always_comb begin
-    read_bank       = read_head[1:0];
-    read_row        = read_head[9:2];
+    read_bank       = read_next[1:0];
+    read_row        = read_next[9:2];
     // The newest queued write to the entry wins. Every queue is compared
     // at once, and the head's bank picks the result.
     read_same_entry = 1'b0;
@@ -155,7 +187,7 @@ module link_store
     end
     read_yield   = (queue_count[read_bank] >= (page_512 ? 3'd1 : 3'd2)) & ~read_same_entry &
                    (read_wait < ((page_512 || queue_count[read_bank] >= 3'd3) ? 2'd2 : 2'd1));
-    read_issue   = (read_count != 2'd0) & ~read_yield;
+    read_issue   = read_valid & ~read_yield;
     for (int b = 0; b < 4; b++) begin
       write_issue[b] = (queue_count[b] != 3'd0) & ~(read_issue & ~read_same_entry & (read_bank == 2'(b)));
     end
@@ -164,7 +196,7 @@ module link_store
   always_ff @(posedge clk) begin
     if (!rst_n || read_issue) begin
       read_wait <= '0;
-    end else if (read_count != 2'd0) begin
+    end else if (read_valid) begin
       read_wait <= read_wait + 2'd1;
     end
   end
