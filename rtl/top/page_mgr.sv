@@ -62,6 +62,11 @@ module page_mgr
   logic [PAGE_W-1:0]       set_page_q [2];
 
   // returns
+  logic [1:0]              free_valid_q;
+  logic [PAGE_W-1:0]       free_page_q [2];
+  logic                    free_ready_d;
+  logic                    release_valid_q;
+  logic [PAGE_W-1:0]       release_page_q;
   logic [1:0]              return_valid;
   logic [PAGE_W-1:0]       return_page [2];
   logic                    return_internal;
@@ -220,7 +225,7 @@ module page_mgr
     rel_page_q <= rel_page;
   end
 
-  // Releases borrow the return register while free_ready is low. The ready
+  // Releases take the return path while free_ready is low. The ready
   // reaches the port two cycles after the pick, and its next page shows here
   // two cycles after that, so a port is not looked at for three cycles.
   always_comb begin
@@ -271,28 +276,33 @@ module page_mgr
     end
   end
 
-  // return register
+  // return registers
+  // The pins load flops of their own, and a release has its own register.
+  // The ready that was on the pin picks between them a cycle later.
+  always_ff @(posedge clk) begin
+    free_valid_q   <= free_valid;
+    free_page_q[0] <= free_page0;
+    free_page_q[1] <= free_page1;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || init) begin
-      return_valid    <= '0;
-      return_internal <= 1'b0;
-    end else if (free_ready) begin
-      return_valid    <= free_valid;
-      return_internal <= 1'b0;
+      free_ready_d    <= 1'b0;
+      release_valid_q <= 1'b0;
     end else begin
-      return_valid    <= {1'b0, release_taken};
-      return_internal <= 1'b1;
+      free_ready_d    <= free_ready;
+      release_valid_q <= release_taken & ~free_ready;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (free_ready) begin
-      return_page[0] <= free_page0;
-      return_page[1] <= free_page1;
-    end else begin
-      return_page[0] <= release_page;
-    end
+    release_page_q <= release_page;
   end
+
+  assign return_valid    = free_ready_d ? free_valid_q : {1'b0, release_valid_q};
+  assign return_internal = ~free_ready_d;
+  assign return_page[0]  = free_ready_d ? free_page_q[0] : release_page_q;
+  assign return_page[1]  = free_page_q[1];
 
   // A page may come back only while it is out and not held in an offer.
   // The manager sees a take a cycle after the port, so an offer taken at
