@@ -2,8 +2,9 @@
 // Each port's descriptors land in a two-entry queue straight from the port's
 // output flops, against a ready that the collector sends through a register
 // beside the port and takes back as credits. Slot s of the output serves
-// ports s and s + 4 in turn. The queues move on only while the skid entry is
-// empty, so desc_ready steers nothing but the output and skid registers.
+// ports s and s + 4 in turn. Words pass through a two-word stage to the
+// output register, and the stage learns from a flop copy of desc_ready, a
+// cycle late, whether the output register took its first word.
 module desc_collect
   import ipw_pkg::*;
 (
@@ -50,11 +51,20 @@ module desc_collect
   logic [3:0]               pick_high;
   logic                     pick_any;
   logic [SLOT_W-1:0]        pick_slot [4];
-  logic                     skid_valid;
-  logic [SLOT_W-1:0]        skid_slot [4];
+  logic                     room;
+  logic                     ready_q;
+  logic                     valid_d;
+  logic                     moved;
+  logic                     first_valid;
+  logic                     second_valid;
+  logic [1:0]               stage_valid;
+  logic [SLOT_W-1:0]        stage_slot [2][4];
+  logic [1:0]               stage_load;
+  logic [1:0]               stage_clk;
+  logic                     next_valid;
+  logic [SLOT_W-1:0]        next_slot [4];
   logic                     out_load;
   logic                     out_clk;
-  logic                     skid_clk;
   logic [SLOT_W-1:0]        out_slot [4];
 
   // port queues
@@ -115,8 +125,8 @@ module desc_collect
     assign pick_valid[k] = has[k] | has[k + 4];
     assign pick_high[k]  = has[k + 4] & (~has[k] | turn[k]);
     assign pick_slot[k]  = {pick_high[k] ? head[k + 4] : head[k], pick_high[k], pick_valid[k]};
-    assign pop[k]        = ~skid_valid & has[k] & ~pick_high[k];
-    assign pop[k + 4]    = ~skid_valid & pick_high[k];
+    assign pop[k]        = room & has[k] & ~pick_high[k];
+    assign pop[k + 4]    = room & pick_high[k];
   end
 
   assign pick_any = |pick_valid;
@@ -124,7 +134,7 @@ module desc_collect
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       turn <= '0;
-    end else if (!skid_valid) begin
+    end else if (room) begin
       for (int k = 0; k < 4; k++) begin
         if (pick_valid[k]) begin
           turn[k] <= ~pick_high[k];
@@ -133,50 +143,92 @@ module desc_collect
     end
   end
 
-  // output register and skid entry
+  // copies of the pins
+  always_ff @(posedge clk) begin
+    ready_q <= desc_ready;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_d <= 1'b0;
+    end else begin
+      valid_d <= desc_valid;
+    end
+  end
+
+  // stage
+  // Stage word 0 always holds the word that was offered to the output
+  // register at the last edge. Once we see that the register took it, it
+  // leaves the stage and word 1 moves up in the same cycle.
+  assign moved        = (~valid_d | ready_q) & stage_valid[0];
+  assign first_valid  = moved ? stage_valid[1] : stage_valid[0];
+  assign second_valid = ~moved & stage_valid[1];
+  assign room         = ~second_valid;
+  assign next_valid   = first_valid | pick_any;
+
+  for (genvar k = 0; k < 4; k++) begin : gen_next
+    assign next_slot[k] = first_valid ? (moved ? stage_slot[1][k] : stage_slot[0][k]) : pick_slot[k];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+    end else begin
+      stage_valid <= {second_valid | (first_valid & pick_any), next_valid};
+    end
+  end
+
+  assign stage_load[0] = (moved | ~stage_valid[0]) & next_valid;
+  assign stage_load[1] = first_valid & ~second_valid & pick_any;
+
+  for (genvar w = 0; w < 2; w++) begin : gen_stage
+    ipw_clock_gate u_stage_gate (
+      .clk       (clk),
+      .enable    (stage_load[w]),
+      .test_en   (scan_en),
+      .gated_clk (stage_clk[w])
+    );
+  end
+
+  always_ff @(posedge stage_clk[0]) begin
+    for (int k = 0; k < 4; k++) begin
+      stage_slot[0][k] <= next_slot[k];
+    end
+  end
+
+  always_ff @(posedge stage_clk[1]) begin
+    for (int k = 0; k < 4; k++) begin
+      stage_slot[1][k] <= pick_slot[k];
+    end
+  end
+
+  // output register
+  // desc_ready steers the output register's hold and load mux, and its flop
+  // copy does the rest. The register must keep its word through an edge with
+  // ready low and take the next word at an edge with ready high, so only the
+  // pin itself can steer it in time.
   assign out_load = ~desc_valid | desc_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       desc_valid <= 1'b0;
-      skid_valid <= 1'b0;
-    end else begin
-      if (out_load) begin
-        desc_valid <= skid_valid | pick_any;
-      end
-      if (skid_valid) begin
-        skid_valid <= ~out_load;
-      end else begin
-        skid_valid <= pick_any & ~out_load;
-      end
+    end else if (out_load) begin
+      desc_valid <= next_valid;
     end
   end
 
-  // Both registers sit behind clock gates, so desc_ready drives one gate
-  // enable instead of a load mux on every output bit.
   ipw_clock_gate u_out_gate (
     .clk       (clk),
-    .enable    (out_load),
+    .enable    (desc_valid | next_valid | ~rst_n),
     .test_en   (scan_en),
     .gated_clk (out_clk)
   );
 
-  ipw_clock_gate u_skid_gate (
-    .clk       (clk),
-    .enable    (~skid_valid & ~out_load),
-    .test_en   (scan_en),
-    .gated_clk (skid_clk)
-  );
-
   always_ff @(posedge out_clk) begin
     for (int k = 0; k < 4; k++) begin
-      out_slot[k] <= skid_valid ? skid_slot[k] : pick_slot[k];
-    end
-  end
-
-  always_ff @(posedge skid_clk) begin
-    for (int k = 0; k < 4; k++) begin
-      skid_slot[k] <= pick_slot[k];
+      if (out_load) begin
+        out_slot[k] <= next_slot[k];
+      end
     end
   end
 
