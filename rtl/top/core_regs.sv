@@ -50,6 +50,9 @@ module core_regs
   logic [NUM_PORTS-1:0] port_en_sync;
   logic                 apb_reset_sync;
   logic [NUM_PORTS-1:0] count_pulse [4];
+  logic [15:0]          counter_low [COUNTERS];
+  logic [15:0]          counter_high [COUNTERS];
+  logic [COUNTERS-1:0]  low_full;
   logic [31:0]          counter [COUNTERS];
   logic [31:0]          counter_snap [COUNTERS];
   logic [31:0]          refused_count;
@@ -98,21 +101,32 @@ module core_regs
   end
 
   // counters
-
+  // The high half steps on a flag registered beside the low half, set while
+  // the low half holds all ones. No carry runs through all 32 bits, and the
+  // count is exact at every edge.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int i = 0; i < COUNTERS; i++) begin
-        counter[i] <= '0;
+        counter_low[i]  <= '0;
+        counter_high[i] <= '0;
       end
+      low_full      <= '0;
       refused_count <= '0;
     end else begin
       for (int p = 0; p < NUM_PORTS; p++) begin
         for (int k = 0; k < 4; k++) begin
-          counter[4 * p + k] <= counter[4 * p + k] + 32'(count_pulse[k][p]);
+          counter_low[4 * p + k]  <= counter_low[4 * p + k] + 16'(count_pulse[k][p]);
+          counter_high[4 * p + k] <= counter_high[4 * p + k] + 16'(count_pulse[k][p] & low_full[4 * p + k]);
+          low_full[4 * p + k]     <= count_pulse[k][p] ? counter_low[4 * p + k] == 16'hFFFE
+                                                       : counter_low[4 * p + k] == 16'hFFFF;
         end
       end
       refused_count <= refused_count + 32'(refused[0]) + 32'(refused[1]);
     end
+  end
+
+  for (genvar i = 0; i < COUNTERS; i++) begin : gen_counter
+    assign counter[i] = {counter_high[i], counter_low[i]};
   end
 
   // request handling: copy the request, then serve it
