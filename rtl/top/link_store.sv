@@ -123,8 +123,8 @@ module link_store
 
   // read queue
   // A request taken at the last edge waits in the pin register as the tail,
-  // and issues from there when the head register is empty. This keeps the
-  // queue and its latency the same as when the pins loaded the head register.
+  // and issues from there when the head register is empty, so it can issue
+  // in the cycle after it was taken.
   assign read_next       = head_empty ? addr_q : read_head;
   assign read_valid      = ~head_empty | arrive;
   assign read_count_next = read_count + 2'(arrive) - 2'(read_issue);

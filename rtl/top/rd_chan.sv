@@ -52,9 +52,9 @@ module rd_chan #(
 
   // credits
   // The request on the pins now is not known yet, so while ready is high we
-  // hold back one credit of each bank and of the total for it. The extra
-  // credit a bank has over the old depth of five covers that, and the total
-  // keeps the reads in the pair within what its tags can tell apart.
+  // hold back one credit of each bank and of the total for it. A bank has six
+  // credits, one more than a take seen at once would need, and the total of
+  // ten keeps the reads in the pair within what its tags can tell apart.
   for (genvar b = 0; b < 2; b++) begin : gen_credit
     assign credits_next[b] = credits[b] - 3'(taken[b]) + 3'(issued[b]);
   end
