@@ -60,6 +60,7 @@
       "rtl/top/core_regs.sv",
       "rtl/top/apb_regs.sv",
       "rtl/top/clk_rst_test.sv",
+      "rtl/top/hdr_slice.sv",
       "rtl/top/ipw_top.sv",
       "tb/ipw_tb_pkg.sv",
       "tb/ipw_tb.sv"

@@ -226,6 +226,20 @@ module ipw_top
   logic [NUM_PORTS-1:0][DATA_W-1:0]      rd_data_pin;
   logic [NUM_PORTS-1:0]                  rd_data_valid_pin;
 
+  // header copies, partition side and pin side
+  logic [NUM_PORTS-1:0]                  port_hdr_valid;
+  logic [NUM_PORTS-1:0][DATA_W-1:0]      port_hdr_data;
+  logic [NUM_PORTS-1:0]                  port_hdr_last;
+  logic [NUM_PORTS-1:0][4:0]             port_hdr_bytes;
+  logic [NUM_PORTS-1:0][SEQ_W-1:0]       port_hdr_seq;
+  logic [NUM_PORTS-1:0]                  port_hdr_ready;
+  logic [NUM_PORTS-1:0]                  hdr_valid_pin;
+  logic [NUM_PORTS-1:0][DATA_W-1:0]      hdr_data_pin;
+  logic [NUM_PORTS-1:0]                  hdr_last_pin;
+  logic [NUM_PORTS-1:0][4:0]             hdr_bytes_pin;
+  logic [NUM_PORTS-1:0][SEQ_W-1:0]       hdr_seq_pin;
+  logic [NUM_PORTS-1:0]                  hdr_ready_pin;
+
   clk_rst_test u_clk_rst_test (
     .core_clk      (core_clk),
     .pclk          (pclk),
@@ -246,9 +260,6 @@ module ipw_top
     .apb_rst_n     (apb_rst_n)
   );
 
-  // The header copy runs from the partition's output stage to the pins
-  // without a register, and the pin ready goes straight back.
-  //
   // Each partition's scan_clk pin takes the core clock root, which carries
   // scan_clk in scan mode, so that both of the partition's clock pins come
   // off one tree with one latency while the chains shift. Taken from the
@@ -276,12 +287,12 @@ module ipw_top
     .rel_valid    (rel_valid[0]),
     .rel_page     (rel_page[0]),
     .rel_ready    (rel_ready[0]),
-    .hdr_valid    (hdr0_valid),
-    .hdr_data     (hdr0_data),
-    .hdr_last     (hdr0_last),
-    .hdr_bytes    (hdr0_bytes),
-    .hdr_seq      (hdr0_seq),
-    .hdr_ready    (hdr0_ready),
+    .hdr_valid    (port_hdr_valid[0]),
+    .hdr_data     (port_hdr_data[0]),
+    .hdr_last     (port_hdr_last[0]),
+    .hdr_bytes    (port_hdr_bytes[0]),
+    .hdr_seq      (port_hdr_seq[0]),
+    .hdr_ready    (port_hdr_ready[0]),
     .desc_valid   (port_desc_valid[0]),
     .desc_data    (port_desc_data[0]),
     .desc_ready   (port_desc_ready[0]),
@@ -317,12 +328,12 @@ module ipw_top
     .rel_valid    (rel_valid[1]),
     .rel_page     (rel_page[1]),
     .rel_ready    (rel_ready[1]),
-    .hdr_valid    (hdr1_valid),
-    .hdr_data     (hdr1_data),
-    .hdr_last     (hdr1_last),
-    .hdr_bytes    (hdr1_bytes),
-    .hdr_seq      (hdr1_seq),
-    .hdr_ready    (hdr1_ready),
+    .hdr_valid    (port_hdr_valid[1]),
+    .hdr_data     (port_hdr_data[1]),
+    .hdr_last     (port_hdr_last[1]),
+    .hdr_bytes    (port_hdr_bytes[1]),
+    .hdr_seq      (port_hdr_seq[1]),
+    .hdr_ready    (port_hdr_ready[1]),
     .desc_valid   (port_desc_valid[1]),
     .desc_data    (port_desc_data[1]),
     .desc_ready   (port_desc_ready[1]),
@@ -358,12 +369,12 @@ module ipw_top
     .rel_valid    (rel_valid[2]),
     .rel_page     (rel_page[2]),
     .rel_ready    (rel_ready[2]),
-    .hdr_valid    (hdr2_valid),
-    .hdr_data     (hdr2_data),
-    .hdr_last     (hdr2_last),
-    .hdr_bytes    (hdr2_bytes),
-    .hdr_seq      (hdr2_seq),
-    .hdr_ready    (hdr2_ready),
+    .hdr_valid    (port_hdr_valid[2]),
+    .hdr_data     (port_hdr_data[2]),
+    .hdr_last     (port_hdr_last[2]),
+    .hdr_bytes    (port_hdr_bytes[2]),
+    .hdr_seq      (port_hdr_seq[2]),
+    .hdr_ready    (port_hdr_ready[2]),
     .desc_valid   (port_desc_valid[2]),
     .desc_data    (port_desc_data[2]),
     .desc_ready   (port_desc_ready[2]),
@@ -399,12 +410,12 @@ module ipw_top
     .rel_valid    (rel_valid[3]),
     .rel_page     (rel_page[3]),
     .rel_ready    (rel_ready[3]),
-    .hdr_valid    (hdr3_valid),
-    .hdr_data     (hdr3_data),
-    .hdr_last     (hdr3_last),
-    .hdr_bytes    (hdr3_bytes),
-    .hdr_seq      (hdr3_seq),
-    .hdr_ready    (hdr3_ready),
+    .hdr_valid    (port_hdr_valid[3]),
+    .hdr_data     (port_hdr_data[3]),
+    .hdr_last     (port_hdr_last[3]),
+    .hdr_bytes    (port_hdr_bytes[3]),
+    .hdr_seq      (port_hdr_seq[3]),
+    .hdr_ready    (port_hdr_ready[3]),
     .desc_valid   (port_desc_valid[3]),
     .desc_data    (port_desc_data[3]),
     .desc_ready   (port_desc_ready[3]),
@@ -440,12 +451,12 @@ module ipw_top
     .rel_valid    (rel_valid[4]),
     .rel_page     (rel_page[4]),
     .rel_ready    (rel_ready[4]),
-    .hdr_valid    (hdr4_valid),
-    .hdr_data     (hdr4_data),
-    .hdr_last     (hdr4_last),
-    .hdr_bytes    (hdr4_bytes),
-    .hdr_seq      (hdr4_seq),
-    .hdr_ready    (hdr4_ready),
+    .hdr_valid    (port_hdr_valid[4]),
+    .hdr_data     (port_hdr_data[4]),
+    .hdr_last     (port_hdr_last[4]),
+    .hdr_bytes    (port_hdr_bytes[4]),
+    .hdr_seq      (port_hdr_seq[4]),
+    .hdr_ready    (port_hdr_ready[4]),
     .desc_valid   (port_desc_valid[4]),
     .desc_data    (port_desc_data[4]),
     .desc_ready   (port_desc_ready[4]),
@@ -481,12 +492,12 @@ module ipw_top
     .rel_valid    (rel_valid[5]),
     .rel_page     (rel_page[5]),
     .rel_ready    (rel_ready[5]),
-    .hdr_valid    (hdr5_valid),
-    .hdr_data     (hdr5_data),
-    .hdr_last     (hdr5_last),
-    .hdr_bytes    (hdr5_bytes),
-    .hdr_seq      (hdr5_seq),
-    .hdr_ready    (hdr5_ready),
+    .hdr_valid    (port_hdr_valid[5]),
+    .hdr_data     (port_hdr_data[5]),
+    .hdr_last     (port_hdr_last[5]),
+    .hdr_bytes    (port_hdr_bytes[5]),
+    .hdr_seq      (port_hdr_seq[5]),
+    .hdr_ready    (port_hdr_ready[5]),
     .desc_valid   (port_desc_valid[5]),
     .desc_data    (port_desc_data[5]),
     .desc_ready   (port_desc_ready[5]),
@@ -522,12 +533,12 @@ module ipw_top
     .rel_valid    (rel_valid[6]),
     .rel_page     (rel_page[6]),
     .rel_ready    (rel_ready[6]),
-    .hdr_valid    (hdr6_valid),
-    .hdr_data     (hdr6_data),
-    .hdr_last     (hdr6_last),
-    .hdr_bytes    (hdr6_bytes),
-    .hdr_seq      (hdr6_seq),
-    .hdr_ready    (hdr6_ready),
+    .hdr_valid    (port_hdr_valid[6]),
+    .hdr_data     (port_hdr_data[6]),
+    .hdr_last     (port_hdr_last[6]),
+    .hdr_bytes    (port_hdr_bytes[6]),
+    .hdr_seq      (port_hdr_seq[6]),
+    .hdr_ready    (port_hdr_ready[6]),
     .desc_valid   (port_desc_valid[6]),
     .desc_data    (port_desc_data[6]),
     .desc_ready   (port_desc_ready[6]),
@@ -563,12 +574,12 @@ module ipw_top
     .rel_valid    (rel_valid[7]),
     .rel_page     (rel_page[7]),
     .rel_ready    (rel_ready[7]),
-    .hdr_valid    (hdr7_valid),
-    .hdr_data     (hdr7_data),
-    .hdr_last     (hdr7_last),
-    .hdr_bytes    (hdr7_bytes),
-    .hdr_seq      (hdr7_seq),
-    .hdr_ready    (hdr7_ready),
+    .hdr_valid    (port_hdr_valid[7]),
+    .hdr_data     (port_hdr_data[7]),
+    .hdr_last     (port_hdr_last[7]),
+    .hdr_bytes    (port_hdr_bytes[7]),
+    .hdr_seq      (port_hdr_seq[7]),
+    .hdr_ready    (port_hdr_ready[7]),
     .desc_valid   (port_desc_valid[7]),
     .desc_data    (port_desc_data[7]),
     .desc_ready   (port_desc_ready[7]),
@@ -583,6 +594,28 @@ module ipw_top
     .scan_in      (scan_in[63:56]),
     .scan_out     (scan_out[63:56])
   );
+
+  // Header slices beside the header pins. The pin ready only picks hold or
+  // load at the slice's output register, and each partition's header ready
+  // comes from a flop of its slice.
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : gen_hdr
+    hdr_slice u_hdr_slice (
+      .clk       (clk),
+      .rst_n     (port_rst_n[p]),
+      .in_valid  (port_hdr_valid[p]),
+      .in_data   (port_hdr_data[p]),
+      .in_last   (port_hdr_last[p]),
+      .in_bytes  (port_hdr_bytes[p]),
+      .in_seq    (port_hdr_seq[p]),
+      .in_ready  (port_hdr_ready[p]),
+      .hdr_valid (hdr_valid_pin[p]),
+      .hdr_data  (hdr_data_pin[p]),
+      .hdr_last  (hdr_last_pin[p]),
+      .hdr_bytes (hdr_bytes_pin[p]),
+      .hdr_seq   (hdr_seq_pin[p]),
+      .hdr_ready (hdr_ready_pin[p])
+    );
+  end
 
   // the top's own chains are stitched later
   assign scan_out[79:64] = '0;
@@ -748,6 +781,64 @@ module ipw_top
     .core_in_reset  (~core_sync_n),
     .port_en        (apb_port_en)
   );
+
+  // header pins
+
+  assign hdr0_valid       = hdr_valid_pin[0];
+  assign hdr0_data        = hdr_data_pin[0];
+  assign hdr0_last        = hdr_last_pin[0];
+  assign hdr0_bytes       = hdr_bytes_pin[0];
+  assign hdr0_seq         = hdr_seq_pin[0];
+  assign hdr_ready_pin[0] = hdr0_ready;
+
+  assign hdr1_valid       = hdr_valid_pin[1];
+  assign hdr1_data        = hdr_data_pin[1];
+  assign hdr1_last        = hdr_last_pin[1];
+  assign hdr1_bytes       = hdr_bytes_pin[1];
+  assign hdr1_seq         = hdr_seq_pin[1];
+  assign hdr_ready_pin[1] = hdr1_ready;
+
+  assign hdr2_valid       = hdr_valid_pin[2];
+  assign hdr2_data        = hdr_data_pin[2];
+  assign hdr2_last        = hdr_last_pin[2];
+  assign hdr2_bytes       = hdr_bytes_pin[2];
+  assign hdr2_seq         = hdr_seq_pin[2];
+  assign hdr_ready_pin[2] = hdr2_ready;
+
+  assign hdr3_valid       = hdr_valid_pin[3];
+  assign hdr3_data        = hdr_data_pin[3];
+  assign hdr3_last        = hdr_last_pin[3];
+  assign hdr3_bytes       = hdr_bytes_pin[3];
+  assign hdr3_seq         = hdr_seq_pin[3];
+  assign hdr_ready_pin[3] = hdr3_ready;
+
+  assign hdr4_valid       = hdr_valid_pin[4];
+  assign hdr4_data        = hdr_data_pin[4];
+  assign hdr4_last        = hdr_last_pin[4];
+  assign hdr4_bytes       = hdr_bytes_pin[4];
+  assign hdr4_seq         = hdr_seq_pin[4];
+  assign hdr_ready_pin[4] = hdr4_ready;
+
+  assign hdr5_valid       = hdr_valid_pin[5];
+  assign hdr5_data        = hdr_data_pin[5];
+  assign hdr5_last        = hdr_last_pin[5];
+  assign hdr5_bytes       = hdr_bytes_pin[5];
+  assign hdr5_seq         = hdr_seq_pin[5];
+  assign hdr_ready_pin[5] = hdr5_ready;
+
+  assign hdr6_valid       = hdr_valid_pin[6];
+  assign hdr6_data        = hdr_data_pin[6];
+  assign hdr6_last        = hdr_last_pin[6];
+  assign hdr6_bytes       = hdr_bytes_pin[6];
+  assign hdr6_seq         = hdr_seq_pin[6];
+  assign hdr_ready_pin[6] = hdr6_ready;
+
+  assign hdr7_valid       = hdr_valid_pin[7];
+  assign hdr7_data        = hdr_data_pin[7];
+  assign hdr7_last        = hdr_last_pin[7];
+  assign hdr7_bytes       = hdr_bytes_pin[7];
+  assign hdr7_seq         = hdr_seq_pin[7];
+  assign hdr_ready_pin[7] = hdr7_ready;
 
   // read channel pins
 
