@@ -53,8 +53,11 @@ while {$net ne $scan_net} {
   set net [[$driver findITerm A] getNet]
 }
 $mux_scan_input disconnect
+# The port buffer among them was kept from repair; the first repeater,
+# itself kept, takes its place at the pin.
 foreach cell $route_cells {
   set output [[$cell getFirstOutput] getNet]
+  $cell setDoNotTouch 0
   odb::dbInst_destroy $cell
   odb::dbNet_destroy $output
 }
