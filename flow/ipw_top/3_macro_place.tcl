@@ -185,11 +185,11 @@ foreach inst [concat $banks $lists] {
 # muxes have no register at their inputs, and their output registers stay
 # free to settle between mux and pair; a fence of registers alone in the
 # write-mux zone would push the muxes themselves out of it.
-proc fence {name prefix x0 y0 x1 y1} {
+proc fence {name prefix x0 y0 x1 y1 {type EXCLUSIVE}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set region [odb::dbRegion_create $block $name]
-  $region setRegionType EXCLUSIVE
+  $region setRegionType $type
   odb::dbBox_create $region {*}[lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $dbu)} }]
   set group [odb::dbGroup_create $region $name]
   set count 0
@@ -221,6 +221,20 @@ foreach inst $ports {
   set lane_y [expr {[lindex [$inst getLocation] 1] / double($dbu)}]
   fence port_pipe$lane "gen_pipe\[$lane\].u_port_pipe." \
     $pipe_x [expr {$lane_y + 35.0}] [expr {$pipe_x + 6.0}] [expr {$lane_y + 47.0}]
+}
+
+# Each lane's header slice beside its stretch of the notch's west edge, in
+# the pin plan's order (lane 7 at the corner). The pin ready steers the
+# slice's output register, so those registers must stand at the pins. The
+# fence is inclusive, so that the slice's muxes, which synthesis leaves
+# unnamed, can settle among its registers.
+set lane_span [expr {($height - $notch_y - 4.0) / 8}]
+set slot 0
+foreach lane {7 6 5 4 3 2 1 0} {
+  set from [expr {$notch_y + 2.0 + $slot * $lane_span}]
+  fence header_slice$lane "gen_hdr\[$lane\].u_hdr_slice." \
+    [expr {$notch_x - 16.0}] $from [expr {$notch_x - 1.0}] [expr {$from + $lane_span}] INCLUSIVE
+  incr slot
 }
 
 # taps; no rows within 2 um of a macro

@@ -9,7 +9,7 @@ keep_port_buffers
 
 # Repeaters of the partitions' long nets
 # Repair cut the header nets of lanes 4 to 7 and the partitions' scan nets
-# (200 to 600 um) with buffers 40 to 50 um apart, at 0.7 to 1.7 ps/um where
+# (up to 300 um, and 600 um before run R17) with buffers 40 to 50 um apart, at 0.7 to 1.7 ps/um where
 # 0.4 is reachable, and refilled any gap left between larger buffers. These
 # nets get BUFx12f repeaters about 160 um apart, along the net, and the
 # repeaters and their wires are kept from repair by dont_touch.
@@ -88,7 +88,7 @@ proc input_chain {iterm} {
 # Repeaters along the path from the driver, the first close to it and the
 # rest evenly spaced. A path whose end lies under the partition column turns
 # at the spine's west edge, because no cell stands over a partition.
-proc plan_repeaters {from to load_pin} {
+proc plan_repeaters {from to load_pins} {
   global repeater_cell repeater_step repeater_lead repeater_min spine_west
   set points [list $from]
   if {[lindex $from 0] < $spine_west - 1.0} {
@@ -124,13 +124,13 @@ proc plan_repeaters {from to load_pin} {
     }
   }
 
-  # from the load back, each new repeater driving the one before
-  set load $load_pin
+  # from the loads back, each new repeater driving the one before
+  set loads $load_pins
   set repeaters {}
   foreach position [lreverse $positions] {
-    set repeater [insert_buffer -buffer_cell $repeater_cell -load_pins [list $load] -location $position -buffer_name repeater]
+    set repeater [insert_buffer -buffer_cell $repeater_cell -load_pins $loads -location $position -buffer_name repeater]
     lappend repeaters $repeater
-    set load "[get_full_name $repeater]/A"
+    set loads [list "[get_full_name $repeater]/A"]
   }
   foreach repeater $repeaters {
     set_dont_touch $repeater
@@ -169,13 +169,51 @@ foreach inst $partitions {
     if {[llength $old] > 0} {
       remove_buffers [lmap buffer $old { $buffer getName }]
     }
-    set count [plan_repeaters $from $to $load_pin]
+    set count [plan_repeaters $from $to [list $load_pin]]
     if {$count > 0} {
       incr inserted $count
       incr planned
     }
   }
 }
+# Header nets between each partition and its slice at the notch: the
+# outputs run to the slice's skid and output registers, and the ready comes
+# from a slice register that also steers the skid entry, so the repeaters
+# split the partition's pin off that net.
+foreach inst $partitions {
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![string match hdr_* $pin]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} continue
+    if {[$iterm isOutputSignal]} {
+      set loads [lmap load [$net getITerms] { expr {[$load isInputSignal] ? $load : [continue]} }]
+      if {[llength $loads] == 0} continue
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach load $loads {
+        lassign [pin_xy $load] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set from [pin_xy $iterm]
+      set to [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
+      set load_pins [lmap load $loads { string cat [[$load getInst] getName] / [[$load getMTerm] getName] }]
+    } else {
+      set drivers [lmap term [$net getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }]
+      if {[llength $drivers] != 1} continue
+      set from [pin_xy [lindex $drivers 0]]
+      set to [pin_xy $iterm]
+      set load_pins [list "[$inst getName]/$pin"]
+    }
+    set count [plan_repeaters $from $to $load_pins]
+    if {$count > 0} {
+      incr inserted $count
+      incr planned
+    }
+  }
+}
+
 puts "repeaters: $inserted on $planned partition nets"
 if {$planned == 0} {
   error "no partition net found for repeaters"
