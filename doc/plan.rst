@@ -106,24 +106,37 @@ counted from that edge, in core cycles, with one rx_clk period taken as
      - partition
      - core_clk
      - 1
-   * - partition output register, which drives the notch pins through
-       wire and buffers only
+   * - partition output register
      - partition
+     - core_clk
+     - 1
+   * - header slice at the notch pins
+     - top
      - core_clk
      - 1
    * - total (est.)
      -
      -
-     - 7.4
+     - 8.4
 
-That leaves about 6.6 cycles. The first word of a packet is held in the
+That leaves about 5.6 cycles. The first word of a packet is held in the
 header queue until the packet is known to reach 64 B, which takes one more
-rx_clk beat (1.36 cycles), so the first word arrives at about 8.8 cycles. The
-top has no header registers: the partition's header outputs and its
-``hdr_ready`` input are wired straight to the notch pins, and each side of
-that route gets 550 ps of the cycle (380 ps at the pins and about 170 ps for
-up to 280 um of buffered wire). The bench measures the figure on every header
-word (9 cycles in its workload run).
+rx_clk beat (1.36 cycles), so the first word arrives at about 9.8 cycles. The
+bench measures the figure on every header word (10 cycles in its workload
+run).
+
+The header slice is a register pair beside each lane's stretch of the notch
+pins: an output register that drives the pins and a skid entry. Under the
+valid/ready rule the pin ready must pick hold or load at the register that
+drives the pins in the same cycle, so that register has to stand next to
+the pins; lanes 4 to 7's partitions are up to 300 um away. The partition's
+``hdr_ready`` then comes from a flop of the slice, and the skid entry takes
+the word that the partition sends in the cycle before that ready falls, so a
+word can still pass every cycle. The route between a partition and its slice
+now has a whole cycle. The partition's budgets outside it are 310 ps for
+``hdr_ready`` (the slice's clock to output, 170 ps for up to 280 um of
+buffered wire at 0.6 ps/um and the 40 ps skew share) and 260 ps for the
+header outputs (wire, the slice's setup and the skew share).
 
 A read request on the pins in cycle c returns its data on the pins in cycle
 c + 5 when its bank is not being written.
@@ -149,6 +162,20 @@ c + 5 when its bank is not being written.
    * - data output register (``rd_chan``)
      - east edge
      - c + 5
+
+Every core-domain input of the top (``rd*``, ``lnk*``, ``free_*``) lands in a
+flop at its pin, with no gate ahead of it, and every output of those groups
+comes straight from a register. Hold buffers at a pin then sit on a path
+with most of a cycle to spare, rather than ahead of a whole fan-out. The
+handshake is decided a cycle later from registered values: the request
+register holds the raw valid and address, and a request counts as taken when
+the registered valid meets a registered copy of the ready that was on the
+pin. The request register still drives the bank address, so the read
+latency stays 5. Since the credit count learns of a take a cycle late, each
+bank queue has a sixth entry and the ready holds one credit back while it is
+high. ``desc_ready`` is the exception: the descriptor output's valid/ready
+rule needs it in the same cycle, so it steers only the hold or load of the
+descriptor output register, and no port drives a clock-gate enable.
 
 A pair reads both banks in one cycle when neither is written, and each read
 takes a data slot; the slots hand the words to the output register in request
