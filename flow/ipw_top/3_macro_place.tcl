@@ -40,11 +40,11 @@ proc on_rows {value} {
   expr {floor($value / $::row_height + 1e-6) * $::row_height}
 }
 
-# partitions: lane 0 at the north, each above a channel of 9.948 um
+# partitions: lane 0 at the north, each above a channel of about 9.9 um
 # A partition's pins lie on its own M4, M5 and M6 tracks, which have the
 # top's offsets and pitches (48 and 64 nm), so every partition stands on a
-# multiple of 192 nm. The partition is 59.94 um high, so a channel of
-# 9.948 um keeps each one on that grid.
+# multiple of 192 nm. The channel is the least from 9.9 um up that keeps the
+# lane pitch on that grid.
 set ports [instances_of ipw_port]
 if {[llength $ports] != 8} {
   error "expected 8 ipw_port partitions, found [llength $ports]"
@@ -52,9 +52,9 @@ if {[llength $ports] != 8} {
 set port_master [[lindex $ports 0] getMaster]
 set port_height [expr {double([$port_master getHeight]) / $dbu}]
 set track_grid 0.192
-set channel 9.948
+set lane_pitch [expr {ceil(($port_height + 9.9) / $track_grid - 1e-6) * $track_grid}]
+set channel [expr {$lane_pitch - $port_height}]
 set port_x 4.032
-set lane_pitch [expr {$port_height + $channel}]
 if {abs($lane_pitch / $track_grid - round($lane_pitch / $track_grid)) > 1e-6} {
   error "a lane pitch of $lane_pitch um leaves the partitions off the track grid"
 }
