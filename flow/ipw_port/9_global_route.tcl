@@ -17,6 +17,29 @@ add_shift_mode -global_routing
 report_corner_slack global_route {slow fast}
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+# Weak drivers on long nets
+# The setup repair can leave an x1 inverter or x2 buffer at the far end of a
+# long net (an INVx1 over 100 um read 373 ps of slew at sign-off, where the
+# router's own slew figure stayed near 100 ps). Such drivers of nets longer
+# than 50 um are sized up here, ahead of legalisation.
+set stronger {INVx1_ASAP7_75t_R INVx3_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx4f_ASAP7_75t_R}
+set sized 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set box [$net getTermBBox]
+  if {[$box dx] + [$box dy] < 50 * [[ord::get_db_block] getDbUnitsPerMicron]} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $stronger $master] && ![$inst isDoNotTouch]} {
+      replace_cell [$inst getName] [dict get $stronger $master]
+      incr sized
+    }
+  }
+}
+puts "weak drivers sized up: $sized"
+
 # the delay cells serve the hold repair alone, as behind the tree
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)

@@ -5,7 +5,6 @@ set_wire_rc -signal -layers $::env(WIRE_LAYERS)
 
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
-keep_port_buffers
 
 # Repeaters of the partitions' long nets
 # Repair cut the header nets of lanes 4 to 7 and the partitions' scan nets
@@ -218,6 +217,9 @@ puts "repeaters: $inserted on $planned partition nets"
 if {$planned == 0} {
   error "no partition net found for repeaters"
 }
+
+# the port buffers are kept from here on, once the repeaters stand before them
+keep_port_buffers
 
 # The scan enable's buffer tree
 # Held at 0 by case analysis, the scan enable has no slew to repair, and its
