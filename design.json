@@ -130,7 +130,9 @@
       "+test=page_size",
       "+test=short_packets",
       "+test=backpressure",
-      "+test=links"
+      "+test=links",
+      "+test=arbitration",
+      "+test=page_reuse"
     ],
     "timescale": "1ns/1ps"
   },

@@ -225,6 +225,19 @@ RUNS = {
         ([0], cut_packets(60), True, None, 128),
     ],
     "links": [([0], pair_steps(100, 256, 10, 100), False, None, 128)],
+    "arbitration": [
+        ([4, 5, 6, 7], fixed(100), False, None, 128),
+        ([4], fixed(100), False, None, 128),
+        ([4], fixed(100), False, None, 128),
+        ([1, 2, 3, 5, 6, 7], fixed(100), False, None, 128),
+        ([5], fixed(100), False, None, 128),
+        ([5], fixed(100), False, None, 128),
+        ([0, 4], fixed(100), False, None, 128),
+    ],
+    "page_reuse": [
+        (ALL, mixed(120), False, None, 128),
+        (ALL, mixed(120), False, None, 128),
+    ],
 }
 
 

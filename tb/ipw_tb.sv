@@ -743,6 +743,13 @@ module ipw_tb;
   bit     desc_hold = 1'b0;
   logic [255:0] desc_saved;
 
+  // ports seen in each descriptor slot, and pages granted in an earlier phase
+  bit     record_slots = 1'b0;
+  int     slot_ports [4][$];
+  int     reuse_phase = 0;
+  bit     granted_before [int];
+  int     reused_pages [2];
+
   // first page index of each stream since the last core reset, one stream per close
   int     stream_starts [LANES][$];
 
@@ -781,6 +788,12 @@ module ipw_tb;
     if (owner[page] != -1)
       fail($sformatf("page %0d shows up at port %0d while port %0d still holds it", page, port, owner[page]));
     owner[page] = port;
+    if (reuse_phase == 1)
+      granted_before[page] = 1'b1;
+    if (reuse_phase == 2 && granted_before.exists(page)) begin
+      reused_pages[page_half(page)]++;
+      granted_before.delete(page);
+    end
   endfunction
 
   function automatic void return_page(int page);
@@ -1108,6 +1121,8 @@ module ipw_tb;
                      port, slot[11:4], slot[21:12], slot[30:22], slot[44:31], slot[45], slot[46]));
     if (slot[63:47] != '0)
       fail($sformatf("descriptor slot %h has reserved bits set", slot));
+    if (record_slots && !slot[46])
+      slot_ports[port % 4].push_back(port);
     if (slot[46])
       take_close(port, slot[11:4], slot[21:12], slot[30:22], slot[44:31], slot[45]);
     else
@@ -2251,6 +2266,101 @@ module ipw_tb;
                      whole_link_reads));
   endtask
 
+  // Lets each phase's descriptors reach the collector with desc_ready low.
+  task automatic send_phase_held(int phase);
+    load_phase(phase);
+    wait_lanes_idle();
+    #150;
+  endtask
+
+  function automatic string port_list(int slot);
+    string text;
+    text = "";
+    foreach (slot_ports[slot][i])
+      text = {text, $sformatf(" %0d", slot_ports[slot][i])};
+    return text;
+  endfunction
+
+  // The interface leaves the order between ports free, but each slot must serve its
+  // two ports in turn. A port's descriptor goes first when the other port of its slot
+  // was served last, however long the slot idled since. The output and skid registers
+  // are filled from one port while the others queue behind them, so every queued pair
+  // is picked in one cycle once desc_ready rises. The first round checks slots 1 to 3,
+  // whose blocker is port 4; the second checks slot 0 with port 5 as the blocker.
+  task automatic run_arbitration();
+    int expected [4][$];
+    enable_ports(8'hFF);
+    record_slots = 1'b1;
+
+    load_phase(0);
+    wait_quiet(2000.0);
+
+    desc_ready_mode = 1;
+    send_phase_held(1);
+    send_phase_held(2);
+    send_phase_held(3);
+    desc_ready_mode = 0;
+    wait_quiet(2000.0);
+
+    desc_ready_mode = 1;
+    send_phase_held(4);
+    send_phase_held(5);
+    send_phase_held(6);
+    desc_ready_mode = 0;
+    wait_quiet(2000.0);
+    record_slots = 1'b0;
+
+    expected[0] = '{4, 4, 4, 0, 4};
+    expected[1] = '{5, 1, 5, 5, 5};
+    expected[2] = '{6, 2, 6};
+    expected[3] = '{7, 3, 7};
+    for (int slot = 0; slot < 4; slot++) begin
+      note($sformatf("slot %0d served ports%s", slot, port_list(slot)));
+      if (slot_ports[slot] != expected[slot])
+        fail($sformatf("slot %0d served ports%s, not in turn", slot, port_list(slot)));
+    end
+    end_of_run();
+  endtask
+
+  // After a list build every page is fresh, and pages come back through the list
+  // SRAM only once the fresh ones run out. Returns are held through the first phase
+  // and then given back at once, so nearly all of them go to the SRAM. The second
+  // phase, with returns held again, needs fewer pages than are still fresh, so only
+  // the few returns that wait in the flop queue may be granted again.
+  localparam int REUSE_LIMIT = 16;
+
+  task automatic run_page_reuse();
+    enable_ports(8'hFF);
+    desc_timing_check = 1'b1;
+    hold_returns = 1'b1;
+    reuse_phase = 1;
+    load_phase(0);
+    wait_quiet(3000.0);
+
+    note($sformatf("%0d pages granted in the first phase", granted_before.num()));
+    if (granted_before.num() < 100)
+      fail($sformatf("only %0d pages granted in the first phase", granted_before.num()));
+    while (held_pages.size() > 0)
+      return_queue.push_back(held_pages.pop_front());
+    while (return_queue.size() > 0 || offer_valid != 2'b00)
+      @(posedge core_clk);
+    #200;
+
+    reuse_phase = 2;
+    load_phase(1);
+    wait_quiet(3000.0);
+    reuse_phase = 0;
+    while (held_pages.size() > 0)
+      return_queue.push_back(held_pages.pop_front());
+    hold_returns = 1'b0;
+    note($sformatf("pages of the first phase granted again: %0d even, %0d odd", reused_pages[0], reused_pages[1]));
+    for (int half = 0; half < 2; half++)
+      if (reused_pages[half] > REUSE_LIMIT)
+        fail($sformatf("%0d returned pages of half %0d granted again while fresh pages were left",
+                       reused_pages[half], half));
+    end_of_run();
+  endtask
+
   // results
 
   task automatic final_checks();
@@ -2360,6 +2470,7 @@ module ipw_tb;
         model_counts[lane][counter] = 0;
     end
     desc_saved = '0;
+    reused_pages = '{0, 0};
     load_cases();
 
     // every reset held well past four cycles of its clock and of core_clk
@@ -2384,6 +2495,8 @@ module ipw_tb;
       "short_packets": run_short_packets();
       "backpressure": run_backpressure();
       "links":        run_links();
+      "arbitration":  run_arbitration();
+      "page_reuse":   run_page_reuse();
       default:        fail({"unknown test ", test_name});
     endcase
     final_checks();
