@@ -1,0 +1,18 @@
+// Latch-based clock gate cell for the proofs
+module ICGx1_ASAP7_75t_R (
+  output logic GCLK,
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE
+);
+
+  logic open_q;
+
+  always_latch begin
+    if (!CLK)
+      open_q = ENA | SE;
+  end
+
+  assign GCLK = CLK & open_q;
+
+endmodule
