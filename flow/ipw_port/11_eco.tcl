@@ -6,6 +6,12 @@ unset_case_analysis [get_ports scan_en]
 add_shift_mode -placement
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 unset_dont_use [get_lib_cells */HB*]
+# The last setup misses are deep paths of the framing and header logic
+# (2 ps short at sign-off in run U), so the routed repair may also use SLVT
+# buffers, inverters and AND-OR cells, within the 35% share that the
+# specification allows. Flops and clock gates stay RVT.
+unset_dont_use [get_lib_cells {*/INVx*_ASAP7_75t_SL */BUFx*_ASAP7_75t_SL */AO*_ASAP7_75t_SL */A2O*_ASAP7_75t_SL}]
+set_dont_use [get_lib_cells {*/*xp*_ASAP7_75t_SL */*x1p*_ASAP7_75t_SL}]
 
 source $::env(ROUTED_REPAIR)
 
