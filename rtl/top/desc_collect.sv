@@ -64,7 +64,6 @@ module desc_collect
   logic                     next_valid;
   logic [SLOT_W-1:0]        next_slot [4];
   logic                     out_load;
-  logic                     out_clk;
   logic [SLOT_W-1:0]        out_slot [4];
 
   // port queues
@@ -217,14 +216,10 @@ module desc_collect
     end
   end
 
-  ipw_clock_gate u_out_gate (
-    .clk       (clk),
-    .enable    (desc_valid | next_valid | ~rst_n),
-    .test_en   (scan_en),
-    .gated_clk (out_clk)
-  );
-
-  always_ff @(posedge out_clk) begin
+  // The output register runs on the free clock. Behind a gate its clock came
+  // about 70 ps ahead of the tree's mean, which the pin's late ready could
+  // not afford (run R17).
+  always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
       if (out_load) begin
         out_slot[k] <= next_slot[k];
