@@ -1,0 +1,148 @@
+Burning down the last misses
+============================
+
+This pass took each class of miss left by the top's run R15 to its cause,
+changed the RTL, the constraints or the flow there, and rebuilt both levels.
+Setup is at SS and hold at FF, in functional mode unless named. "Router"
+figures come from the router's own extraction after the routed repair.
+"Own script" lists every failing end of a routed layout by the router's
+extraction at SS. It is run by hand and is not part of the flow.
+
+Changes and their reasons
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Miss in run R15
+     - Cause
+     - Change
+   * - setup -30.7 ps on 18 ends, the read channels' address inputs into
+       ``rd_addr_ready`` and the credit counters
+     - hold buffers at each pin stood ahead of the whole fan-out, so every
+       picosecond of hold delay cost setup
+     - RTL: every ``rd*``, ``lnk*`` and ``free_*`` input lands in a flop at
+       its pin, and the take is decided a cycle later from registered
+       values; each bank queue has a sixth entry for the take not yet seen
+       (bench 26 of 26, read latency 5, link latency at most 7)
+   * - ``desc_ready`` into the descriptor collector's clock-gate enables
+       (-89.5 ps in R16, -25.9 ps flat)
+     - a clock gate near the root of its subtree sees the clock about
+       220 ps early
+     - RTL: ``desc_ready`` steers only the hold or load of the output
+       register, and no port drives a gate's enable; after run R17 the
+       output register also left its gate (below)
+   * - lane 7's header data -36.9 ps and ``hdr7_ready`` -19.2 ps at the
+       top; 305 ends of the partitions' header output stage behind
+       ``hdr_ready`` in flat timing
+     - the pin ready travelled about 300 um to the partition and steered
+       its whole output stage
+     - RTL: a header slice per lane at the notch pins (output register and
+       skid entry), so the pin ready steers a register beside it and the
+       partition's ready comes from a flop; header latency 9 to 10 cycles
+       of 14; the partition's header budgets re-derived (ready 310 ps,
+       outputs 260 ps outside it); the slices fenced beside their pins
+       and their nets to the partitions given planned repeaters
+   * - partition 0's ``scan_out`` -15.6 ps; scan inputs into partitions 0
+       to 2 (-29.1 ps flat)
+     - the chains of the northern partitions ran up to 500 um to pins on
+       the south edge
+     - pins: chains of lanes 0 to 4 on the notch's west edge, level with
+       their partition pins; lanes 5 to 7 stay south; the partition's scan
+       budget re-derived (430 ps outside it)
+   * - a statistics counter -20.2 ps
+     - the 32-bit increment's carry chain
+     - RTL: two 16-bit halves, the upper one stepping on a registered
+       all-ones flag of the lower (unit bench against a plain count)
+   * - ``electrical``: ``rd2_addr_valid`` lost its port buffer
+     - the setup repair at global route removed it with a hold buffer
+     - flow: every port buffer is kept from repair once placed (6,991 at
+       the top); repeaters and hold buffers may still stand on either side
+   * - the router's check: 2,176 markers at the header pins
+     - the router took the notch's obstructions for metal as wide as
+       themselves and wanted 72 nm from them
+     - flow: the polygon die's own obstructions on the notch's outline are
+       removed from the routing and cut layers, ours carry each layer's
+       minimum width, and the header pins sit on the notch's edge; a trial
+       on R15's routed database counted none left but the trial's own dead
+       ends, and run R17's check is clean
+   * - ``drc``: one V0.M1.AUX.3 marker in an OAI21x1
+     - not found; the partition's marker of the same rule also left
+       without a change aimed at it, when its route changed
+     - none; judged again on the new layout
+   * - ``core_clock_ss``: the partition's insertion 209.5 ps against its
+       180 ps share
+     - the share was set before the tree was built
+     - plan: the split re-derived from the trees as built (top 340 ps,
+       partition 220 ps, flat limit 595 ps unchanged)
+   * - the routed repair's hold aim of 20 ps
+     - R15 signed off at +18.7 ps and flat timing read +11.8 ps in shift
+     - flow: 12 ps at the top
+
+The partition's cell count is 38,445 with ``FIFO_DEPTH`` at 5, and the top's
+75,340 with the header slices (limits 76,000 and 120,000).
+
+Partition
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - S1
+     - ``FIFO_DEPTH`` 5, the new header and scan budgets, port buffers kept
+     - router -5.5 ps; sign-off's timing group: slack passes, ``electrical``
+       fails on 3 pins (an INVx1 over a 100 um net, 373 ps of slew against
+       320, where the router's own figure was about 100 ps)
+   * - U
+     - weak drivers (INVx1, BUFx2) of nets over 50 um sized up at global
+       route (243 cells)
+     - router -6.2 ps; whole sign-off stopped after its timing checks:
+       ``electrical`` passes, setup misses by 2.1 ps on 4 ends (the framing
+       logic's ``limit_left`` into the header splitter's slot word)
+   * - V
+     - SLVT buffers, inverters and AND-OR cells allowed in the routed
+       repair
+     - router +3.0 ps; whole sign-off below
+
+At the partition's tree stage the scan clock's port buffer is replaced by
+evenly spaced repeaters, so its kept flag is cleared there first.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage of run R17
+     - Setup at SS
+     - Notes
+   * - synthesis
+     - 
+     - 75,340 cells, 23,657 registers
+   * - detailed placement
+     - -6.6 ps, 1 end
+     - ``desc_data[151]`` from the descriptor output register
+   * - clock tree
+     - -40.0 ps
+     - 
+   * - global route, after repair
+     - -73.9 ps, TNS -4.06 ns
+     - the read return into ``rd_chan.rd_data`` behind chains of BUFx2
+       repeaters at about 1 ps/um, and 81 ps of clock skew against it;
+       the write data into the banks -61.2 ps; 179 congested gcell edges
+   * - routed
+     - -34.6 ps (router), TNS -0.09 ns
+     - the router's check: 0 markers
+   * - routed repair
+     - -27.6 ps (router), TNS -0.07 ns, hold +13.6 ps
+     - own script: 2 ends, ``desc_ready`` into the descriptor output
+       register (-16.9 and -14.2 ps), whose gated clock came at 392.3 ps
+       against the tree's mean of 460.8 ps
+
+Run R17 was routed with the partition of run U. For run R18 the
+descriptor output register leaves its clock gate (the register loads on
+``desc_ready`` or when empty, so the gate only saved power), the read
+return nets get planned repeaters, and the partition is run V.
