@@ -133,7 +133,9 @@
       "+test=backpressure",
       "+test=links",
       "+test=arbitration",
-      "+test=page_reuse"
+      "+test=page_reuse",
+      "+test=shared_runt",
+      "+test=runt_close"
     ],
     "timescale": "1ns/1ps"
   },

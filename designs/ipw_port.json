@@ -77,7 +77,9 @@
       "+test=returns",
       "+test=page_size",
       "+test=short_packets",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=shared_runt",
+      "+test=runt_close"
     ],
     "data": [
       "tests/cases"

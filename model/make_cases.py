@@ -188,6 +188,26 @@ def pair_steps(first, length, count, gap):
     return build
 
 
+# A stored packet ends early in a beat and a runt starts in the same beat, so
+# the held beat carries stored tail bytes next to a head that is rolled back.
+def shared_runt(rng, lane, mac, uids):
+    tails = [100, 70, 132, 90, 161, 68, 103, 129]
+    runts = [40, 60, 33, 50, 63, 45, 56, 41]
+    mac.send(Packet(next(uids), tails[lane], gap=2))
+    mac.send(Packet(next(uids), runts[lane]))
+    mac.send(Packet(next(uids), 100, gap=1))
+    mac.send(Packet(next(uids), tails[(lane + 3) % LANES]))
+    mac.send(Packet(next(uids), runts[(lane + 5) % LANES]))
+    mac.idle(2)
+
+
+# A runt of two beats or more is the only traffic since the reset, so the port
+# has stored no byte and must send no close when it is disabled.
+def runt_only(rng, lane, mac, uids):
+    mac.send(Packet(next(uids), 40 + 3 * lane, gap=2, lane=lane % 4))
+    mac.idle(2)
+
+
 ALL = range(LANES)
 
 RUNS = {
@@ -238,6 +258,8 @@ RUNS = {
         (ALL, mixed(120), False, None, 128),
         (ALL, mixed(120), False, None, 128),
     ],
+    "shared_runt": [(ALL, shared_runt, False, None, 128)],
+    "runt_close": [(ALL, runt_only, False, None, 128)],
 }
 
 

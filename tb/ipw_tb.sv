@@ -2124,6 +2124,20 @@ module ipw_tb;
     end_of_run();
   endtask
 
+  task automatic run_shared_runt();
+    enable_ports(8'hFF);
+    desc_timing_check = 1'b1;
+    load_phase(0);
+    end_of_run();
+  endtask
+
+  // Only runts since the reset, so the disable at the end must bring no close.
+  task automatic run_runt_close();
+    enable_ports(8'hFF);
+    load_phase(0);
+    end_of_run();
+  endtask
+
   task automatic run_returns();
     real start;
     manual_offers.push_back((3 << 20) | (6 << 10) | 5);
@@ -2497,6 +2511,8 @@ module ipw_tb;
       "links":        run_links();
       "arbitration":  run_arbitration();
       "page_reuse":   run_page_reuse();
+      "shared_runt":  run_shared_runt();
+      "runt_close":   run_runt_close();
       default:        fail({"unknown test ", test_name});
     endcase
     final_checks();
