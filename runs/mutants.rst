@@ -48,11 +48,11 @@ Top
      - a TRUNC pulse set by the reset fails in the base case
        (``pulse_set``)
    * - ``ipw_port.sv:335``, the core clock gate held open
-     - registers behind the gate load every cycle, and their contents are
-       read only with a valid bit
+     - the FIFO read register and the packer's data stages load every
+       cycle; see the note on the open gate below
      - none
-     - not checked
-     - not checked
+     - not settled
+     - not settled
 
 Partition
 ---------
@@ -75,35 +75,77 @@ Partition
    * - ``ipw_port.sv:335``, ``hold_valid`` stuck at 1 in the gate enable
      - the same open clock gate as the top's survivor
      - none
-     - not checked
-     - not checked
+     - not settled
+     - not settled
    * - ``port_ctrl.sv:141``, ``count_drop`` not reset
-     - a drop pulse at the partition's pin in the second reset cycle,
-       which the top's counters ignore
-     - none
-     - not checked
-     - not checked
+     - a drop pulse at the partition's pin after the first reset edge. The
+       FIFO read register is cleared from the second reset edge on, so
+       with a reset of two cycles or more the pulse is 0 again before the
+       top's counters, reset from the same stage, leave reset
+     - a proof was tried (FIFO read side, framing and both copies of the
+       control block, with invariants) but its induction did not close by
+       length 8, so it was not kept
+     - not settled
+     - not settled
    * - ``frame_parse.sv:240``, ``space_ok`` reset to 1
-     - the room flag reads set for one cycle after a reset or a restart
-     - ``same_module.sh`` does not settle it, because the flag's
-       register differs by design
-     - not checked
-     - not checked
-   * - ``pack_shift.sv:301``, ``beat_hold.sv:93``, ``hdr_split.sv:177``
-     - not worked out
+     - the room flag reads set in the cycle after a reset or a restart.
+       After a reset the port is still idle then, so nothing is admitted.
+       After a restart the port runs again in that cycle if it was enabled
+       again during its release, and a start beat in exactly that cycle
+       would be admitted with no page space
+     - none; the cycle cannot be aimed at from the pins in a directed run
+     - not settled
+     - not settled
+   * - ``pack_shift.sv:301``, the partial write condition stuck at 1
+     - every merge that fills no word is also written to staging. A runt
+       rolled back at the start of the stream reaches the packer as a beat
+       of no bytes, whose empty write marks the port as having stored a
+       byte, so its close goes out although nothing was stored
+     - ``+test=runt_close``: every lane sends one runt of two beats and no
+       other packet, then the ports are disabled, and no close may come
+     - pass
+     - fail (8 errors, "port 0 sent a close with no byte stored since its
+       last close", one for each port)
+   * - ``beat_hold.sv:93``, ``entry_a_tentative`` stuck at 1 in the runt
+       rollback
+     - a runt clears the byte count of every held beat, including the
+       stored tail of the packet that ended in the runt's start beat
+     - ``+test=shared_runt``: on every lane, packets of 68 to 161 B are each
+       followed by a runt of 33 to 63 B that starts in the packet's end beat
+     - pass
+     - fail (25 errors, "packet 02000001 (port 1 seq 0 page 2 offset 0)
+       differs from byte 64 on")
+   * - ``hdr_split.sv:177``, the value after ``if (pair_push)`` stuck at 1
+       in the header queue's data write
+     - not worked out. The change sits in the write enables of the header
+       queue, and which of the two writes wins in the mutant depends on the
+       write order that the mutant netlist was given, which was not read
      - none
-     - not checked
-     - not checked
+     - not settled
+     - not settled
+
+The open clock gate was looked at but not proven. With the gate open, the
+FIFO read register also loads while ``beat_valid`` is low, and a lane reset
+that ends a packet with no beat pushes a header word whose upper lanes come
+from that register. Those bytes lie above ``hdr_bytes``, where the interface
+leaves them undefined, so the change only shows in undefined bytes. A proof
+would have to compare ``hdr_data`` under its byte count rather than whole.
 
 Running the checks
 ------------------
 
-The two runs are in ``design.json`` and take about a second of wall time
-each (4.0 and 4.4 us simulated). Their cases come from
-``model/make_cases.py``, where the two new runs follow the others, so the
-earlier case files are written unchanged. The proofs use Yosys with its
-SystemVerilog frontend. ``count_reset.sh`` takes about 100 s for the passing
-run, ``same_module.sh`` about a second::
+The bench runs are in ``design.json``, and the four that settle partition
+survivors are also in the partition's own list (``designs/ipw_port.json``).
+``shared_runt`` and ``runt_close`` are short directed runs. Their cases come
+from ``model/make_cases.py``, where they follow the others, so the earlier
+case files are written unchanged. Each mutant was applied to a copy of the
+tree outside the work tree and built the same way as the bench. Both mutants
+also pass ``+test=framing``, which confirms that the older runs miss them.
+
+The proofs use Yosys with its SystemVerilog frontend, and
+``tests/equiv/run_all.sh`` runs all of them with their expected outcomes. It
+fails if a proof that must pass does not, if one that must fail stops
+without finding a difference, or if Yosys is missing::
 
   tests/equiv/count_reset.sh reset_kept
   tests/equiv/count_reset.sh pulse_set
