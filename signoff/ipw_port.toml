@@ -24,7 +24,7 @@ input_ns = [0.0, 0.16]
 [[timing.port]]
 name = ["hdr_ready"]
 modes = ["func"]
-input_ns = [0.0, 0.55]
+input_ns = [0.0, 0.31]
 
 [[timing.port]]
 name = ["grant_ready", "rel_valid", "rel_page*", "desc_valid", "desc_data*", "port_idle", "count_*"]
@@ -34,7 +34,7 @@ output_ns = [0.0, 0.12]
 [[timing.port]]
 name = ["hdr_valid", "hdr_data*", "hdr_last", "hdr_bytes*", "hdr_seq*"]
 modes = ["func"]
-output_ns = [0.0, 0.55]
+output_ns = [0.0, 0.26]
 
 [[timing.port]]
 name = ["wr_valid", "wr_addr*", "wr_data*"]
