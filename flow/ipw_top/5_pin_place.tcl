@@ -227,7 +227,13 @@ for {set chain 64} {$chain < 80} {incr chain} {
 }
 spread $top_scan south [expr {$spine_middle + 10}] [expr {$notch_x - 4}] {M5 M7}
 spread [concat [bus lnk_*] [bus free_*]] south [expr {$notch_x + 6}] [expr {$notch_x + 66}] {M5 M7}
-spread [concat [list desc_valid desc_ready] [bus desc_data*]] south [expr {$notch_x + 120}] [expr {$notch_x + 360}] {M5 M7}
+# desc_ready steers every descriptor output register, which stand along
+# 240 um of pins, so it and desc_valid sit in the middle of the stretch; at
+# its west end the ready crossed all 240 um (-52.2 ps in run R18).
+set descriptor_data [bus desc_data*]
+set middle [expr {[llength $descriptor_data] / 2}]
+spread [concat [lrange $descriptor_data 0 [expr {$middle - 1}]] [list desc_valid desc_ready] [lrange $descriptor_data $middle end]] \
+  south [expr {$notch_x + 120}] [expr {$notch_x + 360}] {M5 M7}
 spread [concat {pclk presetn psel penable pwrite pready pslverr} [bus paddr*] [bus pwdata*] [bus prdata*]] \
   south [expr {$width - 70}] [expr {$width - 10}] {M5 M7}
 

@@ -213,25 +213,7 @@ foreach inst $partitions {
   }
 }
 
-# Read return: each pair's return mux drives its read channel's output
-# register at the east edge across up to 350 um of the arm. Repair buffered
-# these with chains of BUFx2 at about 1 ps/um, 74 ps short at global route
-# (run R17), so they take planned repeaters as well.
-foreach inst [$block getInsts] {
-  if {![string match {gen_pair?[0-7]?.u_rd_chan.rd_data*} [string map {\\ {}} [$inst getName]]]} continue
-  set data_pin [$inst findITerm D]
-  if {$data_pin eq "NULL"} continue
-  set net [$data_pin getNet]
-  set drivers [lmap term [$net getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }]
-  if {[llength $drivers] != 1} continue
-  set count [plan_repeaters [pin_xy [lindex $drivers 0]] [pin_xy $data_pin] [list "[$inst getName]/D"]]
-  if {$count > 0} {
-    incr inserted $count
-    incr planned
-  }
-}
-
-puts "repeaters: $inserted on $planned partition and read return nets"
+puts "repeaters: $inserted on $planned partition nets"
 if {$planned == 0} {
   error "no partition net found for repeaters"
 }
