@@ -146,3 +146,38 @@ Run R17 was routed with the partition of run U. For run R18 the
 descriptor output register leaves its clock gate (the register loads on
 ``desc_ready`` or when empty, so the gate only saved power), the read
 return nets get planned repeaters, and the partition is run V.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage of run R18
+     - Setup at SS
+     - Notes
+   * - detailed placement
+     - +1.1 ps
+     - 4,905 planned repeaters on 3,516 nets
+   * - global route, after repair
+     - -129.7 ps, TNS -4.76 ns
+     - before repair -92.0 ps, with hold at FF -20.3 ps
+   * - routed
+     - -78.1 ps (router), TNS -0.44 ns
+     - the router's check: 0 markers
+   * - routed repair
+     - -43.1 ps (router), TNS -0.18 ns, hold +13.9 ps
+     - own script: 125 ends; ``desc_ready`` into the descriptor output
+       register -52.2 ps (the pin at the west end of 240 um of descriptor
+       pins, four BUFx12f repeaters on the way, the register clocked at
+       433.4 ps against the port budget's 508.8 ps); a header slice's
+       output to ``hdr3_data[133]`` -29.8 ps behind four HB1xp67 hold
+       buffers; a bank queue's read pointer into a bank's ``ce_in``
+       -22.8 ps
+
+Run R18 came out worse than R17. Leaving the gate moved the descriptor
+register's clock only from 392.3 to 433.4 ps, still some 75 ps ahead of
+the budget's reference, and the ready now crossed the whole stretch of
+descriptor pins to reach registers spread along it. The read return, which
+R17's routed repair had mended on its own, no longer showed a miss, but
+R18 carried 2,107 more planned repeaters than R17, with their nets kept
+from repair, and how much of the loss elsewhere they caused was not
+measured. Run R19 keeps the free clock, puts ``desc_ready`` and ``desc_valid``
+in the middle of the descriptor pins and leaves the read return to repair.
