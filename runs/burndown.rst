@@ -158,7 +158,8 @@ return nets get planned repeaters, and the partition is run V.
      - 4,905 planned repeaters on 3,516 nets
    * - global route, after repair
      - -129.7 ps, TNS -4.76 ns
-     - before repair -92.0 ps, with hold at FF -20.3 ps
+     - before repair -92.0 ps, with hold at FF -20.3 ps; 1,478 congested
+       gcell edges
    * - routed
      - -78.1 ps (router), TNS -0.44 ns
      - the router's check: 0 markers
@@ -178,6 +179,6 @@ the budget's reference, and the ready now crossed the whole stretch of
 descriptor pins to reach registers spread along it. The read return, which
 R17's routed repair had mended on its own, no longer showed a miss, but
 R18 carried 2,107 more planned repeaters than R17, with their nets kept
-from repair, and how much of the loss elsewhere they caused was not
-measured. Run R19 keeps the free clock, puts ``desc_ready`` and ``desc_valid``
+from repair, and its global route left 1,478 congested gcell edges against
+R17's 179. Run R19 keeps the free clock, puts ``desc_ready`` and ``desc_valid``
 in the middle of the descriptor pins and leaves the read return to repair.

@@ -340,3 +340,53 @@ reaches the stage that measures them.
      - 0 (router's check)
      - 177,072 (with the partitions)
      - closure
+   * - S1
+     - ipw_port
+     - routed, routed repair, GDS, views; sign-off's timing group
+     - -5.5 (router)
+     - -0.031
+     - +20.4 (FF)
+     - not read
+     - 0 (router's check)
+     - 8,350
+     - burndown
+   * - U
+     - ipw_port
+     - as S1, whole sign-off stopped after its timing checks
+     - -6.2 (router), -2.1 (sign-off)
+     - -0.137
+     - +20.4 (FF)
+     - not read
+     - 0 (router's check)
+     - 8,350
+     - burndown
+   * - V
+     - ipw_port
+     - routed, routed repair, GDS, views, whole sign-off
+     - +3.0 (router)
+     - 0
+     - +20.4 (FF)
+     - not read
+     - 0 (router's check)
+     - 8,346
+     - burndown
+   * - R17
+     - ipw_top
+     - routed, routed repair, GDS
+     - -27.6 (router)
+     - -0.065
+     - +13.6 (FF)
+     - 179 gcell edges
+     - 0 (router's check)
+     - 177,258 (with the partitions)
+     - burndown
+   * - R18
+     - ipw_top
+     - routed, routed repair, GDS
+     - -43.1 (router)
+     - -0.184
+     - +13.9 (FF)
+     - 1,478 gcell edges
+     - 0 (router's check)
+     - 177,950 (with the partitions)
+     - burndown
