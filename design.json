@@ -129,13 +129,10 @@
       "+test=framing",
       "+test=returns",
       "+test=page_size",
-      "+test=short_packets",
       "+test=backpressure",
       "+test=links",
       "+test=arbitration",
-      "+test=page_reuse",
-      "+test=shared_runt",
-      "+test=runt_close"
+      "+test=page_reuse"
     ],
     "timescale": "1ns/1ps"
   },

@@ -76,10 +76,7 @@
       "+test=framing",
       "+test=returns",
       "+test=page_size",
-      "+test=short_packets",
-      "+test=backpressure",
-      "+test=shared_runt",
-      "+test=runt_close"
+      "+test=backpressure"
     ],
     "data": [
       "tests/cases"

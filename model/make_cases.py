@@ -208,6 +208,11 @@ def runt_only(rng, lane, mac, uids):
     mac.idle(2)
 
 
+def directed_then_shared(rng, lane, mac, uids):
+    framing_lane(lane, mac, uids)
+    shared_runt(rng, lane, mac, uids)
+
+
 ALL = range(LANES)
 
 RUNS = {
@@ -231,13 +236,16 @@ RUNS = {
         ([0], pair_ends, True, None, 128),
         (ALL, jumbo(1800), False, None, 128),
     ],
-    "framing": [(ALL, directed, False, None, 128)],
+    "framing": [
+        (ALL, runt_only, False, None, 128),
+        (ALL, directed_then_shared, False, "close", 128),
+    ],
     "returns": [(ALL, mixed(1500), False, None, 128)],
     "page_size": [
         (ALL, mixed(1200), False, None, 128),
         (ALL, mixed(1200), False, "close", 512),
+        (ALL, short(2000), False, None, 512),
     ],
-    "short_packets": [(ALL, short(2000), False, None, 512)],
     "backpressure": [
         (ALL, mixed(2000), True, None, 128),
         (ALL, mixed(800), False, None, 128),
@@ -258,8 +266,23 @@ RUNS = {
         (ALL, mixed(120), False, None, 128),
         (ALL, mixed(120), False, None, 128),
     ],
-    "shared_runt": [(ALL, shared_runt, False, None, 128)],
-    "runt_close": [(ALL, runt_only, False, None, 128)],
+}
+
+# Seeds stay with their runs, so a case is written unchanged when others are
+# added, merged or removed.
+SEEDS = {
+    "workload": 1000,
+    "core_reset": 1001,
+    "rx_reset": 1002,
+    "apb_reset": 1003,
+    "dry_list": 1004,
+    "framing": 1005,
+    "returns": 1006,
+    "page_size": 1007,
+    "backpressure": 1009,
+    "links": 1010,
+    "arbitration": 1011,
+    "page_reuse": 1012,
 }
 
 
@@ -332,8 +355,8 @@ def main():
     TIME_SCALE = arguments.scale
     out_dir = arguments.out_dir
     os.makedirs(out_dir, exist_ok=True)
-    for index, (name, phases) in enumerate(RUNS.items()):
-        beat_lines, expect_lines, counts = make_run(name, phases, 1000 + index)
+    for name, phases in RUNS.items():
+        beat_lines, expect_lines, counts = make_run(name, phases, SEEDS[name])
         write(os.path.join(out_dir, f"{name}.beats"), beat_lines)
         write(os.path.join(out_dir, f"{name}.expect"), expect_lines)
         count_lines = [f"{lane:x} {pkt:08x} {drop:08x} {runt:08x} {trunc:08x}"

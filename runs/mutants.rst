@@ -101,8 +101,9 @@ Partition
        rolled back at the start of the stream reaches the packer as a beat
        of no bytes, whose empty write marks the port as having stored a
        byte, so its close goes out although nothing was stored
-     - ``+test=runt_close``: every lane sends one runt of two beats and no
-       other packet, then the ports are disabled, and no close may come
+     - ``+test=framing``, first phase: every lane sends one runt of two
+       beats and no other packet, then the ports are disabled, and no close
+       may come
      - pass
      - fail (8 errors, "port 0 sent a close with no byte stored since its
        last close", one for each port)
@@ -110,8 +111,9 @@ Partition
        rollback
      - a runt clears the byte count of every held beat, including the
        stored tail of the packet that ended in the runt's start beat
-     - ``+test=shared_runt``: on every lane, packets of 68 to 161 B are each
-       followed by a runt of 33 to 63 B that starts in the packet's end beat
+     - ``+test=framing``, after the framing cases: on every lane, packets
+       of 68 to 161 B are each followed by a runt of 33 to 63 B that starts
+       in the packet's end beat
      - pass
      - fail (25 errors, "packet 02000001 (port 1 seq 0 page 2 offset 0)
        differs from byte 64 on")
@@ -134,13 +136,24 @@ would have to compare ``hdr_data`` under its byte count rather than whole.
 Running the checks
 ------------------
 
-The bench runs are in ``design.json``, and the four that settle partition
-survivors are also in the partition's own list (``designs/ipw_port.json``).
-``shared_runt`` and ``runt_close`` are short directed runs. Their cases come
-from ``model/make_cases.py``, where they follow the others, so the earlier
-case files are written unchanged. Each mutant was applied to a copy of the
-tree outside the work tree and built the same way as the bench. Both mutants
-also pass ``+test=framing``, which confirms that the older runs miss them.
+The bench runs are in ``design.json``, and the partition's own list
+(``designs/ipw_port.json``) holds the same runs less ``links``,
+``arbitration`` and ``page_reuse``. Sign-off allows at most 12 runs in each
+list, so the two runt cases were first written as runs of their own and then
+merged into ``framing``, and the short packets on 512 B pages became the
+last phase of ``page_size``. The framing run starts with the runts alone and
+disables the ports after them, which keeps the condition of the close check
+(no byte stored since reset). The ports are then enabled again for the
+framing cases, each lane followed by its shared runts. Every check of the
+old runs is still made, and the exact counter check of ``framing`` now also
+covers the runts.
+
+The cases come from ``model/make_cases.py``. Each run has its own fixed
+seed, so a run's case file is written unchanged when others are added or
+merged. Each mutant was applied to a copy of the tree outside the work tree
+and built the same way as the bench. Before the merge, both runt mutants
+passed the framing cases alone, which confirms that the older runs miss
+them.
 
 The proofs use Yosys with its SystemVerilog frontend, and
 ``tests/equiv/run_all.sh`` runs all of them with their expected outcomes. It

@@ -2117,24 +2117,19 @@ module ipw_tb;
     end_of_run();
   endtask
 
+  // Runts alone come first, so the disable after them must bring no close.
+  // Stored packets ending in a runt's start beat follow the framing cases.
   task automatic run_framing();
     enable_ports(8'hFF);
     desc_timing_check = 1'b1;
     load_phase(0);
-    end_of_run();
-  endtask
+    wait_quiet(5000.0);
+    port_enable_view = '0;
+    apb_write(REG_PORT_EN, 32'h0);
+    wait_ports_idle();
 
-  task automatic run_shared_runt();
     enable_ports(8'hFF);
-    desc_timing_check = 1'b1;
-    load_phase(0);
-    end_of_run();
-  endtask
-
-  // Only runts since the reset, so the disable at the end must bring no close.
-  task automatic run_runt_close();
-    enable_ports(8'hFF);
-    load_phase(0);
+    load_phase(1);
     end_of_run();
   endtask
 
@@ -2182,18 +2177,11 @@ module ipw_tb;
     wait_quiet(3000.0);
     wait_ports_idle();
 
+    // short packets follow on 512 B pages, so descriptors come at their highest rate and seq wraps
     set_large_pages();
     enable_ports(8'hFF);
     load_phase(1);
-    end_of_run();
-  endtask
-
-  // 512 B pages with short packets, so descriptors come at their highest rate and seq wraps
-  task automatic run_short_packets();
-    set_large_pages();
-    enable_ports(8'hFF);
-    desc_timing_check = 1'b1;
-    load_phase(0);
+    load_phase(2);
     end_of_run();
   endtask
 
@@ -2506,13 +2494,10 @@ module ipw_tb;
       "framing":      run_framing();
       "returns":      run_returns();
       "page_size":    run_page_size();
-      "short_packets": run_short_packets();
       "backpressure": run_backpressure();
       "links":        run_links();
       "arbitration":  run_arbitration();
       "page_reuse":   run_page_reuse();
-      "shared_runt":  run_shared_runt();
-      "runt_close":   run_runt_close();
       default:        fail({"unknown test ", test_name});
     endcase
     final_checks();
