@@ -173,8 +173,17 @@ induction length 8 of 8 after about 50 minutes on the current RTL, against
 about 100 s when it was written, so it was stopped. That proof should be run
 again on a quiet machine before it is counted as passing.
 
-The whole bench was run once through sign-off with the two new runs, and
-every one of its 15 runs passed.
+After the merge, the design check counts 12 runs for the top and 9 for the
+partition, and all 12 of the top's runs passed through sign-off. The merged
+``framing`` run still fails on both runt mutants, with the same messages as
+the separate runs gave (8 and 25 errors).
+
+The ``desc_collect.sv`` mutant no longer fails ``+test=arbitration``. The
+collector has since gained a two-word stage ahead of its output register,
+and the turn update now sits behind ``room``. With the same change applied
+there, slot 3 still gives ports 7 3 7, as on the RTL. The arbitration run
+was not changed by the merge, so this survivor is open again and needs a new
+look at where the change can show.
 
 The arbitration run checks more than the interface asks for, since the
 order between ports is free there. It holds the collector to its own rule
