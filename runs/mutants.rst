@@ -176,7 +176,8 @@ again on a quiet machine before it is counted as passing.
 After the merge, the design check counts 12 runs for the top and 9 for the
 partition, and all 12 of the top's runs passed through sign-off. The merged
 ``framing`` run still fails on both runt mutants, with the same messages as
-the separate runs gave (8 and 25 errors).
+the separate runs gave (8 and 25 errors). The ``free_half.sv`` mutant still
+fails ``+test=page_reuse`` (43 pages of the odd half granted again).
 
 The ``desc_collect.sv`` mutant no longer fails ``+test=arbitration``. The
 collector has since gained a two-word stage ahead of its output register,
