@@ -28,7 +28,9 @@ Top
        descriptors while both ports of every slot queue, then each slot
        must serve the port not served last
      - pass (slot 3 gives ports 7 3 7)
-     - fail (ports 7 7 3)
+     - failed (ports 7 7 3) on the collector without its two-word stage;
+       on the current collector the run passes with the mutant (open,
+       below)
    * - ``free_half.sv:80``, ``fresh_left`` stuck at 0 in the fill read
        (odd half)
      - the odd half reads returned pages from its SRAM stack while fresh
