@@ -24,13 +24,12 @@ Top
        descriptor waiting (slot 3)
      - after an idle cycle, slot 3 favours port 7 even when port 7 was
        served last
-     - ``+test=arbitration``: desc_ready is held low behind one port's
-       descriptors while both ports of every slot queue, then each slot
+     - ``+test=arbitration``: desc_ready is held low behind three
+       descriptors of one port, which fill the output register and both
+       stage words, while both ports of every slot queue, then each slot
        must serve the port not served last
      - pass (slot 3 gives ports 7 3 7)
-     - failed (ports 7 7 3) on the collector without its two-word stage;
-       on the current collector the run passes with the mutant (open,
-       below)
+     - fail (ports 7 7 3)
    * - ``free_half.sv:80``, ``fresh_left`` stuck at 0 in the fill read
        (odd half)
      - the odd half reads returned pages from its SRAM stack while fresh
@@ -181,12 +180,43 @@ partition, and all 12 of the top's runs passed through sign-off. The merged
 the separate runs gave (8 and 25 errors). The ``free_half.sv`` mutant still
 fails ``+test=page_reuse`` (43 pages of the odd half granted again).
 
-The ``desc_collect.sv`` mutant no longer fails ``+test=arbitration``. The
-collector has since gained a two-word stage ahead of its output register,
-and the turn update now sits behind ``room``. With the same change applied
-there, slot 3 still gives ports 7 3 7, as on the RTL. The arbitration run
-was not changed by the merge, so this survivor is open again and needs a new
-look at where the change can show.
+The ``desc_collect.sv`` mutant stopped failing ``+test=arbitration`` once
+the collector gained a two-word stage ahead of its output register. With
+desc_ready low, the output register holds one word and stage word 0 the
+next, so the run's two blocking descriptors from port 4 left stage word 1
+free and ``room`` high. The first descriptor of the queued round to reach
+the collector was then picked alone into word 1. Since the mutant also
+served port 3 first although its turn pointed at port 7 (set so in every
+idle cycle with room), port 3's descriptor must reach the collector ahead
+of port 7's, and the turn was never used. Slot 3 gave ports 7 3 7 on both.
+
+The mutated turn only changes a pick in a cycle that has ``room`` and both
+ports of the slot waiting, after idle cycles with room that followed a
+descriptor from port 7. We now send a third blocking descriptor in each
+round (port 4 in the first, port 5 in the second), so the stage is full and
+``room`` is low while the queued round arrives. Both ports of every slot
+then wait until desc_ready rises, and the first pick after that follows the
+turn. The expected order of slots 0 and 1 gains the extra blocker, and
+every check of the run is kept. The run was built and run on a scratch copy
+of the tree with the RTL, and again with the mutation applied by hand, both
+with the bench's own build command:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - RTL
+     - Mutant
+   * - two blockers (before)
+     - pass, slot 3 gives 7 3 7
+     - pass, slot 3 gives 7 3 7
+   * - three blockers (now)
+     - pass, slot 3 gives 7 3 7
+     - fail, slot 3 gives 7 7 3
+
+The mutant's log reads ``ERROR at 1824.075 ns: slot 3 served ports 7 7 3,
+not in turn``. The run before the change was repeated on the mutant only,
+since the RTL's result there is the one recorded by sign-off.
 
 The arbitration run checks more than the interface asks for, since the
 order between ports is free there. It holds the collector to its own rule
