@@ -24,8 +24,9 @@ Top
        descriptor waiting (slot 3)
      - after an idle cycle, slot 3 favours port 7 even when port 7 was
        served last
-     - ``+test=arbitration``: desc_ready is held low behind one port's
-       descriptors while both ports of every slot queue, then each slot
+     - ``+test=arbitration``: desc_ready is held low behind three
+       descriptors of one port, which fill the output register and both
+       stage words, while both ports of every slot queue, then each slot
        must serve the port not served last
      - pass (slot 3 gives ports 7 3 7)
      - fail (ports 7 7 3)
@@ -101,8 +102,9 @@ Partition
        rolled back at the start of the stream reaches the packer as a beat
        of no bytes, whose empty write marks the port as having stored a
        byte, so its close goes out although nothing was stored
-     - ``+test=runt_close``: every lane sends one runt of two beats and no
-       other packet, then the ports are disabled, and no close may come
+     - ``+test=framing``, first phase: every lane sends one runt of two
+       beats and no other packet, then the ports are disabled, and no close
+       may come
      - pass
      - fail (8 errors, "port 0 sent a close with no byte stored since its
        last close", one for each port)
@@ -110,8 +112,9 @@ Partition
        rollback
      - a runt clears the byte count of every held beat, including the
        stored tail of the packet that ended in the runt's start beat
-     - ``+test=shared_runt``: on every lane, packets of 68 to 161 B are each
-       followed by a runt of 33 to 63 B that starts in the packet's end beat
+     - ``+test=framing``, after the framing cases: on every lane, packets
+       of 68 to 161 B are each followed by a runt of 33 to 63 B that starts
+       in the packet's end beat
      - pass
      - fail (25 errors, "packet 02000001 (port 1 seq 0 page 2 offset 0)
        differs from byte 64 on")
@@ -134,13 +137,24 @@ would have to compare ``hdr_data`` under its byte count rather than whole.
 Running the checks
 ------------------
 
-The bench runs are in ``design.json``, and the four that settle partition
-survivors are also in the partition's own list (``designs/ipw_port.json``).
-``shared_runt`` and ``runt_close`` are short directed runs. Their cases come
-from ``model/make_cases.py``, where they follow the others, so the earlier
-case files are written unchanged. Each mutant was applied to a copy of the
-tree outside the work tree and built the same way as the bench. Both mutants
-also pass ``+test=framing``, which confirms that the older runs miss them.
+The bench runs are in ``design.json``, and the partition's own list
+(``designs/ipw_port.json``) holds the same runs less ``links``,
+``arbitration`` and ``page_reuse``. Sign-off allows at most 12 runs in each
+list, so the two runt cases were first written as runs of their own and then
+merged into ``framing``, and the short packets on 512 B pages became the
+last phase of ``page_size``. The framing run starts with the runts alone and
+disables the ports after them, which keeps the condition of the close check
+(no byte stored since reset). The ports are then enabled again for the
+framing cases, each lane followed by its shared runts. Every check of the
+old runs is still made, and the exact counter check of ``framing`` now also
+covers the runts.
+
+The cases come from ``model/make_cases.py``. Each run has its own fixed
+seed, so a run's case file is written unchanged when others are added or
+merged. Each mutant was applied to a copy of the tree outside the work tree
+and built the same way as the bench. Before the merge, both runt mutants
+passed the framing cases alone, which confirms that the older runs miss
+them.
 
 The proofs use Yosys with its SystemVerilog frontend, and
 ``tests/equiv/run_all.sh`` runs all of them with their expected outcomes. It
@@ -160,8 +174,49 @@ induction length 8 of 8 after about 50 minutes on the current RTL, against
 about 100 s when it was written, so it was stopped. That proof should be run
 again on a quiet machine before it is counted as passing.
 
-The whole bench was run once through sign-off with the two new runs, and
-every one of its 15 runs passed.
+After the merge, the design check counts 12 runs for the top and 9 for the
+partition, and all 12 of the top's runs passed through sign-off. The merged
+``framing`` run still fails on both runt mutants, with the same messages as
+the separate runs gave (8 and 25 errors). The ``free_half.sv`` mutant still
+fails ``+test=page_reuse`` (43 pages of the odd half granted again).
+
+The ``desc_collect.sv`` mutant stopped failing ``+test=arbitration`` once
+the collector gained a two-word stage ahead of its output register. With
+desc_ready low, the output register holds one word and stage word 0 the
+next, so the run's two blocking descriptors from port 4 left stage word 1
+free and ``room`` high. The first descriptor of the queued round to reach
+the collector was then picked alone into word 1. Since the mutant also
+served port 3 first although its turn pointed at port 7 (set so in every
+idle cycle with room), port 3's descriptor must reach the collector ahead
+of port 7's, and the turn was never used. Slot 3 gave ports 7 3 7 on both.
+
+The mutated turn only changes a pick in a cycle that has ``room`` and both
+ports of the slot waiting, after idle cycles with room that followed a
+descriptor from port 7. We now send a third blocking descriptor in each
+round (port 4 in the first, port 5 in the second), so the stage is full and
+``room`` is low while the queued round arrives. Both ports of every slot
+then wait until desc_ready rises, and the first pick after that follows the
+turn. The expected order of slots 0 and 1 gains the extra blocker, and
+every check of the run is kept. The run was built and run on a scratch copy
+of the tree with the RTL, and again with the mutation applied by hand, both
+with the bench's own build command:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - RTL
+     - Mutant
+   * - two blockers (before)
+     - pass, slot 3 gives 7 3 7
+     - pass, slot 3 gives 7 3 7
+   * - three blockers (now)
+     - pass, slot 3 gives 7 3 7
+     - fail, slot 3 gives 7 7 3
+
+The mutant's log reads ``ERROR at 1824.075 ns: slot 3 served ports 7 7 3,
+not in turn``. The run before the change was repeated on the mutant only,
+since the RTL's result there is the one recorded by sign-off.
 
 The arbitration run checks more than the interface asks for, since the
 order between ports is free there. It holds the collector to its own rule

@@ -2117,24 +2117,19 @@ module ipw_tb;
     end_of_run();
   endtask
 
+  // Runts alone come first, so the disable after them must bring no close.
+  // Stored packets ending in a runt's start beat follow the framing cases.
   task automatic run_framing();
     enable_ports(8'hFF);
     desc_timing_check = 1'b1;
     load_phase(0);
-    end_of_run();
-  endtask
+    wait_quiet(5000.0);
+    port_enable_view = '0;
+    apb_write(REG_PORT_EN, 32'h0);
+    wait_ports_idle();
 
-  task automatic run_shared_runt();
     enable_ports(8'hFF);
-    desc_timing_check = 1'b1;
-    load_phase(0);
-    end_of_run();
-  endtask
-
-  // Only runts since the reset, so the disable at the end must bring no close.
-  task automatic run_runt_close();
-    enable_ports(8'hFF);
-    load_phase(0);
+    load_phase(1);
     end_of_run();
   endtask
 
@@ -2182,18 +2177,11 @@ module ipw_tb;
     wait_quiet(3000.0);
     wait_ports_idle();
 
+    // short packets follow on 512 B pages, so descriptors come at their highest rate and seq wraps
     set_large_pages();
     enable_ports(8'hFF);
     load_phase(1);
-    end_of_run();
-  endtask
-
-  // 512 B pages with short packets, so descriptors come at their highest rate and seq wraps
-  task automatic run_short_packets();
-    set_large_pages();
-    enable_ports(8'hFF);
-    desc_timing_check = 1'b1;
-    load_phase(0);
+    load_phase(2);
     end_of_run();
   endtask
 
@@ -2297,9 +2285,11 @@ module ipw_tb;
 
   // The interface leaves the order between ports free, but each slot must serve its
   // two ports in turn. A port's descriptor goes first when the other port of its slot
-  // was served last, however long the slot idled since. The output and skid registers
-  // are filled from one port while the others queue behind them, so every queued pair
-  // is picked in one cycle once desc_ready rises. The first round checks slots 1 to 3,
+  // was served last, however long the slot idled since. The output register and both
+  // words of the collector's stage are filled from one port while the others queue
+  // behind them, so every queued pair is picked in one cycle once desc_ready rises.
+  // With a word of the stage left free, the first port of a pair to arrive would take
+  // it alone and the turn would go unchecked. The first round checks slots 1 to 3,
   // whose blocker is port 4; the second checks slot 0 with port 5 as the blocker.
   task automatic run_arbitration();
     int expected [4][$];
@@ -2310,22 +2300,20 @@ module ipw_tb;
     wait_quiet(2000.0);
 
     desc_ready_mode = 1;
-    send_phase_held(1);
-    send_phase_held(2);
-    send_phase_held(3);
+    for (int phase = 1; phase <= 4; phase++)
+      send_phase_held(phase);
     desc_ready_mode = 0;
     wait_quiet(2000.0);
 
     desc_ready_mode = 1;
-    send_phase_held(4);
-    send_phase_held(5);
-    send_phase_held(6);
+    for (int phase = 5; phase <= 8; phase++)
+      send_phase_held(phase);
     desc_ready_mode = 0;
     wait_quiet(2000.0);
     record_slots = 1'b0;
 
-    expected[0] = '{4, 4, 4, 0, 4};
-    expected[1] = '{5, 1, 5, 5, 5};
+    expected[0] = '{4, 4, 4, 4, 0, 4};
+    expected[1] = '{5, 1, 5, 5, 5, 5};
     expected[2] = '{6, 2, 6};
     expected[3] = '{7, 3, 7};
     for (int slot = 0; slot < 4; slot++) begin
@@ -2506,13 +2494,10 @@ module ipw_tb;
       "framing":      run_framing();
       "returns":      run_returns();
       "page_size":    run_page_size();
-      "short_packets": run_short_packets();
       "backpressure": run_backpressure();
       "links":        run_links();
       "arbitration":  run_arbitration();
       "page_reuse":   run_page_reuse();
-      "shared_runt":  run_shared_runt();
-      "runt_close":   run_runt_close();
       default:        fail({"unknown test ", test_name});
     endcase
     final_checks();
