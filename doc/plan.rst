@@ -62,8 +62,8 @@ the pointer's two synchroniser flops, up to a cycle of phase and the read
 register, so five entries leave about two rx_clk periods before the writer
 comes round to it again. The partition synthesizes to 38,445 cells with it
 (9,810 registers). The header slices, added at the top after the freeze,
-bring the top to 75,340 cells (23,657 registers), within its limit of
-120,000.
+bring the top to 75,425 cells (23,657 registers, run R19), within its
+limit of 120,000.
 
 Port p owns bank pair (p + t) mod 8 in core cycle t, so every port writes
 every pair, at most one word a cycle, and a page is burst at one word per

@@ -182,3 +182,129 @@ R18 carried 2,107 more planned repeaters than R17, with their nets kept
 from repair, and its global route left 1,478 congested gcell edges against
 R17's 179. Run R19 keeps the free clock, puts ``desc_ready`` and ``desc_valid``
 in the middle of the descriptor pins and leaves the read return to repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage of run R19
+     - Setup at SS
+     - Notes
+   * - detailed placement
+     - -68.1 ps, 3 ends
+     - 2,827 planned repeaters on 1,925 partition nets
+   * - clock tree
+     - -53.1 ps, TNS -6.73 ns
+     -
+   * - global route, after repair
+     - -46.7 ps, TNS -2.38 ns
+     - before repair -76.6 ps, with hold at FF -14.6 ps; 367 congested
+       gcell edges
+   * - routed
+     - -19.0 ps (router), TNS -1.69 ns
+     - the router's check: 5 markers in the spine at (284, 215) um
+   * - routed repair
+     - -9.8 ps (router), TNS -0.27 ns, hold +12.3 ps
+     - the router's check: 0 markers; 0 antenna violations
+
+Run R19 is the top's layout of record.
+
+Sign-off
+--------
+
+The partition's run V passes its whole sign-off::
+
+    SIGNOFF PASS ipw_port: 28 passed; not applicable: frozen, antenna,
+      rebuilt, levels, faults, record
+    figures: ... synth_cells=38441 die_area_um2=13911 ... power_mw=48.802
+      setup_slack_ns=0.008191 hold_slack_ns=0.019652 ...
+
+Its first whole run (before the configuration's header budgets followed the
+new constraints) failed ``sdc`` on those budgets alone and was stopped; run
+U's stopped after its timing checks, as above.
+
+The top's whole sign-off of run R19, lines as they came::
+
+    PASS  lock, size, design, structure, bench, coverage, crossings, grid,
+          equiv, placement, gatesim, macros, mutants, parasitics, corners,
+          power, sdc
+    FAIL  electrical   13 of 14 items passed
+            fail pending/*: nothing fails under the pending row
+              ipw_top:electrical: remove the row
+    OPEN  slack        41 of 42 items passed
+            fail setup/func/SS: -0.019436 ns (at least 0), desc_ready to
+              u_desc_collect.out_slot[2][39]$_DFFE_PP_/D; 116 of 54599
+              endpoints miss, by 1.321 ns in all
+
+``electrical`` failed only on its stale pending row, which is now removed:
+every port keeps its buffer. The 116 setup misses, from sign-off's timing
+report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start and end
+     - Ends
+     - Worst (ps)
+   * - ``desc_ready`` to the descriptor output register
+     - 112
+     - -19.4
+   * - ``rd6_addr_valid`` to its channel's pin register
+     - 1
+     - -6.3
+   * - ``desc_ready`` to its flop copy
+     - 1
+     - -5.3
+   * - the page manager's ``prep_first_valid`` to a link queue entry's
+       clock-gate enable
+     - 1
+     - -5.3
+   * - ``rd4_addr`` to its channel's request register
+     - 1
+     - -1.4
+
+Against run R15 the read channels' inputs fell from -30.7 ps on 18 ends to
+two single ends under 7 ps, partition 0's scan outputs and the header
+ports pass, and no port buffer was lost. The descriptor ready is the one
+class left: the valid/ready rule of the descriptor output needs the pin to
+steer the output register in the cycle of the transfer, and that register's
+181 bits stand along 240 um of pins. Three attempts (no port on a gate's
+enable in R17, the register on the free clock in R18, the pin in the middle
+of the stretch in R19) took it from -89.5 ps in R16 to -19.4 ps. What is
+left to try is a descriptor output of two registers with a registered
+select, so that the pin loads only a pointer and the outputs pass one 2:1
+mux after their registers.
+
+Flat timing of R19 with V
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Result
+   * - func, SS
+     - setup -43.9 ps, TNS -6,149 ps, 349 ends: ``desc_ready`` into the
+       descriptor output register (177 ends), the read channels' pin
+       registers (-28.4 ps, 29 ends), the header slices' data registers
+       from lanes 6 and 7 (-19.2 ps, 133 ends), the page returns' pin
+       registers (-17.8 ps, 7 ends); hold +45.8 ps; core_clk insertion
+       499.5 ps and skew 80.0 ps over 89,169 registers (the top's 419.5 to
+       457.1 ps, the partitions' 437.4 to 499.5 ps); every lane: insertion
+       112.7 to 119.7 ps at the capture flops, capture skew 4.6 ps
+   * - func, FF
+     - setup +120.8 ps, hold +2.3 ps; core_clk insertion 356.7 ps, skew
+       76.1 ps
+   * - shift, SS
+     - setup and hold met (hold +45.8 ps)
+   * - shift, FF
+     - setup met; hold -5.0 ps on 48 ends, the header outputs of lanes 7
+       and 6 from their slices' registers
+
+The shift-mode hold miss is new: R15 had +11.8 ps there. The top's routed
+repair now aims hold at 12 ps instead of 20, on the reckoning that R15's
+flat figure left room for it, and the header outputs now leave from the
+slices' registers beside the pins, so that reckoning no longer held.
+Sign-off of the top alone passes hold in both modes.
+
+Not run on these layouts: the scan shift simulations and the planted broken
+chain, and the project's own core clock and lane reports at the top.

@@ -390,3 +390,13 @@ reaches the stage that measures them.
      - 0 (router's check)
      - 177,950 (with the partitions)
      - burndown
+   * - R19
+     - ipw_top
+     - routed, routed repair, GDS, whole sign-off
+     - -9.8 (router), -19.4 (sign-off)
+     - -0.27
+     - +12.3 (FF)
+     - 367 gcell edges
+     - 0 (router's check)
+     - 177,486 (with the partitions)
+     - burndown
