@@ -621,6 +621,16 @@ therefore 340 ps for the top and 220 ps for the partition, 560 ps in all,
 which leaves 35 ps of the 595 ps limit. With these shares a top register is
 due at about 540 ps and an SRAM clock pin at about 490 ps.
 
+The routed repair aims hold at 20 ps past zero in the partition, because
+sign-off's extraction read a shift-mode hold path 18 ps shorter than the
+router's, and at 12 ps at the top. Run R15 aimed 20 ps at the top and
+signed off at +18.7 ps, with flat timing at +11.8 ps in shift mode, and each
+hold buffer beyond the need sits on a path that setup also needs. In run
+R19 the flat shift-mode hold at FF came out at -5.0 ps on lanes 6 and 7's
+header outputs, which now leave from the slices' registers beside the
+pins, so those outputs need either their own aim or the slices' clocks
+balanced to the tree's mean.
+
 Supply grid
 -----------
 

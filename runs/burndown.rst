@@ -218,9 +218,10 @@ The partition's run V passes its whole sign-off::
     figures: ... synth_cells=38441 die_area_um2=13911 ... power_mw=48.802
       setup_slack_ns=0.008191 hold_slack_ns=0.019652 ...
 
-Its first whole run (before the configuration's header budgets followed the
-new constraints) failed ``sdc`` on those budgets alone and was stopped; run
-U's stopped after its timing checks, as above.
+Its first whole run was stopped before its ``sdc`` check, once CI's early
+run had shown that the configuration's header budgets (550 ps) no longer
+followed the new constraints; run U's was stopped after its timing checks,
+as above.
 
 The top's whole sign-off of run R19, lines as they came::
 
@@ -306,5 +307,5 @@ flat figure left room for it, and the header outputs now leave from the
 slices' registers beside the pins, so that reckoning no longer held.
 Sign-off of the top alone passes hold in both modes.
 
-Not run on these layouts: the scan shift simulations and the planted broken
-chain, and the project's own core clock and lane reports at the top.
+Not run on these layouts: the scan shift simulations and the run on a
+planted broken chain.
