@@ -307,5 +307,7 @@ flat figure left room for it, and the header outputs now leave from the
 slices' registers beside the pins, so that reckoning no longer held.
 Sign-off of the top alone passes hold in both modes.
 
-Not run on these layouts: the scan shift simulations and the run on a
-planted broken chain.
+The scan shift runs pass on these layouts: all 80 chains of the top's
+netlist with the partitions', and the partition's 8 alone; with the first
+scan input of the top's netlist tied low, the run fails on that one top
+chain (29 bits wrong) and on no partition chain.
