@@ -646,13 +646,13 @@ Status
 
 Both levels are routed and have had a whole sign-off run each (the records
 in ``runs/``). The top's clock trees are still built by the tree builder
-rather than the trunk drawn above. With both clock pins of each partition on
-the core clock, the builder puts the partitions' registers 40 ps or so after
-the top's mean register clock (run R13: top registers at 465 to 500 ps,
-partitions' at 503 to 543 ps, at SS), where in run R10 they came 100 to
-170 ps before it; the trunk, which would let them meet it, is the next step
-for the clocks. Across both levels the core clock's insertion (543 ps) and
-skew (79 ps) meet their limits.
+rather than the trunk drawn above. In runs R19 and V the partitions'
+registers come 18 to 42 ps after the top's (flat timing at SS: the top's
+at 419.5 to 457.1 ps, the partitions' at 437.4 to 499.5 ps), and registers
+at the top's edges can sit 70 ps or more from the mean that the port
+budgets take (the descriptor output register, run R18). Across both levels
+the core clock's insertion (499.5 ps) and skew (80.0 ps) meet their
+limits.
 
 Scan
 ----
