@@ -236,6 +236,19 @@ The top's whole sign-off of run R19, lines as they came::
               u_desc_collect.out_slot[2][39]$_DFFE_PP_/D; 116 of 54599
               endpoints miss, by 1.321 ns in all
 
+Later lines of the same run::
+
+    PASS  lvs          7 of 7 items passed, 2760 s
+    PASS  ir           2 of 2 items passed, 4186 s
+            note: static, with ideal supplies: VDD over its 70 pin shapes
+              on M7; VSS over its 70 pin shapes on M7
+
+The static drop is 0.80% on VDD and 0.87% on VSS, against the top's 2%
+share. The groups ``routing``, ``drc``, ``rtl``, ``exceptions``,
+``clocks``, ``constrained``, ``levels``, ``goals`` and ``record`` had not
+ended about 7,100 s into the run, when these records were written, so the
+V0.M1.AUX.3 marker of run R15 is not judged on R19 here.
+
 ``electrical`` failed only on its stale pending row, which is now removed:
 every port keeps its buffer. The 116 setup misses, from sign-off's timing
 report:
