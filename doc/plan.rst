@@ -176,8 +176,16 @@ pin. The request register still drives the bank address, so the read
 latency stays 5. Since the credit count learns of a take a cycle late, each
 bank queue has a sixth entry and the ready holds one credit back while it is
 high. ``desc_ready`` is the exception: the descriptor output's valid/ready
-rule needs it in the same cycle, so it steers only the hold or load of the
-descriptor output register, and no port drives a clock-gate enable.
+rule needs it in the same cycle. The descriptor output is therefore a pair
+of words that take turns at the pins, behind a 2:1 mux. ``desc_ready`` only
+advances the read select, clears the shown word's flag and sets
+``desc_valid`` for the next cycle, a few flops beside the pin. A word is
+refilled from the collector's stage the cycle after it was seen empty, which
+registers alone decide, while the other word is shown, so the output still
+moves a descriptor every cycle (unit bench: 3.98 descriptors a cycle with
+every port busy). In runs R17 to R19 the ready steered the load of all 181
+bits of a single output register, spread along 240 um of pins, and missed
+setup at SS by 19 to 90 ps. No port drives a clock-gate enable.
 
 A pair reads both banks in one cycle when neither is written, and each read
 takes a data slot; the slots hand the words to the output register in request

@@ -2285,12 +2285,13 @@ module ipw_tb;
 
   // The interface leaves the order between ports free, but each slot must serve its
   // two ports in turn. A port's descriptor goes first when the other port of its slot
-  // was served last, however long the slot idled since. The output register and both
+  // was served last, however long the slot idled since. Both output words and both
   // words of the collector's stage are filled from one port while the others queue
   // behind them, so every queued pair is picked in one cycle once desc_ready rises.
-  // With a word of the stage left free, the first port of a pair to arrive would take
-  // it alone and the turn would go unchecked. The first round checks slots 1 to 3,
-  // whose blocker is port 4; the second checks slot 0 with port 5 as the blocker.
+  // With a word left free, the first port of a pair to arrive would take it alone
+  // and the turn would go unchecked, so a round needs one blocker for each word the
+  // collector holds. The first round checks slots 1 to 3, whose blocker is port 4;
+  // the second checks slot 0 with port 5 as the blocker.
   task automatic run_arbitration();
     int expected [4][$];
     enable_ports(8'hFF);
@@ -2300,20 +2301,20 @@ module ipw_tb;
     wait_quiet(2000.0);
 
     desc_ready_mode = 1;
-    for (int phase = 1; phase <= 4; phase++)
+    for (int phase = 1; phase <= 5; phase++)
       send_phase_held(phase);
     desc_ready_mode = 0;
     wait_quiet(2000.0);
 
     desc_ready_mode = 1;
-    for (int phase = 5; phase <= 8; phase++)
+    for (int phase = 6; phase <= 10; phase++)
       send_phase_held(phase);
     desc_ready_mode = 0;
     wait_quiet(2000.0);
     record_slots = 1'b0;
 
-    expected[0] = '{4, 4, 4, 4, 0, 4};
-    expected[1] = '{5, 1, 5, 5, 5, 5};
+    expected[0] = '{4, 4, 4, 4, 4, 0, 4};
+    expected[1] = '{5, 1, 5, 5, 5, 5, 5};
     expected[2] = '{6, 2, 6};
     expected[3] = '{7, 3, 7};
     for (int slot = 0; slot < 4; slot++) begin

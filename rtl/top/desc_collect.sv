@@ -2,9 +2,10 @@
 // Each port's descriptors land in a two-entry queue straight from the port's
 // output flops, against a ready that the collector sends through a register
 // beside the port and takes back as credits. Slot s of the output serves
-// ports s and s + 4 in turn. Words pass through a two-word stage to the
-// output register, and the stage learns from a flop copy of desc_ready, a
-// cycle late, whether the output register took its first word.
+// ports s and s + 4 in turn. Words pass through a two-word stage to a pair
+// of output words that take turns at the pins. desc_ready moves only the
+// read side of the pair, and a word is refilled the cycle after it was seen
+// empty, so the ready reaches a few flops rather than the whole output.
 module desc_collect
   import ipw_pkg::*;
 (
@@ -52,8 +53,7 @@ module desc_collect
   logic                     pick_any;
   logic [SLOT_W-1:0]        pick_slot [4];
   logic                     room;
-  logic                     ready_q;
-  logic                     valid_d;
+  logic                     accept_d;
   logic                     moved;
   logic                     first_valid;
   logic                     second_valid;
@@ -63,8 +63,15 @@ module desc_collect
   logic [1:0]               stage_clk;
   logic                     next_valid;
   logic [SLOT_W-1:0]        next_slot [4];
-  logic                     out_load;
-  logic [SLOT_W-1:0]        out_slot [4];
+  logic [1:0]               word_full;
+  logic [SLOT_W-1:0]        word_slot [2][4];
+  logic                     read_sel;
+  logic                     write_sel;
+  logic                     accept;
+  logic                     fill;
+  logic                     take;
+  logic [1:0]               full_next;
+  logic                     read_next;
 
   // port queues
   for (genvar p = 0; p < NUM_PORTS; p++) begin : gen_port
@@ -142,24 +149,20 @@ module desc_collect
     end
   end
 
-  // copies of the pins
-  always_ff @(posedge clk) begin
-    ready_q <= desc_ready;
-  end
-
+  // The stage learns a cycle late whether the pair took its offer.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      valid_d <= 1'b0;
+      accept_d <= 1'b0;
     end else begin
-      valid_d <= desc_valid;
+      accept_d <= accept;
     end
   end
 
   // stage
-  // Stage word 0 always holds the word that was offered to the output
-  // register at the last edge. Once we see that the register took it, it
-  // leaves the stage and word 1 moves up in the same cycle.
-  assign moved        = (~valid_d | ready_q) & stage_valid[0];
+  // Stage word 0 always holds the word that was offered to the output pair
+  // at the last edge. Once we see that the pair took it, it leaves the stage
+  // and word 1 moves up in the same cycle.
+  assign moved        = accept_d & stage_valid[0];
   assign first_valid  = moved ? stage_valid[1] : stage_valid[0];
   assign second_valid = ~moved & stage_valid[1];
   assign room         = ~second_valid;
@@ -201,35 +204,50 @@ module desc_collect
     end
   end
 
-  // output register
-  // desc_ready steers the output register's hold and load mux, and its flop
-  // copy does the rest. The register must keep its word through an edge with
-  // ready low and take the next word at an edge with ready high, so only the
-  // pin itself can steer it in time.
-  assign out_load = ~desc_valid | desc_ready;
+  // output pair
+  // The word at write_sel takes the offer whenever it is empty, which is
+  // known from registers alone. desc_ready only advances read_sel and clears
+  // the shown word's flag, so it reaches a handful of flops beside the pin
+  // instead of steering every bit of the output. A word taken at one edge
+  // is refilled at the next, and the other word is shown meanwhile, so the
+  // pair still moves a descriptor every cycle.
+  assign accept    = ~word_full[write_sel];
+  assign fill      = accept & next_valid;
+  assign take      = desc_valid & desc_ready;
+  assign read_next = read_sel ^ take;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      desc_valid <= 1'b0;
-    end else if (out_load) begin
-      desc_valid <= next_valid;
-    end
-  end
+  for (genvar w = 0; w < 2; w++) begin : gen_word
+    assign full_next[w] = (word_full[w] & ~(take & (read_sel == 1'(w)))) | (fill & (write_sel == 1'(w)));
 
-  // The output register runs on the free clock. Behind a gate its clock came
-  // about 70 ps ahead of the tree's mean, which the pin's late ready could
-  // not afford (run R17).
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 4; k++) begin
-      if (out_load) begin
-        out_slot[k] <= next_slot[k];
+    always_ff @(posedge clk) begin
+      for (int k = 0; k < 4; k++) begin
+        if (fill && write_sel == 1'(w)) begin
+          word_slot[w][k] <= next_slot[k];
+        end
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word_full  <= '0;
+      read_sel   <= 1'b0;
+      write_sel  <= 1'b0;
+      desc_valid <= 1'b0;
+    end else begin
+      word_full  <= full_next;
+      read_sel   <= read_next;
+      write_sel  <= write_sel ^ fill;
+      desc_valid <= full_next[read_next];
+    end
+  end
+
   for (genvar k = 0; k < 4; k++) begin : gen_out
-    assign desc_data[64*k +: 64] = {{(64 - PORT_DESC_W - 4){1'b0}}, out_slot[k][SLOT_W-1:2],
-                                    out_slot[k][1], 2'(k), out_slot[k][0]};
+    logic [SLOT_W-1:0] shown;
+
+    assign shown = read_sel ? word_slot[1][k] : word_slot[0][k];
+    assign desc_data[64*k +: 64] = {{(64 - PORT_DESC_W - 4){1'b0}}, shown[SLOT_W-1:2],
+                                    shown[1], 2'(k), shown[0]};
   end
 
 endmodule
