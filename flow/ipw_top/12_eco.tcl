@@ -5,6 +5,84 @@ set_propagated_clock [all_clocks]
 add_shift_mode -placement
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 unset_dont_use [get_lib_cells */HB*]
+source $::env(FLOW_DIR)/ipw_top/outline.tcl
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# Hold buffers that setup needs back
+# Hold repair before the route, on estimated wires, left more delay on some
+# pin-to-register paths than routed hold needs: in run R20 the path from
+# free_page1[1] carried three HB4xp67 (356 ps at SS) with 64 ps of hold
+# slack to spare at FF, and missed setup by 23 ps. On each failing setup
+# path, a buffer of the hold repair goes when the hold slack through it,
+# in both modes at FF, exceeds its own delay there by the routed repair's
+# hold aim. One buffer a path a round, then the timing is updated.
+proc hold_buffer_delay {name} {
+  set delay 0.0
+  foreach edge [get_timing_edges -from [get_pins $name/A] -to [get_pins $name/Y]] {
+    foreach property {delay_min_rise delay_min_fall} {
+      set delay [expr {max($delay, [get_property $edge $property])}]
+    }
+  }
+  return $delay
+}
+set hold_removed 0
+for {set round 0} {$round < $::env(HOLD_RECOVER_ROUNDS)} {incr round} {
+  set chosen {}
+  foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
+    set best ""
+    set best_delay 0.0
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set cell [get_cells -of_objects $pin]
+      set name [get_full_name $cell]
+      if {![string match hold* $name] || [get_property $pin direction] ne "output"} continue
+      if {[lsearch -exact $chosen $name] >= 0} continue
+      set delay [hold_buffer_delay $name]
+      set spare [expr {[get_property $pin slack_min] - $delay}]
+      if {$spare >= $::env(HOLD_RECOVER_KEEP) && $delay > $best_delay} {
+        set best $name
+        set best_delay $delay
+      }
+    }
+    if {$best ne ""} {
+      lappend chosen $best
+    }
+  }
+  if {[llength $chosen] == 0} break
+  remove_buffers {*}$chosen
+  incr hold_removed [llength $chosen]
+  puts "eco: round $round, [llength $chosen] hold buffers removed from failing setup paths"
+}
+puts "eco: $hold_removed hold buffers removed in all"
+
+# Cells beside the notch kept as routed
+# The incremental route ran a wire 20 nm past the notch's west edge, beside
+# lane 2's header pins (run R20), and every round that rerouted there was
+# undone. Cells within the strip keep their wires.
+lassign [outline] die_width die_height corner_x corner_y
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set strip [expr {$::env(NOTCH_KEEP_STRIP) * $dbu}]
+set notch_x [expr {round($corner_x * $dbu)}]
+set notch_y [expr {round($corner_y * $dbu)}]
+set kept 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set near_west [expr {[$box xMax] >= $notch_x - $strip && [$box xMin] <= $notch_x && [$box yMax] >= $notch_y - $strip}]
+  set near_south [expr {[$box yMax] >= $notch_y - $strip && [$box yMin] <= $notch_y && [$box xMax] >= $notch_x - $strip}]
+  if {$near_west || $near_south} {
+    set_dont_touch [get_cells [$inst getName]]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        set_dont_touch [get_nets [$net getName]]
+      }
+    }
+    incr kept
+  }
+}
+puts "eco: $kept cells within [expr {$strip / $dbu}] um of the notch kept as routed"
 
 source $::env(ROUTED_REPAIR)
 

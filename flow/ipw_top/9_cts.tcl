@@ -77,50 +77,8 @@ proc rise_arrival {pin corner} {
   return ""
 }
 
-# Taps of the core tree: each buffer's output and its arrival at SS
 set register_mean [mean_clock_arrival core_clk slow]
 set root_net [[[$block findInst $::env(CORE_CLOCK_MUX)] findITerm Y] getNet]
-set candidates {}
-set pending [list $root_net]
-while {[llength $pending]} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {![regexp {^(BUF|CKINV|INV)} [[$inst getMaster] getName]]} continue
-    set output [[$inst getFirstOutput] getNet]
-    set arrival [rise_arrival [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] slow]
-    if {$arrival ne ""} {
-      lappend candidates [list $arrival $inst $output]
-    }
-    lappend pending $output
-  }
-}
-if {[llength $candidates] == 0} {
-  error "cts: no tap found on the core tree"
-}
-
-# The tap for a sink at (x, y) that, with a driver of driver_delay, comes
-# nearest the target arrival; among those within the tolerance, the nearest.
-proc pick_tap {target driver_delay x0 y0 tolerance} {
-  set ranked {}
-  foreach candidate $::candidates {
-    lassign $candidate arrival inst net
-    lassign [$inst getLocation] x y
-    lappend ranked [list [expr {abs($arrival + $driver_delay - $target)}] \
-                      [expr {abs($x - $x0) + abs($y - $y0)}] $arrival $net]
-  }
-  set ranked [lsort -real -index 0 $ranked]
-  set best_miss [lindex $ranked 0 0]
-  set near {}
-  foreach item $ranked {
-    if {[lindex $item 0] <= max($best_miss, $tolerance)} {
-      lappend near $item
-    }
-  }
-  return [lindex [lsort -integer -index 1 $near] 0]
-}
 
 # Partitions balanced to the top's registers
 # The builder takes each partition's core_clk pin as a sink with the view's
@@ -191,6 +149,210 @@ detailed_placement
 estimate_parasitics -placement
 puts [format "cts: top registers at %.1f ps, partition insertion %.1f ps, %d pad buffers" \
         $register_mean $port_insertion $pad_count]
+
+# Top registers balanced to the partitions' registers
+# The builder brings the top's own registers in about 30 ps ahead of the
+# partitions' (run R19: partition pins at 272 to 313 ps with 187 ps inside,
+# the top's registers at 445 ps at this stage). The port budgets count from
+# the mean register clock, which at this level is the top's alone and in
+# flat timing takes in the partitions', so every pin register of the top
+# met its budget here and missed it flat by the difference: the descriptor
+# output register by 44 ps, the read channels', page returns' and header
+# slices' pin registers by 18 to 28 ps. Each branch of the core tree that
+# holds only top registers therefore gets clock buffers until its registers'
+# mean lies within the tolerance of the partitions' mean register clock.
+# Padding only the pin registers was tried first (run R20): their hold from
+# the pins, with the budget's minimum of 0 ps at FF, then took buffers that
+# cost setup more than the later clock gave.
+proc top_register {inst} {
+  set master [$inst getMaster]
+  expr {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]}
+}
+proc clock_input {inst} {
+  foreach name {A CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+# A buffer or clock gate is pure when every load below it is a top register.
+proc pure_driver {inst} {
+  global pure_memo
+  set name [$inst getName]
+  if {[info exists pure_memo($name)]} {
+    return $pure_memo($name)
+  }
+  set pure 0
+  if {[regexp {^(BUF|ICG)} [[$inst getMaster] getName]]} {
+    set pure 1
+    foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {[pure_driver $load]} continue
+      if {[top_register $load] && [[$iterm getMTerm] getSigType] eq "CLOCK"} continue
+      set pure 0
+      break
+    }
+  }
+  set pure_memo($name) $pure
+  return $pure
+}
+proc pure_load {iterm} {
+  set load [$iterm getInst]
+  if {[pure_driver $load] && $iterm eq [clock_input $load]} {
+    return 1
+  }
+  expr {[top_register $load] && [[$iterm getMTerm] getSigType] eq "CLOCK"}
+}
+
+# registers on the core tree, by the highest net above them that serves
+# only top registers
+set groups [dict create]
+set pending [list $root_net]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|CKINV|INV|ICG)} [[$inst getMaster] getName]]} {
+      lappend pending [[$inst getFirstOutput] getNet]
+    } elseif {[top_register $inst] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      set top $net
+      while {1} {
+        set driver [$top getFirstOutput]
+        if {$driver eq "NULL" || ![pure_driver [$driver getInst]]} break
+        set input [clock_input [$driver getInst]]
+        if {$input eq "NULL"} break
+        set top [$input getNet]
+      }
+      dict lappend groups [$top getName] "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[dict size $groups] == 0} {
+  error "cts: no top register found on the core tree"
+}
+proc group_arrival {pins} {
+  set sum 0.0
+  set count 0
+  foreach pin [lrange $pins 0 7] {
+    set arrival [rise_arrival [get_pins $pin] slow]
+    if {$arrival ne ""} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    return ""
+  }
+  return [expr {$sum / $count}]
+}
+
+# the partitions' mean register clock
+set sum 0.0
+foreach name $port_insts {
+  set sum [expr {$sum + [rise_arrival [get_pins "$name/core_clk"] slow] + $port_insertion}]
+}
+set register_target [expr {$sum / [llength $port_insts] + $::env(REGISTER_PAD_LAG)}]
+
+set state [dict create]
+set short {}
+set register_count 0
+dict for {net_name pins} $groups {
+  incr register_count [llength $pins]
+  set loads {}
+  foreach iterm [[$block findNet $net_name] getITerms] {
+    if {[$iterm isInputSignal] && [pure_load $iterm]} {
+      lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  dict set state $net_name [list $loads 0]
+  lappend short $net_name
+}
+
+# One round puts a buffer ahead of every group still short, then times again.
+set index 0
+set register_pads 0
+while {[llength $short]} {
+  set still {}
+  foreach net_name $short {
+    lassign [dict get $state $net_name] loads pads
+    set arrival [group_arrival [dict get $groups $net_name]]
+    if {$arrival eq "" || $register_target - $arrival <= $::env(REGISTER_PAD_TOLERANCE)} continue
+    if {$pads >= $::env(REGISTER_PAD_MAX)} {
+      error "cts: registers on $net_name still at $arrival ps against $register_target ps after $pads buffers"
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $loads {
+      lassign [[$block findITerm $load] getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set location [list [expr {$sum_x / [llength $loads] / $dbu}] [expr {$sum_y / [llength $loads] / $dbu}]]
+    set buffer [insert_buffer -buffer_cell $::env(REGISTER_PAD_BUFFER) -load_pins $loads -location $location \
+                  -buffer_name "register_clock_pad_$index"]
+    dict set state $net_name [list [list "[get_full_name $buffer]/A"] [expr {$pads + 1}]]
+    incr index
+    incr register_pads
+    lappend still $net_name
+  }
+  set short $still
+  estimate_parasitics -placement
+}
+detailed_placement
+estimate_parasitics -placement
+puts [format "cts: %d top registers in %d groups aimed at the partitions' %.1f ps (top's mean was %.1f ps), %d buffers, top's mean now %.1f ps" \
+        $register_count [dict size $groups] $register_target $register_mean $register_pads \
+        [mean_clock_arrival core_clk slow]]
+
+# Taps of the core tree: each buffer's output and its arrival at SS
+set register_mean [mean_clock_arrival core_clk slow]
+set root_net [[[$block findInst $::env(CORE_CLOCK_MUX)] findITerm Y] getNet]
+set candidates {}
+set pending [list $root_net]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|CKINV|INV)} [[$inst getMaster] getName]]} continue
+    set output [[$inst getFirstOutput] getNet]
+    set arrival [rise_arrival [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] slow]
+    if {$arrival ne ""} {
+      lappend candidates [list $arrival $inst $output]
+    }
+    lappend pending $output
+  }
+}
+if {[llength $candidates] == 0} {
+  error "cts: no tap found on the core tree"
+}
+
+# The tap for a sink at (x, y) that, with a driver of driver_delay, comes
+# nearest the target arrival; among those within the tolerance, the nearest.
+proc pick_tap {target driver_delay x0 y0 tolerance} {
+  set ranked {}
+  foreach candidate $::candidates {
+    lassign $candidate arrival inst net
+    lassign [$inst getLocation] x y
+    lappend ranked [list [expr {abs($arrival + $driver_delay - $target)}] \
+                      [expr {abs($x - $x0) + abs($y - $y0)}] $arrival $net]
+  }
+  set ranked [lsort -real -index 0 $ranked]
+  set best_miss [lindex $ranked 0 0]
+  set near {}
+  foreach item $ranked {
+    if {[lindex $item 0] <= max($best_miss, $tolerance)} {
+      lappend near $item
+    }
+  }
+  return [lindex [lsort -integer -index 1 $near] 0]
+}
 
 # Early clock for the SRAMs
 # Their 50 ps hold time would otherwise want buffers on every input, so each

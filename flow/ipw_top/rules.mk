@@ -88,15 +88,30 @@ TOP_PORT_CLOCK_PAD_MAX = 16
 TOP_SETUP_MARGIN = 5
 TOP_HOLD_MARGIN = 10
 
-# Routing: M1 for pin access only, M7 the only layer over the partitions.
-# Fill takes both flavours, since the clock tree is SLVT; it is given to the
-# route stage alone.
+# The top's registers are brought to the partitions' mean register clock
+# plus the lag (ps), to within the tolerance, by these buffers.
+TOP_REGISTER_PAD_BUFFER = BUFx4_ASAP7_75t_SL
+TOP_REGISTER_PAD_TOLERANCE = 8
+TOP_REGISTER_PAD_MAX = 6
+TOP_REGISTER_PAD_LAG = 0
+TOP_CTS_ENV = REGISTER_PAD_BUFFER=$(TOP_REGISTER_PAD_BUFFER) REGISTER_PAD_TOLERANCE=$(TOP_REGISTER_PAD_TOLERANCE) \
+  REGISTER_PAD_MAX=$(TOP_REGISTER_PAD_MAX) REGISTER_PAD_LAG=$(TOP_REGISTER_PAD_LAG)
+
+# Routing: M2 to M7, M7 the only layer over the partitions. The cells' M1
+# pins are reached by vias from M2 alone: with M1 as the router's bottom
+# layer, it ran an M1 jumper across an OR2x2's B pin, over the cell's own V0,
+# which breaks V0.M1.AUX.3 (the V0 must end flush with the M1 on two opposite
+# sides; run R19, and an OAI21x1 in run R15). Fill takes both flavours,
+# since the clock tree is SLVT. Fill and the layers are given to the route
+# stage alone.
 TOP_ROUTE_ADJUST_M2 = 0.3
 TOP_ROUTE_ADJUST = 0.15
 TOP_ROUTE_ADJUST_M6 = 0.2
-TOP_ROUTE_BOTTOM_LAYER = M1
+TOP_ROUTE_BOTTOM_LAYER = M2
 TOP_ROUTE_TOP_LAYER = M7
 TOP_FILL_CELLS = $(PORT_FILL_CELLS)
+TOP_ROUTE_ENV = FILL_CELLS="$(TOP_FILL_CELLS)" \
+  ROUTE_BOTTOM_LAYER=$(TOP_ROUTE_BOTTOM_LAYER) ROUTE_TOP_LAYER=$(TOP_ROUTE_TOP_LAYER)
 
 TOP_PNR_ENV += CLOCK_ESTIMATE_LAYER=$(TOP_CLOCK_ESTIMATE_LAYER) \
   CORE_CLOCK_MUX=$(TOP_CORE_CLOCK_MUX) APB_CLOCK_MUX=$(TOP_APB_CLOCK_MUX) \
@@ -108,8 +123,7 @@ TOP_PNR_ENV += CLOCK_ESTIMATE_LAYER=$(TOP_CLOCK_ESTIMATE_LAYER) \
   PORT_CLOCK_PAD_BUFFER=$(TOP_PORT_CLOCK_PAD_BUFFER) PORT_CLOCK_PAD_TOLERANCE=$(TOP_PORT_CLOCK_PAD_TOLERANCE) \
   PORT_CLOCK_PAD_MAX=$(TOP_PORT_CLOCK_PAD_MAX) \
   SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
-  ROUTE_ADJUST_M2=$(TOP_ROUTE_ADJUST_M2) ROUTE_ADJUST=$(TOP_ROUTE_ADJUST) ROUTE_ADJUST_M6=$(TOP_ROUTE_ADJUST_M6) \
-  ROUTE_BOTTOM_LAYER=$(TOP_ROUTE_BOTTOM_LAYER) ROUTE_TOP_LAYER=$(TOP_ROUTE_TOP_LAYER)
+  ROUTE_ADJUST_M2=$(TOP_ROUTE_ADJUST_M2) ROUTE_ADJUST=$(TOP_ROUTE_ADJUST) ROUTE_ADJUST_M6=$(TOP_ROUTE_ADJUST_M6)
 
 # Scan: sixteen chains of the top's own registers, on scan ports 64 to 79
 TOP_SCAN_CHAINS = 16
@@ -182,26 +196,34 @@ $(TOP_DIR)/8_detail_place.inputs: $(TOP_DIR)/7_repair.odb FORCE
 	$(call input_stamp,$< $(TOP_SCRIPTS) flow/ipw_top/8_detail_place.tcl,$(TOP_SETTINGS))
 
 $(TOP_DIR)/9_cts.inputs: $(TOP_DIR)/8_detail_place.odb FORCE
-	$(call input_stamp,$< $(TOP_SCRIPTS) flow/ipw_top/9_cts.tcl,$(TOP_SETTINGS))
+	$(call input_stamp,$< $(TOP_SCRIPTS) flow/ipw_top/9_cts.tcl,$(TOP_SETTINGS) $(TOP_CTS_ENV))
 
 $(TOP_DIR)/10_global_route.inputs: $(TOP_DIR)/9_cts.odb FORCE
 	$(call input_stamp,$< $(TOP_SCRIPTS) flow/ipw_top/10_global_route.tcl,$(TOP_SETTINGS))
 
 $(TOP_DIR)/11_route.inputs: $(TOP_DIR)/10_global_route.odb FORCE
-	$(call input_stamp,$< $(TOP_SCRIPTS) flow/ipw_top/11_route.tcl,$(TOP_SETTINGS) FILL_CELLS="$(TOP_FILL_CELLS)")
+	$(call input_stamp,$< $(TOP_SCRIPTS) flow/ipw_top/11_route.tcl,$(TOP_SETTINGS) $(TOP_ROUTE_ENV))
 
 # The route writes its DEF and netlist itself, with the database.
 $(TOP_DIR)/11_route.odb: $(TOP_DIR)/11_route.inputs
 	@mkdir -p $(TOP_LOGS) $(TOP_REPORTS)
-	$(call layout_stage,$(TOP_PNR_ENV) FILL_CELLS="$(TOP_FILL_CELLS)",flow/ipw_top/11_route.tcl,$(TOP_LOGS)/11_route.log)
+	$(call layout_stage,$(TOP_PNR_ENV) $(TOP_ROUTE_ENV),flow/ipw_top/11_route.tcl,$(TOP_LOGS)/11_route.log)
 
-# Routed repair of the last setup and hold misses
+# Routed repair of the last setup and hold misses: hold buffers that setup
+# needs back are taken out where hold at FF keeps the aim (ps) without them,
+# and the cells within the strip (um) beside the notch keep their wires
+TOP_HOLD_RECOVER_ROUNDS = 3
+TOP_HOLD_RECOVER_KEEP = 12
+TOP_NOTCH_KEEP_STRIP = 5
+TOP_ECO_ENV = HOLD_RECOVER_ROUNDS=$(TOP_HOLD_RECOVER_ROUNDS) HOLD_RECOVER_KEEP=$(TOP_HOLD_RECOVER_KEEP) \
+  NOTCH_KEEP_STRIP=$(TOP_NOTCH_KEEP_STRIP)
+
 $(TOP_DIR)/12_eco.inputs: $(TOP_DIR)/11_route.odb FORCE
-	$(call input_stamp,$< $(TOP_SCRIPTS) flow/ipw_top/12_eco.tcl $(TOP_ROUTED_REPAIR),$(TOP_SETTINGS))
+	$(call input_stamp,$< $(TOP_SCRIPTS) flow/ipw_top/12_eco.tcl $(TOP_ROUTED_REPAIR),$(TOP_SETTINGS) $(TOP_ECO_ENV))
 
 $(TOP_DIR)/12_eco.odb: $(TOP_DIR)/12_eco.inputs
 	@mkdir -p $(TOP_LOGS) $(TOP_REPORTS)
-	$(call layout_stage,$(TOP_PNR_ENV) ROUTED_REPAIR=$(TOP_ROUTED_REPAIR),flow/ipw_top/12_eco.tcl,$(TOP_LOGS)/12_eco.log)
+	$(call layout_stage,$(TOP_PNR_ENV) $(TOP_ECO_ENV) ROUTED_REPAIR=$(TOP_ROUTED_REPAIR),flow/ipw_top/12_eco.tcl,$(TOP_LOGS)/12_eco.log)
 
 # The last stage, whose database, DEF and netlist are the top's own
 TOP_FINAL = $(TOP_DIR)/12_eco
@@ -228,7 +250,9 @@ top-gds: $(TOP_GDS)
 
 $(TOP_STAGES:%=$(TOP_DIR)/%.odb): $(TOP_DIR)/%.odb: $(TOP_DIR)/%.inputs
 	@mkdir -p $(TOP_LOGS) $(TOP_REPORTS)
-	$(call layout_stage,$(TOP_PNR_ENV),flow/ipw_top/$*.tcl,$(TOP_LOGS)/$*.log)
+	$(call layout_stage,$(TOP_PNR_ENV) $(TOP_STAGE_ENV),flow/ipw_top/$*.tcl,$(TOP_LOGS)/$*.log)
+
+$(TOP_DIR)/9_cts.odb: TOP_STAGE_ENV = $(TOP_CTS_ENV)
 
 # timing at placement and the congestion of a trial global route
 top-report: $(TOP_DIR)/8_detail_place.odb
