@@ -185,7 +185,7 @@ foreach inst [concat $banks $lists] {
 # muxes have no register at their inputs, and their output registers stay
 # free to settle between mux and pair; a fence of registers alone in the
 # write-mux zone would push the muxes themselves out of it.
-proc fence {name prefix x0 y0 x1 y1 {type EXCLUSIVE}} {
+proc fence {name prefixes x0 y0 x1 y1 {type EXCLUSIVE}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set region [odb::dbRegion_create $block $name]
@@ -195,13 +195,16 @@ proc fence {name prefix x0 y0 x1 y1 {type EXCLUSIVE}} {
   set count 0
   foreach inst [$block getInsts] {
     set name_plain [string map {\\ {}} [$inst getName]]
-    if {[string first $prefix $name_plain] == 0} {
-      $group addInst $inst
-      incr count
+    foreach prefix $prefixes {
+      if {[string first $prefix $name_plain] == 0} {
+        $group addInst $inst
+        incr count
+        break
+      }
     }
   }
   if {$count == 0} {
-    error "fence $name: no instance starts with $prefix"
+    error "fence $name: no instance starts with $prefixes"
   }
   puts "fence $name: $count registers in ($x0 $y0) ($x1 $y1)"
 }
@@ -236,6 +239,15 @@ foreach lane {7 6 5 4 3 2 1 0} {
     [expr {$notch_x - 16.0}] $from [expr {$notch_x - 1.0}] [expr {$from + $lane_span}] INCLUSIVE
   incr slot
 }
+
+# The descriptor output words along their pins on the south edge, under the
+# list SRAMs' row. Each word's bit passes a 2:1 mux to its pin, and free to
+# settle between the collector and the pins the words stood 200 um and more
+# from them, behind four repeaters (run R22 at the tree stage: -93.7 ps from
+# a read select copy to desc_data[212]). The fence is inclusive, so that
+# the muxes settle among the words.
+fence descriptor_output {u_desc_collect.word_slot u_desc_collect.read_copy} \
+  [expr {$notch_x + 118.0}] 0.6 [expr {$notch_x + 362.0}] 10.0 INCLUSIVE
 
 # taps; no rows within 2 um of a macro
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \

@@ -26,6 +26,7 @@ module desc_collect
 );
 
   localparam int DEPTH  = 2;
+  localparam int COPIES = 8;
   localparam int SLOT_W = PORT_DESC_W + 2;
   localparam int CLOSE  = DESC_CLOSE - DESC_SEQ_LSB;
 
@@ -66,6 +67,7 @@ module desc_collect
   logic [1:0]               word_full;
   logic [SLOT_W-1:0]        word_slot [2][4];
   logic                     read_sel;
+  logic [COPIES-1:0]        read_copy;
   logic                     write_sel;
   logic                     accept;
   logic                     fill;
@@ -228,15 +230,19 @@ module desc_collect
     end
   end
 
+  // Each half slot has its own copy of the read select, so that no flop
+  // drives the whole 240 um of descriptor pins.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       word_full  <= '0;
       read_sel   <= 1'b0;
+      read_copy  <= '0;
       write_sel  <= 1'b0;
       desc_valid <= 1'b0;
     end else begin
       word_full  <= full_next;
       read_sel   <= read_next;
+      read_copy  <= {COPIES{read_next}};
       write_sel  <= write_sel ^ fill;
       desc_valid <= full_next[read_next];
     end
@@ -245,7 +251,12 @@ module desc_collect
   for (genvar k = 0; k < 4; k++) begin : gen_out
     logic [SLOT_W-1:0] shown;
 
-    assign shown = read_sel ? word_slot[1][k] : word_slot[0][k];
+    for (genvar b = 0; b < SLOT_W; b++) begin : gen_bit
+      localparam int COPY = 2 * k + (b >= SLOT_W / 2 ? 1 : 0);
+
+      assign shown[b] = read_copy[COPY] ? word_slot[1][k][b] : word_slot[0][k][b];
+    end
+
     assign desc_data[64*k +: 64] = {{(64 - PORT_DESC_W - 4){1'b0}}, shown[SLOT_W-1:2],
                                     shown[1], 2'(k), shown[0]};
   end
