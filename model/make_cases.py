@@ -208,6 +208,17 @@ def runt_only(rng, lane, mac, uids):
     mac.idle(2)
 
 
+# Back-to-back 64 B packets from lane 0. Pages come in pairs and every stored
+# packet takes 64 B, so the space at each start is a whole number of packets
+# and a packet is stored whole or dropped, never cut.
+def back_to_back(count):
+    def build(rng, lane, mac, uids):
+        for _ in range(count):
+            mac.send(Packet(next(uids), 64))
+        mac.idle(2)
+    return build
+
+
 def directed_then_shared(rng, lane, mac, uids):
     framing_lane(lane, mac, uids)
     shared_runt(rng, lane, mac, uids)
@@ -240,7 +251,10 @@ RUNS = {
         (ALL, runt_only, False, None, 128),
         (ALL, directed_then_shared, False, "close", 128),
     ],
-    "returns": [(ALL, mixed(1500), False, None, 128)],
+    "returns": [
+        (ALL, mixed(1500), False, None, 128),
+        (ALL, back_to_back(150), True, None, 128),
+    ],
     "page_size": [
         (ALL, mixed(1200), False, None, 128),
         (ALL, mixed(1200), False, "close", 512),

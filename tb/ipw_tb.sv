@@ -2150,6 +2150,25 @@ module ipw_tb;
         break;
       end
     end
+
+    // Every port is disabled with the lanes idle and enabled again by the next
+    // APB write, while back-to-back starts arrive. The ports release their
+    // pages together, so those still releasing when the enable comes back run
+    // again in the cycle after their restart, with no page. A start there must
+    // be dropped. Packets of this phase are stored whole or dropped, so a runt
+    // or a cut packet fails the counter check.
+    wait_quiet(3000.0);
+    maybe_kind = KIND_WHOLE_OR_DROP;
+    apb_chain = 1'b1;
+    port_enable_view = '0;
+    apb_write(REG_PORT_EN, 32'h0);
+    load_phase(1);
+    apb_write(REG_PORT_EN, 32'hFF);
+    apb_chain = 1'b0;
+    port_enable_view = '1;
+    wait_lanes_idle();
+    maybe_kind = KIND_MAYBE;
+
     end_of_run();
     if (expected_refused != 5)
       fail($sformatf("%0d refused returns made, 5 planned", expected_refused));
