@@ -1,7 +1,8 @@
 #!/bin/sh
 # Equivalence of the core register block with a changed copy, from reset on.
-# Usage: tests/equiv/count_reset.sh [reset_kept|pulse_set]
+# Usage: tests/equiv/count_reset.sh [reset_kept|trunc_kept|pulse_set]
 #   reset_kept  the counter pulses keep their inputs through a reset (must pass)
+#   trunc_kept  only the TRUNC pulses keep their inputs through a reset (must pass)
 #   pulse_set   the TRUNC pulses are set by a reset (must fail)
 set -eu
 
@@ -24,6 +25,8 @@ lines = block.group(1)
 if change == "reset_kept":
     for index, name in enumerate(names):
         lines = lines.replace(f"count_pulse[{index}] <= '0;", f"count_pulse[{index}] <= {name};")
+elif change == "trunc_kept":
+    lines = lines.replace("count_pulse[3] <= '0;", "count_pulse[3] <= count_trunc;")
 elif change == "pulse_set":
     lines = lines.replace("count_pulse[3] <= '0;", "count_pulse[3] <= '1;")
 else:

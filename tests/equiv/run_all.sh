@@ -21,7 +21,7 @@ expect() {
   case "$want:$status" in
     pass:0) ;;
     fail:1)
-      if ! grep -q "Base case for induction length [0-9]* failed\|Unproven" "$log" 2>/dev/null; then
+      if ! grep -q "Base case for induction length [0-9]* failed\|model found for base case\|Unproven" "$log" 2>/dev/null; then
         echo "run_all: $script $* stopped without finding a difference"
         failed=1
       fi ;;
@@ -41,6 +41,18 @@ expect fail build/equiv/count_reset_pulse_set/proof.log count_reset.sh pulse_set
 expect pass - same_module.sh rtl/port/frame_parse.sv frame_parse \
   'assign cut_by_start = beat && in_packet && start && !stop;' \
   'assign cut_by_start = beat && in_packet && start;'
+expect pass - same_module.sh rtl/port/hdr_split.sv hdr_split \
+  '      if (pair_push) begin
+        entry_data[slot0]  <= pair_word;' \
+  '      entry_data[slot0]  <= pair_word;
+      if (pair_push) begin
+        entry_data[slot0]  <= pair_word;'
+expect pass - count_reset.sh trunc_kept
+expect pass - pack_shift.sh copy_index
+expect pass - pack_shift.sh carry_mask
+expect fail build/equiv/pack_shift_start_lost/proof.log pack_shift.sh start_lost
+expect pass - write_address.sh idle
+expect fail build/equiv/write_address_leak/proof.log write_address.sh leak
 
 if [ $failed -ne 0 ]; then
   echo "run_all: FAIL"
