@@ -85,6 +85,7 @@ module count_reset_miter (
     if (rst_q || !rst_qq)
       assert (gold.count_pulse == gate.count_pulse);
     assert (gold.counter == gate.counter);
+    assert (gold.low_full == gate.low_full);
     assert (gold.counter_snap == gate.counter_snap);
     assert (gold.refused_count == gate.refused_count);
     assert (gold.refused_snap == gate.refused_snap);
