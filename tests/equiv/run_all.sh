@@ -41,13 +41,9 @@ expect fail build/equiv/count_reset_pulse_set/proof.log count_reset.sh pulse_set
 expect pass - same_module.sh rtl/port/frame_parse.sv frame_parse \
   'assign cut_by_start = beat && in_packet && start && !stop;' \
   'assign cut_by_start = beat && in_packet && start;'
-expect pass - same_module.sh rtl/port/hdr_split.sv hdr_split \
-  '      if (pair_push) begin
-        entry_data[slot0]  <= pair_word;' \
-  '      entry_data[slot0]  <= pair_word;
-      if (pair_push) begin
-        entry_data[slot0]  <= pair_word;'
 expect pass - count_reset.sh trunc_kept
+expect pass - hdr_queue.sh pair_enable
+expect fail build/equiv/hdr_queue_pair_data/proof.log hdr_queue.sh pair_data
 expect pass - pack_shift.sh copy_index
 expect pass - pack_shift.sh carry_mask
 expect fail build/equiv/pack_shift_start_lost/proof.log pack_shift.sh start_lost
