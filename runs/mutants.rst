@@ -1,10 +1,10 @@
 Surviving mutants
 =================
 
-The top's mutant check of run R15 left four survivors, and the partition's
-draw left seven. We took each one's change from ``mutants.csv`` and
-worked out what it does at the pins. Where the pins show a difference we
-added a bench run that checks for it. Where they cannot, we wrote an
+The top's mutant check of run R15 left four survivors, the partition's
+draw left seven, and the top's latest draw left five more. We took each
+one's change from ``mutants.csv`` and worked out what it does at the pins.
+Where the pins show a difference we added a bench run that checks for it. Where they cannot, we wrote an
 equivalence proof in ``tests/equiv/``. Every new run was checked on the RTL
 and then on a copy with the mutation applied by hand, built and run the same
 way as the bench. The RTL itself was not changed.
@@ -49,11 +49,61 @@ Top
      - a TRUNC pulse set by the reset fails in the base case
        (``pulse_set``)
    * - ``ipw_port.sv:335``, the core clock gate held open
-     - the FIFO read register and the packer's data stages load every
-       cycle; see the note on the open gate below
+     - only header bytes above ``hdr_bytes`` after a lane reset, which the
+       interface leaves undefined (see the note on the open gate below)
+     - ``tests/equiv/hdr_undefined.sh`` for the header split's part only
+     - not settled
+     - not settled
+
+Top, latest draw
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - What it changes
+     - Test or proof
+     - RTL
+     - Mutant
+   * - ``pack_shift.sv:90``, bit 2 of the copy index inverted in
+       ``s1_shift[i / 4]``
+     - nothing: the eight copies of the gap shift load the same value in
+       the same cycle, so any copy serves every byte
+     - ``tests/equiv/pack_shift.sh copy_index``
+     - proof passes
+     - ``start_lost`` fails in the base case
+   * - ``pack_shift.sv:263``, ``s4_carry`` stuck at 0 as the condition of
+       the new-byte mask
+     - nothing: the carry is bit 5 of the same offset plus byte count that
+       bounds the mask, so with the carry set the bound holds for every
+       byte and both branches give the same mask
+     - ``tests/equiv/pack_shift.sh carry_mask``
+     - proof passes
+     - as above
+   * - ``page_build.sv:269``, bit 0 of ``wr_addr``'s reset value inverted
+     - the port's ``wr_addr`` reads 1 instead of 0 from a reset or restart
+       until its first write, with ``wr_valid`` low throughout. At the top
+       the address reaches only the pair's row register, which the banks
+       take only with a bank enable
+     - ``tests/equiv/write_address.sh idle``
+     - proof passes
+     - ``leak`` fails in the base case
+   * - ``link_store.sv:189``, ``queue_count[2]`` inverted in the second
+       ``queue_count[read_bank]`` of ``read_yield``
+     - with 128 B pages a link read yields a second cycle to a bank that
+       still holds two writes, and only one to a full queue. Only the
+       timing of ``lnk_data`` moves, within the 8 cycles that the interface
+       allows
      - none
      - not settled
      - not settled
+   * - ``core_regs.sv:92``, ``regs_rst_n`` stuck at 1 for ``count_pulse[3]``
+     - the TRUNC pulse takes the port's pulse in the first reset cycle,
+       as the earlier counter-pulse survivor does for all four
+     - ``tests/equiv/count_reset.sh trunc_kept``
+     - proof passes
+     - ``pulse_set`` as before
 
 Partition
 ---------
@@ -75,28 +125,29 @@ Partition
      - a change to ``a_beat`` fails
    * - ``ipw_port.sv:335``, ``hold_valid`` stuck at 1 in the gate enable
      - the same open clock gate as the top's survivor
-     - none
+     - as for the top's
      - not settled
      - not settled
    * - ``port_ctrl.sv:141``, ``count_drop`` not reset
-     - a drop pulse at the partition's pin after the first reset edge. The
-       FIFO read register is cleared from the second reset edge on, so
-       with a reset of two cycles or more the pulse is 0 again before the
-       top's counters, reset from the same stage, leave reset
-     - a proof was tried (FIFO read side, framing and both copies of the
-       control block, with invariants) but its induction did not close by
-       length 8, so it was not kept
-     - not settled
-     - not settled
+     - a drop pulse at the partition's pin in the first reset cycle only,
+       which the top's counters, reset by a copy of the same pipeline
+       stage, never add (see below)
+     - ``tests/equiv/drop_reset.sh kept``: the register block beside the
+       ports' pulse flops, one copy with the DROP flop out of the reset
+     - proof passes
+     - ``late`` fails in the base case
    * - ``frame_parse.sv:240``, ``space_ok`` reset to 1
      - the room flag reads set in the cycle after a reset or a restart.
        After a reset the port is still idle then, so nothing is admitted.
        After a restart the port runs again in that cycle if it was enabled
-       again during its release, and a start beat in exactly that cycle
-       would be admitted with no page space
-     - none; the cycle cannot be aimed at from the pins in a directed run
-     - not settled
-     - not settled
+       again during its release, and a start beat there is admitted with
+       no page space
+     - ``+test=returns``, second phase: every port is disabled and enabled
+       by the next APB write while back-to-back 64 B packets arrive, and
+       each packet must be stored whole or dropped
+     - pass
+     - fail (6 errors, "RUNT[3] is 1, expected 0 to 0", and the same on
+       ports 4 and 7)
    * - ``pack_shift.sv:301``, the partial write condition stuck at 1
      - every merge that fills no word is also written to staging. A runt
        rolled back at the start of the stream reaches the packer as a beat
@@ -120,19 +171,74 @@ Partition
        differs from byte 64 on")
    * - ``hdr_split.sv:177``, the value after ``if (pair_push)`` stuck at 1
        in the header queue's data write
-     - not worked out. The change sits in the write enables of the header
-       queue, and which of the two writes wins in the mutant depends on the
-       write order that the mutant netlist was given, which was not read
-     - none
-     - not settled
-     - not settled
+     - nothing: the pair word's write is also enabled when only the
+       current word is pushed, and the current word's write, later in the
+       block, wins the same entry. Had the pair word won, every word pushed
+       alone from the current beat would carry the pair word's bytes
+     - ``tests/equiv/hdr_queue.sh pair_enable``
+     - proof passes
+     - ``pair_data`` fails in the base case, and fails every run tried
 
-The open clock gate was looked at but not proven. With the gate open, the
-FIFO read register also loads while ``beat_valid`` is low, and a lane reset
-that ends a packet with no beat pushes a header word whose upper lanes come
-from that register. Those bytes lie above ``hdr_bytes``, where the interface
-leaves them undefined, so the change only shows in undefined bytes. A proof
-would have to compare ``hdr_data`` under its byte count rather than whole.
+The open clock gate was worked through register by register but is not
+proven. Behind the gate sit the FIFO read register and the packer's data
+stages. Each packer stage loads in the cycle that its valid moves in, when
+the gate is open anyway, so the open gate only adds loads of values that no
+valid bit ever picks up. The FIFO read register also loads while
+``beat_valid`` is low, and its data reaches three places:
+
+* framing reads its sideband only with a beat,
+* the hold stage takes it when a lane reset ends a packet with no beat,
+  but with a byte count of 0, so the packer takes none of its bytes,
+* the header split builds the pair word of that same end from
+  ``previous`` up to byte ``31 - 8 * lane`` and from the read register
+  above it. The word's ``hdr_bytes`` is ``31 - 8 * lane``, so the
+  register's bytes all lie above it.
+
+So the mutant changes only header bytes that the interface leaves
+undefined, and no test of the interface may look at them. Sign-off still
+counts ``hdr_data`` whole, so the survivor stays until a proof compares
+``hdr_data`` under ``hdr_bytes``. The header split's part of that proof is
+``tests/equiv/hdr_undefined.sh idle``. It holds two copies of the header
+split whose beat data may differ while ``beat_valid`` is low, with
+framing's rule that no byte is kept and no start admitted without a beat,
+and proves that every queue entry, slot and output word agrees up to its
+own byte count and all other state whole. The packer's part, in which a
+beat of no bytes carries free data through the hold stage, was not
+written, so the mutant stays open.
+
+The dropped ``count_drop`` reset is out of reach of the pins for a plain
+reason. ``port_rst_n`` and ``regs_rst_n`` are loaded from the same trunk
+register in the same cycle, and the port takes its reset with no stage of
+its own. At the first reset edge the mutant's pulse flop takes the
+port's last ``event_drop``. The same edge clears ``beat_valid``, and a drop
+needs a beat, so from the second reset edge on the flop holds 0. The core
+register block clears its pulse flops and counters at every reset edge, so
+with a reset of two cycles or more (the interface asks for four) the pulse
+is never added. A test would need a one-cycle reset, which the reset
+pipeline cannot deliver from any pin. An earlier proof that took in the
+FIFO read side, framing and both copies of the control block did not close
+by induction length 8. ``drop_reset.sh`` keeps to the register block,
+with the ports' pulse flops around it as ``count_reset.sh`` has them, the
+DROP flop left out of the reset in one copy, and two assumptions: no reset
+of a single cycle, and no drop in a cycle after a reset edge. The second
+is read from the RTL (``rx_fifo.sv`` clears ``beat_valid`` at a reset edge,
+and ``frame_parse.sv`` drops only a start in a beat). ``late`` removes it,
+so that a drop may come in the second reset cycle and reach the counters
+after a reset of two cycles, and fails.
+
+The link store mutant is visible, but only in timing that the interface
+leaves free. With 128 B pages, a link read whose bank still holds two
+queued writes after its first yield is issued by the original and held a
+cycle longer by the mutant, and a read to a full queue yields once instead
+of twice. The queue counts follow
+the page manager's grants, which no pin sets, so a directed run cannot aim
+at that state, and a check of exact link latency would hold the link store
+to today's schedule rather than to the interface. Built by hand and run
+through all twelve runs, the mutant passes every one. It ends the workload
+run 30 ns later (11,077 cycles against 11,045) with read latencies under
+traffic of up to 22 cycles against 20, and the longest link read stays at
+7 cycles in both. ``dry_list`` ends 53 cycles later and ``page_reuse`` 11,
+and the other runs print the same lines. It stays open.
 
 Running the checks
 ------------------
@@ -166,13 +272,31 @@ without finding a difference, or if Yosys is missing::
   tests/equiv/same_module.sh rtl/port/frame_parse.sv frame_parse \
     'assign cut_by_start = beat && in_packet && start && !stop;' \
     'assign cut_by_start = beat && in_packet && start;'
+  tests/equiv/count_reset.sh trunc_kept
+  tests/equiv/hdr_queue.sh pair_enable
+  tests/equiv/hdr_queue.sh pair_data
+  tests/equiv/pack_shift.sh copy_index
+  tests/equiv/pack_shift.sh carry_mask
+  tests/equiv/pack_shift.sh start_lost
+  tests/equiv/write_address.sh idle
+  tests/equiv/write_address.sh leak
+  tests/equiv/hdr_undefined.sh idle
+  tests/equiv/hdr_undefined.sh leak
+  tests/equiv/drop_reset.sh kept
+  tests/equiv/drop_reset.sh late
 
 ``run_all.sh`` was seen to fail with Yosys left off the path, and with the
 ``same_module.sh`` check given a change that is visible (``a_end`` differs).
-Its full run was not completed. ``count_reset.sh reset_kept`` was still at
-induction length 8 of 8 after about 50 minutes on the current RTL, against
-about 100 s when it was written, so it was stopped. That proof should be run
-again on a quiet machine before it is counted as passing.
+Run through with every entry above but the last four, it printed
+``run_all: PASS`` after 23 minutes. The last four were added after that run
+and were run alone, with the outcomes in the table further down.
+``count_reset.sh reset_kept`` was still at induction length 8 of 8 after
+about 50 minutes on the register block as it then stood, against about 100 s when it was
+written. The cause lay in the miter. The counters had since been split into
+halves with a ``low_full`` flag, which the miter did not compare, so the
+induction could start from copies whose flags differ, and it could never
+close. With ``gold.low_full == gate.low_full`` asserted beside the counters,
+``reset_kept`` passes at induction length 1 in 1.8 minutes.
 
 After the merge, the design check counts 12 runs for the top and 9 for the
 partition, and all 12 of the top's runs passed through sign-off. The merged
@@ -225,6 +349,182 @@ the free list's fill order, fresh pages before the SRAM stack, which no
 interface rule fixes. Both checks follow those rules rather than any
 register, so they should still hold after the collector and free list are
 reworked, as long as the rules stay.
+
+The room flag after a restart
+-----------------------------
+
+The ``space_ok`` mutant needs a start beat in the first cycle in which a
+restarted port runs again, and that cycle exists only when the port was
+enabled again before its release ended. The returns run now has a second
+phase for it. Once the first phase's traffic is out, the bench disables
+every port and enables them again with the next APB access, 20 ns later,
+and loads 150 back-to-back 64 B packets on every lane between the two
+writes. With the lanes idle, every port closes at once and starts to hand
+back its unused pages. The page manager takes one release every other
+cycle, so with all eight ports releasing together most of them are still
+at it when the enable arrives, and they run again straight after their
+restart, with no page.
+
+Every packet of the phase is 64 B from lane 0, and pages come in pairs of
+256 B, so a port has room for a whole number of packets at every start.
+Each packet is then either stored whole or dropped, never cut or turned
+into a runt, and the bench classes the phase that way. ``RUNT`` and
+``DROP`` must then match the bench's own tally exactly. A display added to
+a scratch copy of ``frame_parse`` showed all eight ports running in the
+cycle after their restart, four of them (ports 2, 3, 4 and 7) with a start
+beat there.
+
+Each version was built on a copy of the tree outside the work tree with the
+bench's own build command, and run as
+``obj/bench +verilator+seed+1 +test=returns +period_ns=0.9412``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - RTL
+     - ``space_ok`` reset to 1
+   * - returns run, first phase only (before)
+     - pass
+     - pass
+   * - returns run with the re-enable phase (now)
+     - pass
+     - fail, 6 errors
+
+The mutant's log reads ``ERROR at 4096.700 ns: RUNT[3] is 1, expected 0 to
+0`` and ``DROP[3] is 19, expected 20 to 20``, and the same pair for ports 4
+and 7. The RTL's results are those of sign-off's bench check before and
+after the change, listed below.
+
+The latest draw
+---------------
+
+For the header queue we first tried the other reading of the mutant, with
+the pair word selected as data for the current word's write
+(``entry_data[slot0] <= pair_word`` in the ``else`` branch). That version
+fails every run tried at once (``+test=backpressure``, ``workload`` and
+``framing``, each with "port N header copy seq 0 belongs to no packet sent
+on its lane"), so the survivor cannot be it. The enable reading is the one
+that the proof covers.
+
+The module check ``same_module.sh`` was tried on the header split first.
+It passed the enable reading in 19 minutes, but given the data reading it
+stopped after as long with ``No SAT model available for cell entry_last ($mem_v2)``
+instead of a difference, so it cannot look into the header queue's
+memories and its pass is not counted. ``hdr_queue.sh`` compares the header
+split with its changed copy whole, with the memories mapped to flops, and
+asserts that the queue pointers stay within the ten entries. Without that,
+the induction starts from pointers past the last entry, whose reads are
+undefined in each copy.
+
+The proofs and their outcomes, each run alone from the repository's root:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Expected
+     - Seen
+     - Time
+   * - ``tests/equiv/pack_shift.sh copy_index``
+     - pass
+     - ``pack_shift copy_index: PASS``, induction at length 1
+     - 2.5 min
+   * - ``tests/equiv/pack_shift.sh carry_mask``
+     - pass
+     - ``pack_shift carry_mask: PASS``
+     - 2.5 min
+   * - ``tests/equiv/pack_shift.sh start_lost``
+     - fail
+     - ``model found for base case: FAIL!``
+     - 31 s
+   * - ``tests/equiv/write_address.sh idle``
+     - pass
+     - ``write_address idle: PASS``
+     - 4.5 min
+   * - ``tests/equiv/write_address.sh leak``
+     - fail
+     - ``model found for base case: FAIL!``
+     - 22 s
+   * - ``tests/equiv/hdr_queue.sh pair_enable``
+     - pass
+     - ``hdr_queue pair_enable: PASS``, induction at length 1
+     - 7.2 min
+   * - ``tests/equiv/hdr_queue.sh pair_data``
+     - fail
+     - ``model found for base case: FAIL!``
+     - 1.4 min
+   * - ``tests/equiv/hdr_undefined.sh idle``
+     - pass
+     - ``hdr_undefined idle: PASS``, induction at length 1
+     - 10.9 min
+   * - ``tests/equiv/hdr_undefined.sh leak``
+     - fail
+     - ``model found for base case: FAIL!``
+     - 2 min
+   * - ``tests/equiv/drop_reset.sh kept``
+     - pass
+     - ``drop_reset kept: PASS``, induction at length 1
+     - 2 min
+   * - ``tests/equiv/drop_reset.sh late``
+     - fail
+     - ``model found for base case: FAIL!``
+     - 1.1 min
+   * - ``tests/equiv/count_reset.sh trunc_kept``
+     - pass
+     - ``count_reset trunc_kept: PASS``, induction at length 1
+     - 2 min
+   * - ``tests/equiv/count_reset.sh reset_kept``
+     - pass
+     - ``count_reset reset_kept: PASS``, induction at length 1
+     - 1.8 min
+   * - ``tests/equiv/count_reset.sh pulse_set``
+     - fail
+     - ``model found for base case: FAIL!``
+     - 1 min
+
+Every proof starts from all registers at zero, as sign-off's own mutant
+proofs do. The packer's proof holds two copies of ``pack_shift`` side by
+side and adds the invariants that make the comparison inductive: the copies
+of each shift amount are equal, and each stage's carry is bit 5 of its own
+offset plus byte count. ``gated_clk`` is a free input there, so the proof
+covers every pattern of the clock gate. The write address proof holds two
+copies of the bank slot rotation whose port addresses may differ wherever
+the port's valid is low, and requires equal wr_pair, bank enables and data,
+and equal rows wherever a bank is enabled. The rotation's own check of a
+word's pair is taken out of that proof, since its free inputs do not keep
+the port timing. The check only reads the address with the valid.
+
+On the port side, ``wr_addr`` is written only in the one block at
+``page_build.sv:269`` and is read nowhere in the partition, and the first
+edge that loads it is also the first that raises ``wr_valid``. So the
+mutant's address differs only while ``wr_valid`` is low, which is what the
+proof assumes.
+
+``run_all.sh`` used to count an expected failure only on a log line that
+this Yosys does not print. It now also takes "model found for base case",
+the line that ``sat -tempinduct`` gives when the base case fails.
+
+The bench before and after the new phase, through sign-off:
+
+::
+
+  signoff run signoff/ipw_top.toml --only bench -j 4 --out /var/cache/mut6-so1
+  PASS  bench        25 of 25 items passed, 104 s
+
+  signoff run signoff/ipw_top.toml --only design,bench -j 2 --out /var/cache/mut6-so2
+  PASS  design       14 of 14 items passed, 11 s
+  PASS  bench        25 of 25 items passed, 123 s
+  figures: bench_lane_gbps=199.98 bench_dropped_packets=0 bench_read_latency_cycles=5 bench_header_latency_cycles=10
+
+  signoff run signoff/ipw_port.toml --only design,bench -j 2 --out /var/cache/mut6-so3
+  PASS  design       14 of 14 items passed, 8 s
+  PASS  bench        13 of 13 items passed, 113 s
+
+The design check counts 12 runs for the top and 9 for the partition, and
+``rtl_simulation_s`` is 29.7 s for the top's twelve (34.4 s before the new
+phase, on a busier machine), within the 40 s that sign-off allows. The
+returns run took 1.8 s of CPU there.
 
 The proofs use a latch model of the clock gate cell,
 ``tests/equiv/icg_model.sv``. The mutant draw was not run again.

@@ -49,6 +49,10 @@ expect pass - pack_shift.sh carry_mask
 expect fail build/equiv/pack_shift_start_lost/proof.log pack_shift.sh start_lost
 expect pass - write_address.sh idle
 expect fail build/equiv/write_address_leak/proof.log write_address.sh leak
+expect pass - hdr_undefined.sh idle
+expect fail build/equiv/hdr_undefined_leak/proof.log hdr_undefined.sh leak
+expect pass - drop_reset.sh kept
+expect fail build/equiv/drop_reset_late/proof.log drop_reset.sh late
 
 if [ $failed -ne 0 ]; then
   echo "run_all: FAIL"
