@@ -24,8 +24,8 @@ Top
        descriptor waiting (slot 3)
      - after an idle cycle, slot 3 favours port 7 even when port 7 was
        served last
-     - ``+test=arbitration``: desc_ready is held low behind three
-       descriptors of one port, which fill the output register and both
+     - ``+test=arbitration``: desc_ready is held low behind four
+       descriptors of one port, which fill both output words and both
        stage words, while both ports of every slot queue, then each slot
        must serve the port not served last
      - pass (slot 3 gives ports 7 3 7)
@@ -334,13 +334,22 @@ with the bench's own build command:
    * - two blockers (before)
      - pass, slot 3 gives 7 3 7
      - pass, slot 3 gives 7 3 7
-   * - three blockers (now)
+   * - three blockers (single output register)
      - pass, slot 3 gives 7 3 7
      - fail, slot 3 gives 7 7 3
 
 The mutant's log reads ``ERROR at 1824.075 ns: slot 3 served ports 7 7 3,
 not in turn``. The run before the change was repeated on the mutant only,
 since the RTL's result there is the one recorded by sign-off.
+
+The descriptor output later became a pair of words that take turns at the
+pins, so the collector holds four words, and with three blockers a word was
+left free: the RTL then failed the run itself (slot 0 gave 4 4 4 4 4 0,
+the queued port 4 picked alone). Each round now sends four blockers. On a
+scratch copy with the turn's condition forced to 1 (line 145 of the
+current file), ``signoff run signoff/ipw_top.toml --only bench`` fails
+the run with ``slot 0 served ports 4 4 4 4 4 4 0, not in turn``, and the
+RTL passes all 12 runs.
 
 The arbitration run checks more than the interface asks for, since the
 order between ports is free there. It holds the collector to its own rule

@@ -400,3 +400,23 @@ reaches the stage that measures them.
      - 0 (router's check)
      - 177,486 (with the partitions)
      - burndown
+   * - R20
+     - ipw_top
+     - routed, routed repair
+     - -21.6 (router)
+     - -0.25
+     - +11.8 (FF)
+     - not kept
+     - 0 (router's check)
+     - not read
+     - burndown (pin registers' clocks padded 50 ps; dropped)
+   * - R21
+     - ipw_top
+     - routed, routed repair
+     - -24.2 (router)
+     - -1.87
+     - +11.9 (FF)
+     - 617 gcell edges
+     - 0 (router's check)
+     - 177,802 (with the partitions)
+     - burndown (top registers balanced to the partitions)
