@@ -635,9 +635,22 @@ router's, and at 12 ps at the top. Run R15 aimed 20 ps at the top and
 signed off at +18.7 ps, with flat timing at +11.8 ps in shift mode, and each
 hold buffer beyond the need sits on a path that setup also needs. In run
 R19 the flat shift-mode hold at FF came out at -5.0 ps on lanes 6 and 7's
-header outputs, which now leave from the slices' registers beside the
-pins, so those outputs need either their own aim or the slices' clocks
-balanced to the tree's mean.
+header outputs, which leave from the slices' registers beside the pins.
+From run R21 on, the tree's branches that hold only top registers are
+padded to the partitions' mean register clock, which takes those registers
+later by the 30 to 60 ps that the builder leaves between the levels.
+
+Hold repair before the route works on estimated wires, and on the pins'
+inputs, whose budget allows a minimum of 0 ps, it left more delay than
+routed hold needs (R20: 64 ps of hold slack to spare at FF behind three
+HB4xp67 that cost 356 ps at SS). The routed repair therefore first takes
+out any hold buffer on a failing setup path whose removal keeps 12 ps of
+hold at FF in both modes.
+
+Padding only the pins' registers later, rather than the whole top, does
+not pay on inputs: each picosecond of clock taken later at SS is about
+0.6 ps at FF, which the hold repair buys back with delay cells that are
+about twice as slow at SS as at FF (run R20).
 
 Supply grid
 -----------
@@ -655,12 +668,11 @@ Status
 Both levels are routed and have had a whole sign-off run each (the records
 in ``runs/``). The top's clock trees are still built by the tree builder
 rather than the trunk drawn above. In runs R19 and V the partitions'
-registers come 18 to 42 ps after the top's (flat timing at SS: the top's
-at 419.5 to 457.1 ps, the partitions' at 437.4 to 499.5 ps), and registers
-at the top's edges can sit 70 ps or more from the mean that the port
-budgets take (the descriptor output register, run R18). Across both levels
-the core clock's insertion (499.5 ps) and skew (80.0 ps) meet their
-limits.
+registers came 18 to 42 ps after the top's (flat timing at SS: the top's
+at 419.5 to 457.1 ps, the partitions' at 437.4 to 499.5 ps); from run R21
+on, the top's branches are padded to the partitions' mean register clock
+(run R23 at the tree stage: the top's mean from 503 to 564 ps against the
+partitions' 550 ps).
 
 Scan
 ----

@@ -324,3 +324,99 @@ The scan shift runs pass on these layouts: all 80 chains of the top's
 netlist with the partitions', and the partition's 8 alone; with the first
 scan input of the top's netlist tied low, the run fails on that one top
 chain (29 bits wrong) and on no partition chain.
+
+After run R19
+-------------
+
+Two causes stood behind what R19 left. The descriptor ready steered the
+load of all 181 bits of one output register, spread along 240 um of pins,
+so the pin's path crossed a buffer tree of that size. And the top's
+registers came about 30 ps ahead of the partitions' registers, while the
+port budgets count from the mean register clock: at this level that mean
+is the top's own, and flat it takes in the partitions', so every pin
+register that met its budget here missed it flat by the difference. The
+V0.M1.AUX.3 marker of R15 also got its cause: with M1 as the router's
+bottom layer, the router ran an M1 jumper between two vias straight across
+a cell's M1 pin, over the cell's own V0 (an OR2x2's B pin at
+(374.445, 50.625) um in R19), and the rule wants the V0 flush with the M1
+on two opposite sides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Miss
+     - Cause
+     - Change
+   * - ``desc_ready`` into the descriptor output register, -19.4 ps at
+       the top, -43.9 ps flat
+     - the pin steered the load of 181 bits along 240 um
+     - RTL: the output is a pair of words that take turns behind a 2:1
+       mux; the pin moves only the read select, the shown word's flag and
+       ``desc_valid``, and a word is refilled from registers alone the
+       cycle after it was seen empty (unit bench 3.98 descriptors a cycle,
+       top bench 25 of 25); eight copies of the select, one for each half
+       slot, and an inclusive fence for the words along their pins
+   * - pin registers of the read channels, page returns and header slices,
+       -17.8 to -28.4 ps flat only
+     - the top's registers about 30 ps ahead of the partitions'
+     - flow: every branch of the core tree that holds only top registers
+       is padded to the partitions' mean register clock
+   * - V0.M1.AUX.3 in a cell
+     - an M1 jumper across the cell's pin
+     - flow: M2 is the router's bottom layer; the cells' M1 pins are
+       reached by vias from M2 alone, and the route has no M1 wire
+   * - setup on pin-to-register paths behind hold buffers
+     - hold repair before the route, on estimated wires, left more delay
+       than routed hold needs (R20: three HB4xp67, 356 ps at SS, on the
+       path from ``free_page1[1]``, with 64 ps of hold slack at FF)
+     - flow: the routed repair first removes a hold buffer on a failing
+       setup path wherever hold at FF keeps 12 ps without it, in both
+       modes
+   * - every routed repair round undone (R20)
+     - the incremental route ran a wire 20 nm past the notch's west edge,
+       beside lane 2's header pins
+     - flow: cells within 5 um of the notch keep their wires in the
+       routed repair
+
+Padding only the pin registers' clocks was tried first (run R20, 50 ps
+later than the mean). The inputs' hold at FF, with the budget's minimum of
+0 ps, then took hold buffers whose delay at SS is about twice their delay
+at FF, so setup lost more than the later clock gave: the header slices'
+inputs from ``hdr7_ready`` fell from +3.4 ps to -21.6 ps, and the page
+returns' from +4.3 ps to -23.3 ps. It was dropped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - R21 (old RTL, balanced tree, M2)
+     - R23 (descriptor pair, fence)
+   * - synthesis
+     - 75,425 cells
+     - 75,599 cells, 23,848 registers
+   * - detailed placement, after repair
+     - -50.3 ps, 9 ends
+     - +3.4 ps, 0 ends
+   * - clock tree
+     - -61.8 ps, TNS -6.21 ns; top's mean register clock 445 to 488 ps
+       (partitions' 482 ps)
+     - -0.0 ps, TNS 0; top's mean 503 to 564 ps (partitions' 550 ps)
+   * - global route, after repair
+     - -82.7 ps, TNS -1.61 ns; 617 congested gcell edges, all with free
+       tracks
+     - -72.5 ps, TNS -2.15 ns; 510 congested gcell edges, all with free
+       tracks
+   * - routed (router)
+     - -47.9 ps, TNS -2.24 ns; check 0 markers, 0 antenna violations
+     - -13.3 ps, TNS -0.19 ns; check 0 markers, 0 antenna violations,
+       no M1 wire
+   * - routed repair (router)
+     - -24.2 ps, TNS -1.87 ns on 105 ends, all ``desc_ready`` into the
+       output register; hold +11.9 ps
+     - -0.0 ps, TNS 0; hold +12.6 ps at FF; 36 hold buffers given back;
+       check 0 markers
+
+Run R22 had the descriptor pair with a single read select and no fence. It
+was stopped at the tree stage, where the select's path to the descriptor
+pins missed by 93.7 ps: the words had settled 200 um and more from their
+pins, behind four repeaters.

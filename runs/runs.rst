@@ -420,3 +420,23 @@ reaches the stage that measures them.
      - 0 (router's check)
      - 177,802 (with the partitions)
      - burndown (top registers balanced to the partitions)
+   * - R22
+     - ipw_top
+     - clock trees, stopped
+     - -93.7
+     - not read
+     - not run
+     - not run
+     - not run
+     - 75,746 cells (synthesis)
+     - burndown (descriptor pair with one read select)
+   * - R23
+     - ipw_top
+     - routed, routed repair, GDS, whole sign-off
+     - -0.0 (router)
+     - 0
+     - +12.6 (FF)
+     - 510 gcell edges
+     - 0 (router's check)
+     - 177,391 (with the partitions)
+     - burndown
