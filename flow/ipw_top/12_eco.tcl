@@ -12,10 +12,15 @@ extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns
 # Hold repair before the route, on estimated wires, left more delay on some
 # pin-to-register paths than routed hold needs: in run R20 the path from
 # free_page1[1] carried three HB4xp67 (356 ps at SS) with 64 ps of hold
-# slack to spare at FF, and missed setup by 23 ps. On each failing setup
-# path, a buffer of the hold repair goes when the hold slack through it,
-# in both modes at FF, exceeds its own delay there by the routed repair's
-# hold aim. One buffer a path a round, then the timing is updated.
+# slack to spare at FF, and missed setup by 23 ps. On each path whose setup
+# slack is under the margin, a buffer of the hold repair goes when the hold
+# slack through it, in both modes at FF, exceeds its own delay there by the
+# routed repair's hold aim; where it does not, the buffer is swapped for the
+# smallest delay cell if hold still keeps the aim. The margin allows for
+# sign-off reading these paths about 12 ps worse than the router (run R23:
+# 18 pin-to-register ends at -12.3 ps and better, with hold buffers of
+# 318 ps, met by the router). One buffer a path a round, then the timing is
+# updated.
 proc hold_buffer_delay {name} {
   set delay 0.0
   foreach edge [get_timing_edges -from [get_pins $name/A] -to [get_pins $name/Y]] {
@@ -25,35 +30,58 @@ proc hold_buffer_delay {name} {
   }
   return $delay
 }
+set small_master $::env(HOLD_RECOVER_SMALL)
 set hold_removed 0
+set hold_swapped 0
+set touched {}
 for {set round 0} {$round < $::env(HOLD_RECOVER_ROUNDS)} {incr round} {
   set chosen {}
-  foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
-    set best ""
-    set best_delay 0.0
+  set swapped 0
+  foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 2000 -endpoint_path_count 1 \
+                  -slack_max $::env(HOLD_RECOVER_SETUP)] {
+    set removable ""
+    set removable_delay 0.0
+    set swappable {}
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       set cell [get_cells -of_objects $pin]
       set name [get_full_name $cell]
       if {![string match hold* $name] || [get_property $pin direction] ne "output"} continue
-      if {[lsearch -exact $chosen $name] >= 0} continue
+      if {[lsearch -exact $chosen $name] >= 0 || [lsearch -exact $touched $name] >= 0} continue
       set delay [hold_buffer_delay $name]
       set spare [expr {[get_property $pin slack_min] - $delay}]
-      if {$spare >= $::env(HOLD_RECOVER_KEEP) && $delay > $best_delay} {
-        set best $name
-        set best_delay $delay
+      if {$spare >= $::env(HOLD_RECOVER_KEEP) && $delay > $removable_delay} {
+        set removable $name
+        set removable_delay $delay
+      }
+      if {[get_property [get_lib_cells -of_objects $cell] name] ne $small_master} {
+        lappend swappable $name
       }
     }
-    if {$best ne ""} {
-      lappend chosen $best
+    if {$removable ne ""} {
+      lappend chosen $removable
+      continue
+    }
+    foreach name $swappable {
+      set old_master [get_property [get_lib_cells -of_objects [get_cells $name]] name]
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$small_master] 0]
+      lappend touched $name
+      if {[get_property [get_pins $name/Y] slack_min] >= $::env(HOLD_RECOVER_KEEP)} {
+        incr swapped
+        break
+      }
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$old_master] 0]
     }
   }
-  if {[llength $chosen] == 0} break
-  remove_buffers {*}$chosen
+  if {[llength $chosen] == 0 && $swapped == 0} break
+  if {[llength $chosen]} {
+    remove_buffers {*}$chosen
+  }
   incr hold_removed [llength $chosen]
-  puts "eco: round $round, [llength $chosen] hold buffers removed from failing setup paths"
+  incr hold_swapped $swapped
+  puts "eco: round $round, [llength $chosen] hold buffers removed and $swapped made smaller on setup paths under the margin"
 }
-puts "eco: $hold_removed hold buffers removed in all"
+puts "eco: $hold_removed hold buffers removed and $hold_swapped made smaller in all"
 
 # Cells beside the notch kept as routed
 # The incremental route ran a wire 20 nm past the notch's west edge, beside

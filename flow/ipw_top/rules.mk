@@ -209,13 +209,17 @@ $(TOP_DIR)/11_route.odb: $(TOP_DIR)/11_route.inputs
 	@mkdir -p $(TOP_LOGS) $(TOP_REPORTS)
 	$(call layout_stage,$(TOP_PNR_ENV) $(TOP_ROUTE_ENV),flow/ipw_top/11_route.tcl,$(TOP_LOGS)/11_route.log)
 
-# Routed repair of the last setup and hold misses: hold buffers that setup
-# needs back are taken out where hold at FF keeps the aim (ps) without them,
-# and the cells within the strip (um) beside the notch keep their wires
+# Routed repair of the last setup and hold misses: on paths with less setup
+# slack than the margin (ps), hold buffers are taken out, or made the small
+# cell, where hold at FF keeps the aim (ps), and the cells within the strip
+# (um) beside the notch keep their wires
 TOP_HOLD_RECOVER_ROUNDS = 3
 TOP_HOLD_RECOVER_KEEP = 12
+TOP_HOLD_RECOVER_SETUP = 15
+TOP_HOLD_RECOVER_SMALL = HB1xp67_ASAP7_75t_R
 TOP_NOTCH_KEEP_STRIP = 5
 TOP_ECO_ENV = HOLD_RECOVER_ROUNDS=$(TOP_HOLD_RECOVER_ROUNDS) HOLD_RECOVER_KEEP=$(TOP_HOLD_RECOVER_KEEP) \
+  HOLD_RECOVER_SETUP=$(TOP_HOLD_RECOVER_SETUP) HOLD_RECOVER_SMALL=$(TOP_HOLD_RECOVER_SMALL) \
   NOTCH_KEEP_STRIP=$(TOP_NOTCH_KEEP_STRIP)
 
 $(TOP_DIR)/12_eco.inputs: $(TOP_DIR)/11_route.odb FORCE
