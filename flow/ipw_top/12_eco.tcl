@@ -17,10 +17,11 @@ extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns
 # slack through it, in both modes at FF, exceeds its own delay there by the
 # routed repair's hold aim; where it does not, the buffer is swapped for the
 # smallest delay cell if hold still keeps the aim. The margin allows for
-# sign-off reading these paths about 12 ps worse than the router (run R23:
+# sign-off reading these paths up to 16 ps worse than the router (run R23:
 # 18 pin-to-register ends at -12.3 ps and better, with hold buffers of
-# 318 ps, met by the router). One buffer a path a round, then the timing is
-# updated.
+# 318 ps, met by the router; run R24, with a margin of 15 ps, left one at
+# +15.1 ps by the router and -0.4 ps in sign-off). One buffer a path a
+# round, then the timing is updated.
 proc hold_buffer_delay {name} {
   set delay 0.0
   foreach edge [get_timing_edges -from [get_pins $name/A] -to [get_pins $name/Y]] {
