@@ -420,3 +420,88 @@ Run R22 had the descriptor pair with a single read select and no fence. It
 was stopped at the tree stage, where the select's path to the descriptor
 pins missed by 93.7 ps: the words had settled 200 um and more from their
 pins, behind four repeaters.
+
+Sign-off of runs R23 to R25
+---------------------------
+
+The top's whole sign-off of R23, lines as they came::
+
+    PASS  lock, size, structure, design, bench, placement, crossings,
+          coverage, grid, equiv, macros, gatesim, mutants, parasitics,
+          electrical, corners, power
+    FAIL  slack        41 of 42 items passed, 1691 s
+            fail setup/func/SS: -0.012348 ns (at least 0), rd7_addr[6] to
+              gen_pair[7].u_rd_chan.request_addr[6]$_DFF_P_/D; 18 of 54981
+              endpoints miss, by 0.09109 ns in all
+    PASS  lvs          7 of 7 items passed, 2765 s
+    PASS  ir           2 of 2 items passed, 4303 s
+
+The static drop is 1.05% on VDD and 0.91% on VSS (the sign-off's IR logs),
+against the top's 2% share. The run was then killed by the kernel for lack
+of memory, at about 5,700 s, while two ``--only`` runs of later layouts and
+a flat timing session and a routed repair ran beside it; ``routing``, ``drc``, ``rtl``,
+``clocks``, ``exceptions``, ``constrained``, ``sdc``, ``levels``, ``goals``
+and ``record`` did not end. Of the deck's 852 windows, 252 had ended, and
+their raw marker lists (read here, not sign-off's verdict) hold no
+V0.M1.AUX.3; the routed layout has no M1 wire.
+
+All 18 misses were pin-to-register paths of the read channels, the page
+returns and a header slice, each behind about 318 ps of hold buffers that
+the router's extraction had met. Sign-off read them 7 to 16 ps worse than
+the router. The routed repair's hold-buffer step was widened to every path
+within a margin of a miss, with a swap to HB1xp67 where a buffer cannot
+go, and rerun from R23's route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Margin
+     - Hold buffers
+     - Sign-off ``slack``
+   * - R24
+     - 15 ps
+     - 160 removed, 2 made smaller
+     - 41 of 42: ``free_page0[8]`` -0.4 ps, +15.1 ps by the router, behind
+       five hold buffers with 75 ps of hold slack at FF
+   * - R25
+     - 25 ps
+     - 263 removed, 2 made smaller
+     - 42 of 42: setup +11.2 ps at SS (``free_page1[6]``), hold +12.4 ps
+       at FF; ``electrical`` 13 of 13
+
+R25 was run twice, once beside the flow and once through ``make top-eco``
+from R23's route, with identical DEF and netlist. Run R25 is the top's
+layout of record. The scan shift runs pass on it (80 of 80 chains), and
+with its first scan input tied low the run fails on that one top chain
+(chain 67, 31 bits wrong). Sign-off's ``clocks``,
+``exceptions``, ``constrained`` and ``sdc`` were started on R25 in the
+same ``--only`` run and had not ended when these records were written.
+
+Flat timing of R25 with V
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Result
+   * - func, SS
+     - setup met (worst register path +0.6 ps, ``read_copy[6]`` to
+       ``desc_data[209]``), hold +45.8 ps; core_clk insertion 574.2 ps and
+       skew 88.2 ps over 89,360 registers; every lane: insertion at most
+       113.6 ps at the capture flops, capture skew 4.6 ps
+   * - func, FF
+     - setup +120.7 ps, hold +9.5 ps; core_clk insertion 393.7 ps, skew
+       58.2 ps
+   * - shift, SS
+     - setup and hold met (hold +45.8 ps)
+   * - shift, FF
+     - setup met; hold +1.9 ps
+
+Against R19 every flat class has gone: the descriptor ready, the pin
+registers of the read channels and page returns, the header slices'
+inputs, and the shift-mode hold of the header outputs. The core clock's
+insertion rose from 499.5 to 574.2 ps, since the top's registers are now
+taken to the partitions' clock; it stays within the 595 ps limit, with
+21 ps to spare. R23 and R24 gave the same flat figures to 0.6 ps.

@@ -440,3 +440,23 @@ reaches the stage that measures them.
      - 0 (router's check)
      - 177,391 (with the partitions)
      - burndown
+   * - R24
+     - ipw_top
+     - routed repair again (from R23's route), GDS
+     - -0.4 (sign-off, 1 end)
+     - -0.0004
+     - +8.3 (FF, router)
+     - as R23
+     - 0 (router's check)
+     - not read
+     - burndown (hold buffers given back within 15 ps of a miss)
+   * - R25
+     - ipw_top
+     - routed repair again (from R23's route), GDS, sign-off's timing
+     - +11.2 (sign-off)
+     - 0
+     - +12.4 (FF, sign-off)
+     - as R23
+     - 0 (router's check)
+     - 177,391 (with the partitions, R23)
+     - burndown (within 25 ps)
