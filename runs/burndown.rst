@@ -470,6 +470,27 @@ go, and rerun from R23's route:
      - 42 of 42: setup +11.2 ps at SS (``free_page1[6]``), hold +12.4 ps
        at FF; ``electrical`` 13 of 13
 
+Two more ``--only`` runs on R25 were started from a separate checkout.
+The one with ``clocks``, ``exceptions``, ``constrained`` and ``sdc`` had
+ended none of them about 55 minutes in, when these records were written.
+The one with ``rtl``, ``levels`` and ``goals`` ended in 150 s: ``levels``
+and ``goals`` failed only because that checkout held neither the
+partition's sign-off run nor this run's figures, but ``rtl`` stopped with
+an error::
+
+    ERROR rtl          0 of 1 items passed, 150 s
+            error run: read_slang: these cells are in no Liberty file and
+              no [[macro]]: $mem_v2; read_verilog: yosys exited with 1:
+              rtl/port/beat_hold.sv:6: ERROR: syntax error, unexpected
+              TOK_IMPORT
+
+R15's whole run passed ``rtl`` (6 of 6). The top's RTL reads with 1,464
+memory read and write cells before mapping, most in the statistics
+registers, the descriptor collector, the page manager, the free lists and
+the bank pairs; which of them the check cannot map was not found. The
+whole run of R23 had not ended ``rtl`` when it was killed, so it is not
+known yet whether a whole run gives the same error.
+
 R25 was run twice, once beside the flow and once through ``make top-eco``
 from R23's route, with identical DEF and netlist. Run R25 is the top's
 layout of record. The scan shift runs pass on it (80 of 80 chains), and
