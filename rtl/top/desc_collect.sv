@@ -59,7 +59,7 @@ module desc_collect
   logic                     first_valid;
   logic                     second_valid;
   logic [1:0]               stage_valid;
-  logic [SLOT_W-1:0]        stage_slot [2][4];
+  logic [1:0][3:0][SLOT_W-1:0] stage_slot;
   logic [1:0]               stage_load;
   logic [1:0]               stage_clk;
   logic                     next_valid;
