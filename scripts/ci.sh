@@ -53,7 +53,7 @@ flow_lane() {
 }
 
 proof_lane() {
-  step "equivalence proofs" "$logs/proofs.log" sh tests/equiv/run_all.sh
+  step "equivalence proofs" "$logs/proofs.log" bash tests/equiv/run_all.sh
 }
 
 start=$SECONDS
