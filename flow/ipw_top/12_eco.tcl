@@ -20,8 +20,12 @@ extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns
 # sign-off reading these paths up to 16 ps worse than the router (run R23:
 # 18 pin-to-register ends at -12.3 ps and better, with hold buffers of
 # 318 ps, met by the router; run R24, with a margin of 15 ps, left one at
-# +15.1 ps by the router and -0.4 ps in sign-off). One buffer a path a
-# round, then the timing is updated.
+# +15.1 ps by the router and -0.4 ps in sign-off). Flat timing reads the
+# top's outputs later still, since its port reference is a partition's
+# register, with less clock path in common with the launching register: in
+# run R26, desc_data[10] had +27.2 ps here and -14.2 ps flat, behind three
+# hold buffers with 84 ps of hold slack at FF. The margin of 60 ps covers
+# both. One buffer a path a round, then the timing is updated.
 proc hold_buffer_delay {name} {
   set delay 0.0
   foreach edge [get_timing_edges -from [get_pins $name/A] -to [get_pins $name/Y]] {
@@ -35,6 +39,7 @@ set small_master $::env(HOLD_RECOVER_SMALL)
 set hold_removed 0
 set hold_swapped 0
 set touched {}
+set refused {}
 for {set round 0} {$round < $::env(HOLD_RECOVER_ROUNDS)} {incr round} {
   set chosen {}
   set swapped 0
@@ -51,7 +56,8 @@ for {set round 0} {$round < $::env(HOLD_RECOVER_ROUNDS)} {incr round} {
       if {[lsearch -exact $chosen $name] >= 0 || [lsearch -exact $touched $name] >= 0} continue
       set delay [hold_buffer_delay $name]
       set spare [expr {[get_property $pin slack_min] - $delay}]
-      if {$spare >= $::env(HOLD_RECOVER_KEEP) && $delay > $removable_delay} {
+      set can_remove [expr {[lsearch -exact $refused $name] < 0}]
+      if {$can_remove && $spare >= $::env(HOLD_RECOVER_KEEP) && $delay > $removable_delay} {
         set removable $name
         set removable_delay $delay
       }
@@ -78,9 +84,21 @@ for {set round 0} {$round < $::env(HOLD_RECOVER_ROUNDS)} {incr round} {
   if {[llength $chosen]} {
     remove_buffers {*}$chosen
   }
-  incr hold_removed [llength $chosen]
+
+  # remove_buffers leaves some buffers in place without a message (in run
+  # R27, the HB3xp67 ahead of desc_data[32]'s port buffer, with 59 ps of
+  # hold to spare), so those are made smaller in a later round instead.
+  set removed 0
+  foreach name $chosen {
+    if {[[ord::get_db_block] findInst $name] eq "NULL"} {
+      incr removed
+    } else {
+      lappend refused $name
+    }
+  }
+  incr hold_removed $removed
   incr hold_swapped $swapped
-  puts "eco: round $round, [llength $chosen] hold buffers removed and $swapped made smaller on setup paths under the margin"
+  puts "eco: round $round, $removed hold buffers removed, [expr {[llength $chosen] - $removed}] kept by the remover and $swapped made smaller on setup paths under the margin"
 }
 puts "eco: $hold_removed hold buffers removed and $hold_swapped made smaller in all"
 
