@@ -1,6 +1,7 @@
 # Last setup and hold misses of ipw_top, mended on the routed database
 source $::env(FLOW_DIR)/common/stage.tcl
 open_stage $::env(RESULTS)/11_route.odb {slow fast} 1
+read_sdc $::env(LAYOUT_SDC_FILE)
 set_propagated_clock [all_clocks]
 add_shift_mode -placement
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules

@@ -212,18 +212,20 @@ $(TOP_DIR)/11_route.odb: $(TOP_DIR)/11_route.inputs
 # Routed repair of the last setup and hold misses: on paths with less setup
 # slack than the margin (ps), hold buffers are taken out, or made the small
 # cell, where hold at FF keeps the aim (ps), and the cells within the strip
-# (um) beside the notch keep their wires
+# (um) beside the notch keep their wires. The repair times the top's outputs
+# within a margin for flat timing (TOP_LAYOUT_SDC).
 TOP_HOLD_RECOVER_ROUNDS = 3
 TOP_HOLD_RECOVER_KEEP = 12
 TOP_HOLD_RECOVER_SETUP = 60
 TOP_HOLD_RECOVER_SMALL = HB1xp67_ASAP7_75t_R
 TOP_NOTCH_KEEP_STRIP = 5
+TOP_LAYOUT_SDC = constraints/ipw_top.func.layout.sdc
 TOP_ECO_ENV = HOLD_RECOVER_ROUNDS=$(TOP_HOLD_RECOVER_ROUNDS) HOLD_RECOVER_KEEP=$(TOP_HOLD_RECOVER_KEEP) \
   HOLD_RECOVER_SETUP=$(TOP_HOLD_RECOVER_SETUP) HOLD_RECOVER_SMALL=$(TOP_HOLD_RECOVER_SMALL) \
-  NOTCH_KEEP_STRIP=$(TOP_NOTCH_KEEP_STRIP)
+  NOTCH_KEEP_STRIP=$(TOP_NOTCH_KEEP_STRIP) LAYOUT_SDC_FILE=$(TOP_LAYOUT_SDC)
 
 $(TOP_DIR)/12_eco.inputs: $(TOP_DIR)/11_route.odb FORCE
-	$(call input_stamp,$< $(TOP_SCRIPTS) flow/ipw_top/12_eco.tcl $(TOP_ROUTED_REPAIR),$(TOP_SETTINGS) $(TOP_ECO_ENV))
+	$(call input_stamp,$< $(TOP_SCRIPTS) flow/ipw_top/12_eco.tcl $(TOP_ROUTED_REPAIR) $(TOP_LAYOUT_SDC),$(TOP_SETTINGS) $(TOP_ECO_ENV))
 
 $(TOP_DIR)/12_eco.odb: $(TOP_DIR)/12_eco.inputs
 	@mkdir -p $(TOP_LOGS) $(TOP_REPORTS)

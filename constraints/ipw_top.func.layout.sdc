@@ -1,0 +1,26 @@
+# Clavichord-IPW top, functional mode: output budgets that only the routed
+# repair reads, after ipw_top.func.sdc.
+#
+# Flat timing takes its port reference at the mean clock arrival of all
+# registers, which falls on a partition's register. That register shares
+# less of the clock path with the top's launching registers than the top's
+# own reference does, so flat timing reads the top's outputs up to about
+# 40 ps later than the router (run R26: desc_data[10] at +27.2 ps in the
+# router and -14.2 ps flat). The routed repair therefore times the top's
+# core outputs 45 ps inside their budgets. Sign-off and flat timing read
+# the budgets of ipw_top.func.sdc as they stand.
+source /opt/signoff/sdc.tcl
+set layout_margin 45
+set core [at_mean_arrival core_clk]
+
+# header copies
+set header_outputs [get_ports "hdr*_data* hdr*_valid hdr*_last hdr*_bytes* hdr*_seq*"]
+set_output_delay {*}$core -max [expr {380 + $layout_margin}] $header_outputs
+
+# read channels and link reads
+set read_outputs [get_ports -filter "direction == output" "rd* lnk*"]
+set_output_delay {*}$core -max [expr {425 + $layout_margin}] $read_outputs
+
+# descriptors and page returns
+set queue_outputs [get_ports "desc_data* desc_valid free_ready"]
+set_output_delay {*}$core -max [expr {470 + $layout_margin}] $queue_outputs
