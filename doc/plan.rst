@@ -644,8 +644,15 @@ Hold repair before the route works on estimated wires, and on the pins'
 inputs, whose budget allows a minimum of 0 ps, it left more delay than
 routed hold needs (R20: 64 ps of hold slack to spare at FF behind three
 HB4xp67 that cost 356 ps at SS). The routed repair therefore first takes
-out any hold buffer on a failing setup path whose removal keeps 12 ps of
-hold at FF in both modes.
+out any hold buffer on a path within 60 ps of a setup miss whose removal
+keeps 12 ps of hold at FF in both modes, or else makes it the smallest
+delay cell. The margin covers two readings that come out later than the
+router's. Sign-off's extraction read pin-to-register paths up to 16 ps
+worse (run R23). Flat timing reads the top's outputs up to about 40 ps
+worse, because its port reference is a partition's register, which shares
+less of the clock path with the launching register than the top's
+reference does (run R26: ``desc_data[10]`` at +27.2 ps in the router and
+-14.2 ps flat, behind three hold buffers with 84 ps of hold to spare).
 
 Padding only the pins' registers later, rather than the whole top, does
 not pay on inputs: each picosecond of clock taken later at SS is about
@@ -672,7 +679,11 @@ registers came 18 to 42 ps after the top's (flat timing at SS: the top's
 at 419.5 to 457.1 ps, the partitions' at 437.4 to 499.5 ps); from run R21
 on, the top's branches are padded to the partitions' mean register clock
 (run R23 at the tree stage: the top's mean from 503 to 564 ps against the
-partitions' 550 ps).
+partitions' 550 ps). Run R26's tree came out about 75 ps shorter than
+R23's, with the same settings and a netlist that differs only in the
+descriptor collector's stage: flat at SS the top's registers lie at 437.8
+to 498.7 ps (mean 462.8 ps) and the partitions' at 426.5 to 493.2 ps (mean
+456.0 ps).
 
 Scan
 ----

@@ -526,3 +526,113 @@ inputs, and the shift-mode hold of the header outputs. The core clock's
 insertion rose from 499.5 to 574.2 ps, since the top's registers are now
 taken to the partitions' clock; it stays within the 595 ps limit, with
 21 ps to spare. R23 and R24 gave the same flat figures to 0.6 ps.
+
+The RTL comparison on R25
+-------------------------
+
+The comparison's reader lists the memories that it cannot map to
+registers. Run by hand with its own script on the top's RTL, that list held
+one: the descriptor collector's two-word stage, declared as an unpacked
+array whose two words are written on two gated clocks. The reader takes it
+for one memory with a write port on each clock, which its mapper leaves as
+a memory. Declared packed, as the collector's other arrays are, the stage
+is plain registers. With that one line changed, the bench passes 25 of 25
+runs, and an ``--only`` run of ``rtl`` on R25's netlist passes 6 of 6 in
+297 s, which also shows the change to be equivalent to the RTL that R25
+was built from. Synthesis of the changed RTL gives 75,491 cells against
+75,599, so the top was run again.
+
+Runs R26 to R28
+---------------
+
+R26 is the whole top flow on the changed RTL, with R25's settings. The
+tree came out about 75 ps shorter than R23's (the partitions' clock pins
+at 265 to 301 ps against 340 to 372 ps), and the routed repair took setup
+from -50.7 ps after the route to +5.1 ps (router). Sign-off's timing
+passes on it::
+
+    PASS  electrical   13 of 13 items passed, 1201 s
+    PASS  slack        42 of 42 items passed, 1205 s
+    figures: period_ns=0.94118 setup_slack_ns=0.002142 hold_slack_ns=0.012546
+
+and ``rtl`` passes 6 of 6 (its only failure was the pending row, which
+the check asks to remove). Flat timing of R26 with V misses setup at SS in
+functional mode on 18 descriptor outputs, by 14.2 ps at the most::
+
+    FAIL  setup WNS -14.2 ps, TNS -121.7 ps, 18 failing endpoints
+
+The router read ``desc_data[10]`` at +27.2 ps. Flat, the port reference
+is a partition's register (``u_port2/u_hdr.entry_data[4][46]``, at the
+mean of all 89,360 registers) rather than a top register, and it shares
+less of the clock path with the launching register: the capture clock is
+15 ps earlier after derating and the reconvergence credit 5 ps smaller.
+The path carried three hold buffers with 84 ps of hold slack at FF in both
+modes, which the routed repair had left because the path lay outside its
+25 ps margin.
+
+R27 ran the routed repair again from R26's route with a margin of 60 ps.
+It took out 548 hold buffers by its own count, yet flat timing still
+missed on 15 outputs (-11.4 ps at ``desc_data[32]``), behind an HB3xp67
+with 59 ps of hold to spare. ``remove_buffers`` had left that buffer and
+others in place without a message, and the repair had counted them as
+removed. R28 counts them apart and makes them the smallest delay cell in
+the next round: 476 hold buffers removed, 41 kept by the remover, 6 made
+smaller.
+
+R28's sign-off timing passes as R26's did (``slack`` 42 of 42, setup
++2.1 ps at SS on ``core_rst_n`` into partition 6, hold +12.5 ps at FF;
+``electrical`` 13 of 13), but flat timing still misses on 7 descriptor
+outputs, -9.9 ps at ``desc_data[133]``. None of those paths holds a hold
+buffer now. The select copy ``read_copy[4]`` reaches its OAI22 through
+four buffers of the repair (155 ps), and the OAI22 reaches the pin through
+two more. The router reads these paths about 40 ps better than flat
+timing, so its repair never sees them.
+
+R29 gives the routed repair a constraint file of its own
+(``constraints/ipw_top.func.layout.sdc``) that moves the maximum delay of
+the header, read and queue outputs 45 ps later, and runs it again from
+R26's route. The repair then reports -16.2 ps against that tighter budget
+(``desc_data[143]``), and flat timing passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flat session
+     - R26
+     - R27
+     - R28
+     - R29
+   * - func, SS, setup
+     - -14.2 ps, 18 ends
+     - -11.4 ps, 15 ends
+     - -9.9 ps, 7 ends
+     - +4.9 ps
+   * - func, FF, hold
+     - +12.6 ps
+     - +12.6 ps
+     - +12.6 ps
+     - +12.6 ps
+   * - shift, FF, hold
+     - +12.6 ps
+     - +12.6 ps
+     - +12.6 ps
+     - +12.6 ps
+
+R26 to R29 share one tree: flat at SS, core_clk reaches the top's
+registers at 437.8 to 498.7 ps and the partitions' at 426.5 to 493.2 ps
+(insertion 498.7 ps, skew 72.2 ps over 89,360 registers; at FF 352.6 and
+77.1 ps), and every lane's capture flops at 113.4 ps at the most, with a
+capture skew of 4.6 ps.
+
+Sign-off's timing passes on R29 in an ``--only`` run::
+
+    PASS  electrical   13 of 13 items passed, 1246 s
+    PASS  slack        42 of 42 items passed, 1251 s
+    figures: period_ns=0.94118 setup_slack_ns=0.002143 hold_slack_ns=0.012547
+
+The worst setup end is still ``core_rst_n`` into partition 6 (+2.1 ps),
+which the output margin does not touch. The scan shift runs pass on R29
+(80 of 80 chains), and with its first scan input tied low the run fails
+on that one top chain (chain 68, 30 bits wrong). R29 is the top's layout
+of record. The router's report of that stage reads the outputs against
+the tighter budget, so its -16.2 ps is not a miss.

@@ -460,3 +460,43 @@ reaches the stage that measures them.
      - 0 (router's check)
      - 177,391 (with the partitions, R23)
      - burndown (within 25 ps)
+   * - R26
+     - ipw_top
+     - routed, routed repair, GDS, sign-off's timing
+     - +2.1 (sign-off), -14.2 (flat, 18 outputs)
+     - 0
+     - +12.5 (FF, sign-off)
+     - 2,645 gcell edges
+     - 0 (router's check)
+     - 178,066 (with the partitions)
+     - burndown (collector's stage packed)
+   * - R27
+     - ipw_top
+     - routed repair again (from R26's route), GDS
+     - +2.9 (router), -11.4 (flat, 15 outputs)
+     - 0
+     - +3.0 (shift FF, router)
+     - as R26
+     - 0 (router's check)
+     - 178,044 (with the partitions)
+     - burndown (within 60 ps)
+   * - R28
+     - ipw_top
+     - routed repair again (from R26's route), GDS, sign-off's timing
+     - +2.1 (sign-off), -9.9 (flat, 7 outputs)
+     - 0
+     - +12.5 (FF, sign-off)
+     - as R26
+     - 0 (router's check)
+     - 178,042 (with the partitions)
+     - burndown (kept buffers made smaller)
+   * - R29
+     - ipw_top
+     - routed repair again (from R26's route), GDS, sign-off's timing
+     - +2.1 (sign-off), +4.9 (flat)
+     - 0
+     - +12.5 (FF, sign-off)
+     - as R26
+     - 0 (router's check)
+     - 178,039 (with the partitions)
+     - burndown (outputs 45 ps inside their budgets)
