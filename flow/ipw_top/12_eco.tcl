@@ -134,6 +134,13 @@ puts "eco: $kept cells within [expr {$strip / $dbu}] um of the notch kept as rou
 
 source $::env(ROUTED_REPAIR)
 
+# Fill
+# Buffers taken out leave gaps in rows that the route's fill had found
+# packed. In run R29 two such gaps in the bottom rows, beside the descriptor
+# pins, cut off an n-well that no tap reached (sign-off's lvs, wells).
+filler_placement $::env(FILL_CELLS)
+global_connect
+
 set reports $::env(REPORTS)
 set antenna_violations [check_antennas -report_file $reports/12_antenna.rpt]
 puts "eco: $antenna_violations antenna violations"
