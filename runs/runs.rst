@@ -500,3 +500,13 @@ reaches the stage that measures them.
      - 0 (router's check)
      - 178,039 (with the partitions)
      - burndown (outputs 45 ps inside their budgets)
+   * - R30
+     - ipw_top
+     - routed repair again (from R26's route) with fill, GDS
+     - as R29
+     - 0
+     - as R29
+     - as R26
+     - 0 (router's check)
+     - 178,039 and 850 fill cells
+     - burndown (gaps filled after the repair)

@@ -248,3 +248,41 @@ T), as printed, notes left out::
 
 The two pending rows that failed ``exceptions`` and ``levels`` are removed.
 
+
+Top, whole run on run R29
+-------------------------
+
+``signoff run signoff/ipw_top.toml --record -j 12`` on the top's run R29
+(partition run V), alone on the machine, as printed, notes and repeated
+marker names left out::
+
+    PASS  lock, size, structure, bench, design, placement, crossings,
+          coverage, grid, equiv, gatesim, rtl, parasitics, electrical,
+          corners, macros, slack, mutants, power, ir, exceptions, clocks,
+          constrained, sdc, goals
+    FAIL  lvs          6 of 7 items passed, 2527 s
+            fail wells: 2 n-wells reach no tap (fill every row):
+              470.016,0.27 um, 478.845,0.27 um
+    PASS  ir           2 of 2 items passed, 4186 s
+    FAIL  routing      5 of 9 items passed, 7199 s
+            fail rules/Metal_Spacing/M4: 82 in .../routing/violations.txt:
+              hdr0_bytes[3] and obstruction at 318.976 526.716 um, ...
+            fail rules/Metal_Spacing/M5: 34 ...
+            fail rules/Metal_Spacing/M6: 52 ...
+            fail rules/Metal_Spacing/M7: 28 ...
+    FAIL  drc          3 of 4 items passed, 8758 s
+            fail rule/V0.M1.AUX.3: 1 of 'V0 must exactly be the same width
+              as M1 along the direction perpendicular to the M1 length' at
+              (146.93, 118.84) in ipw_top; stock blocks have none
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail ipw_port: build/signoff/ipw_port/report.json says PASS,
+              but changed since: rtl/top/desc_collect.sv
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    figures: ... synth_cells=75461 die_area_um2=4.2129e+05 power_mw=586.61
+      period_ns=0.94118 setup_slack_ns=0.002143 hold_slack_ns=0.012547
+    SIGNOFF FAIL ipw_top (not signed off): 25 passed; failed: routing, drc,
+      lvs, levels
+
+The run took 2 h 35 min. Since the run failed, the 17 figures that
+``--record`` wrote to ``runs/signoff.csv`` were taken out again: the
+record is for a passing run.
