@@ -102,11 +102,15 @@ PORT_RAM_CLOCK_BUFFER = BUFx16f_ASAP7_75t_SL
 PORT_RAM_CLOCK_DRIVER_DELAY = 45
 PORT_RAM_CLOCK_TOLERANCE = 15
 
-# Routing
+# Routing: M2 to M6. The cells' M1 pins are reached by vias from M2 alone,
+# as at the top: with M1 as the router's bottom layer an M1 jumper can cross
+# a cell's M1 pin over the cell's own V0, which breaks V0.M1.AUX.3. The top's
+# deck found one such marker inside partition 6 of run R29, at a place that
+# the partition's own deck windows had not drawn.
 PORT_ROUTE_ADJUST_M2 = 0.3
 PORT_ROUTE_ADJUST = 0.15
 PORT_ROUTE_ADJUST_M6 = 0.2
-PORT_ROUTE_BOTTOM_LAYER = M1
+PORT_ROUTE_BOTTOM_LAYER = M2
 PORT_ROUTE_TOP_LAYER = M6
 # Fill of both flavours: a gap beside an SLVT cell takes SLVT fill.
 PORT_FILL_CELLS = $(foreach flavour,R SL,FILLERxp5_ASAP7_75t_$(flavour) FILLER_ASAP7_75t_$(flavour) \
