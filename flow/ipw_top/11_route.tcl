@@ -1,6 +1,7 @@
 # Detailed routing, fill and antenna check of ipw_top; the router's DEF and
 # netlist are the ones that sign-off reads
 source $::env(FLOW_DIR)/common/stage.tcl
+source $::env(FLOW_DIR)/ipw_top/outline.tcl
 open_stage $::env(RESULTS)/10_global_route.odb {slow fast} 1
 set_propagated_clock [all_clocks]
 
@@ -11,9 +12,16 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+# Route
+# The route's own marker report counts the header pins against the guard.
+# The check below, without the guard, is the one that counts.
 set reports $::env(REPORTS)
+set guard [notch_guard]
 detailed_route -output_drc $reports/11_route_drc.rpt \
   -bottom_routing_layer $::env(ROUTE_BOTTOM_LAYER) -top_routing_layer $::env(ROUTE_TOP_LAYER) -verbose 1
+foreach obstruction $guard {
+  odb::dbObstruction_destroy $obstruction
+}
 
 set antenna_violations [check_antennas -report_file $reports/11_antenna.rpt]
 puts "route: $antenna_violations antenna violations"

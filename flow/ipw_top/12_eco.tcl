@@ -132,7 +132,11 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $kept cells within [expr {$strip / $dbu}] um of the notch kept as routed"
 
+set guard [notch_guard]
 source $::env(ROUTED_REPAIR)
+foreach obstruction $guard {
+  odb::dbObstruction_destroy $obstruction
+}
 
 # Fill
 # Buffers taken out leave gaps in rows that the route's fill had found
