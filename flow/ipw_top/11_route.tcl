@@ -2,6 +2,7 @@
 # netlist are the ones that sign-off reads
 source $::env(FLOW_DIR)/common/stage.tcl
 source $::env(FLOW_DIR)/ipw_top/outline.tcl
+source $::env(FLOW_DIR)/ipw_top/notch_guard.tcl
 open_stage $::env(RESULTS)/10_global_route.odb {slow fast} 1
 set_propagated_clock [all_clocks]
 
@@ -13,8 +14,6 @@ global_connect
 check_placement -verbose
 
 # Route
-# The route's own marker report counts the header pins against the guard.
-# The check below, without the guard, is the one that counts.
 set reports $::env(REPORTS)
 set guard [notch_guard]
 detailed_route -output_drc $reports/11_route_drc.rpt \

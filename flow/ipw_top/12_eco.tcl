@@ -7,6 +7,7 @@ add_shift_mode -placement
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 unset_dont_use [get_lib_cells */HB*]
 source $::env(FLOW_DIR)/ipw_top/outline.tcl
+source $::env(FLOW_DIR)/ipw_top/notch_guard.tcl
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # Hold buffers that setup needs back

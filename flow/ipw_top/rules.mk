@@ -202,7 +202,7 @@ $(TOP_DIR)/10_global_route.inputs: $(TOP_DIR)/9_cts.odb FORCE
 	$(call input_stamp,$< $(TOP_SCRIPTS) flow/ipw_top/10_global_route.tcl,$(TOP_SETTINGS))
 
 $(TOP_DIR)/11_route.inputs: $(TOP_DIR)/10_global_route.odb FORCE
-	$(call input_stamp,$< $(TOP_SCRIPTS) flow/ipw_top/11_route.tcl,$(TOP_SETTINGS) $(TOP_ROUTE_ENV))
+	$(call input_stamp,$< $(TOP_SCRIPTS) flow/ipw_top/11_route.tcl flow/ipw_top/notch_guard.tcl,$(TOP_SETTINGS) $(TOP_ROUTE_ENV))
 
 # The route writes its DEF and netlist itself, with the database.
 $(TOP_DIR)/11_route.odb: $(TOP_DIR)/11_route.inputs
@@ -225,7 +225,7 @@ TOP_ECO_ENV = HOLD_RECOVER_ROUNDS=$(TOP_HOLD_RECOVER_ROUNDS) HOLD_RECOVER_KEEP=$
   NOTCH_KEEP_STRIP=$(TOP_NOTCH_KEEP_STRIP) LAYOUT_SDC_FILE=$(TOP_LAYOUT_SDC) FILL_CELLS="$(TOP_FILL_CELLS)"
 
 $(TOP_DIR)/12_eco.inputs: $(TOP_DIR)/11_route.odb FORCE
-	$(call input_stamp,$< $(TOP_SCRIPTS) flow/ipw_top/12_eco.tcl $(TOP_ROUTED_REPAIR) $(TOP_LAYOUT_SDC),$(TOP_SETTINGS) $(TOP_ECO_ENV))
+	$(call input_stamp,$< $(TOP_SCRIPTS) flow/ipw_top/12_eco.tcl flow/ipw_top/notch_guard.tcl $(TOP_ROUTED_REPAIR) $(TOP_LAYOUT_SDC),$(TOP_SETTINGS) $(TOP_ECO_ENV))
 
 $(TOP_DIR)/12_eco.odb: $(TOP_DIR)/12_eco.inputs
 	@mkdir -p $(TOP_LOGS) $(TOP_REPORTS)
