@@ -15,7 +15,7 @@ check_placement -verbose
 
 # Route
 set reports $::env(REPORTS)
-set guard [notch_guard]
+set guard [notch_guard 0]
 detailed_route -output_drc $reports/11_route_drc.rpt \
   -bottom_routing_layer $::env(ROUTE_BOTTOM_LAYER) -top_routing_layer $::env(ROUTE_TOP_LAYER) -verbose 1
 foreach obstruction $guard {

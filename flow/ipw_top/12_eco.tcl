@@ -133,7 +133,7 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $kept cells within [expr {$strip / $dbu}] um of the notch kept as routed"
 
-set guard [notch_guard]
+set guard [notch_guard 0.08]
 source $::env(ROUTED_REPAIR)
 foreach obstruction $guard {
   odb::dbObstruction_destroy $obstruction

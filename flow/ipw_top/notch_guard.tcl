@@ -3,11 +3,16 @@
 # notch's outline, which count as wide metal, so every wire must stay 72 nm
 # off the notch there (run R29: 196 spacing markers on lane 0's header nets,
 # from M5 and M7 wires along the west edge and their vias). The router gets
-# the same obstructions while it routes. On the layers of the header pins
-# they stand 80 nm east of the edge, because a pin that touches one reads
-# as a short to the router, and its repair then stops on a route it takes
-# for broken.
-proc notch_guard {} {
+# the same obstructions while it routes.
+#
+# A header pin that touches the guard reads as a short to the router. The
+# route itself takes no harm from that, but the routed repair then takes the
+# route for broken and repairs nothing (run R31). The repair therefore gets
+# the guard 80 nm east of the edge on the header pins' layers, where the
+# route's own guard is on the edge: with the guard off the edge during the
+# route, M4 wires ran onto the pins' east ends, 47 nm from the notch. The
+# repair keeps the nets beside the notch as routed.
+proc notch_guard {pin_offset} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   lassign [outline] width height corner_x corner_y
@@ -25,7 +30,7 @@ proc notch_guard {} {
   set guard {}
   foreach layer [[ord::get_db_tech] getLayers] {
     if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > 7} continue
-    set x [expr {[$layer getName] in $pin_layers ? $corner_x + 0.08 : $corner_x}]
+    set x [expr {[$layer getName] in $pin_layers ? $corner_x + $pin_offset : $corner_x}]
     set box [lmap value [list $x $corner_y $width $height] { expr {round($value * $dbu)} }]
     lappend guard [odb::dbObstruction_create $block $layer {*}$box]
   }
