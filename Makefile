@@ -33,6 +33,7 @@ include tools/tools.mk
 include flow/ipw_port/rules.mk
 include flow/ipw_top/rules.mk
 include flow/flat/rules.mk
+include flow/handoff/rules.mk
 -include flow/scan/rules.mk
 -include flow/power/rules.mk
 
@@ -56,16 +57,6 @@ signoff:
 	bash scripts/signoff.sh
 
 # Hand-off views of both levels: GDS, abstract, Liberty at each corner,
-# netlists, parasitics and constraints
-HANDOFF = $(BUILD)/handoff
-handoff: port port-spef top-gds top-spef
-	@mkdir -p $(HANDOFF)
-	cp $(PORT_GDS) $(PORT_VIEW_DIR)/ipw_port.lef $(PORT_VIEW_DIR)/ipw_port_ss.lib $(PORT_VIEW_DIR)/ipw_port_tt.lib \
-	  $(PORT_VIEW_DIR)/ipw_port_ff.lib $(HANDOFF)/
-	cp $(PORT_FINAL).v $(HANDOFF)/ipw_port.v
-	cp $(FLAT_PORT_SPEF) $(HANDOFF)/ipw_port.spef
-	cp $(TOP_GDS) $(HANDOFF)/ipw_top.gds
-	cp $(TOP_FINAL).v $(HANDOFF)/ipw_top.v
-	cp $(FLAT_TOP_SPEF) $(HANDOFF)/ipw_top.spef
-	cp constraints/*.sdc $(HANDOFF)/
-	@ls -l $(HANDOFF)
+# netlists, parasitics and constraints (flow/handoff/rules.mk)
+handoff: $(HANDOFF_FILES)
+	@ls -l $(HANDOFF_FILES)
