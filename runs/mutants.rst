@@ -51,9 +51,12 @@ Top
    * - ``ipw_port.sv:335``, the core clock gate held open
      - only header bytes above ``hdr_bytes`` after a lane reset, which the
        interface leaves undefined (see the note on the open gate below)
-     - ``tests/equiv/hdr_undefined.sh`` for the header split's part only
-     - not settled
-     - not settled
+     - ``tests/equiv/open_gate.sh held`` for the gated units,
+       ``hdr_undefined.sh idle`` for the header split and
+       ``open_gate.sh slice`` for the top's header slice
+     - all three proofs pass
+     - ``open_gate.sh whole`` and ``hdr_undefined.sh leak`` fail in the
+       base case
 
 Top, latest draw
 ----------------
@@ -94,10 +97,11 @@ Top, latest draw
      - with 128 B pages a link read yields a second cycle to a bank that
        still holds two writes, and only one to a full queue. Only the
        timing of ``lnk_data`` moves, within the 8 cycles that the interface
-       allows
-     - none
-     - not settled
-     - not settled
+       allows, and with it the grants, so ports may get other pages
+     - none: it is seen at the pins, and only in what the interface leaves
+       free (see the note on the link store below)
+     - all 12 runs pass
+     - all 12 runs pass, so it stays open
    * - ``core_regs.sv:92``, ``regs_rst_n`` stuck at 1 for ``count_pulse[3]``
      - the TRUNC pulse takes the port's pulse in the first reset cycle,
        as the earlier counter-pulse survivor does for all four
@@ -125,9 +129,9 @@ Partition
      - a change to ``a_beat`` fails
    * - ``ipw_port.sv:335``, ``hold_valid`` stuck at 1 in the gate enable
      - the same open clock gate as the top's survivor
+     - ``open_gate.sh held`` and ``hdr_undefined.sh idle``
+     - both proofs pass
      - as for the top's
-     - not settled
-     - not settled
    * - ``port_ctrl.sv:141``, ``count_drop`` not reset
      - a drop pulse at the partition's pin in the first reset cycle only,
        which the top's counters, reset by a copy of the same pipeline
@@ -179,8 +183,8 @@ Partition
      - proof passes
      - ``pair_data`` fails in the base case, and fails every run tried
 
-The open clock gate was worked through register by register but is not
-proven. Behind the gate sit the FIFO read register and the packer's data
+The open clock gate is now proven to reach no byte that the interface
+defines. Behind the gate sit the FIFO read register and the packer's data
 stages. Each packer stage loads in the cycle that its valid moves in, when
 the gate is open anyway, so the open gate only adds loads of values that no
 valid bit ever picks up. The FIFO read register also loads while
@@ -195,16 +199,51 @@ valid bit ever picks up. The FIFO read register also loads while
   register's bytes all lie above it.
 
 So the mutant changes only header bytes that the interface leaves
-undefined, and no test of the interface may look at them. Sign-off still
-counts ``hdr_data`` whole, so the survivor stays until a proof compares
-``hdr_data`` under ``hdr_bytes``. The header split's part of that proof is
-``tests/equiv/hdr_undefined.sh idle``. It holds two copies of the header
-split whose beat data may differ while ``beat_valid`` is low, with
-framing's rule that no byte is kept and no start admitted without a beat,
-and proves that every queue entry, slot and output word agrees up to its
-own byte count and all other state whole. The packer's part, in which a
-beat of no bytes carries free data through the hold stage, was not
-written, so the mutant stays open.
+undefined, and no test of the interface may look at them. Three proofs now
+follow it from the gate to the pins.
+
+``tests/equiv/open_gate.sh held`` holds two copies of the gated units,
+wired as ``ipw_port`` wires them: the FIFO with its lane side, framing, the
+hold stage, the packer, and the clock gate with the latch model of its
+cell. One copy has the RTL's gate enable and the other has ``hold_valid``
+at 1 in it. Every input is shared and free, including those that come from
+the rest of the port (grants, room flags, restart), and the proof has no
+assumptions. It proves that the FIFO's entries and pointers, framing, the
+hold stage's control and the packer's ungated state agree whole, and so
+does every signal that the rest of the port reads from them, but two. The
+beat data and the start lane (a field of the beat's sideband) agree only
+with ``beat_valid``. Inside, a held beat's data and the packer's data
+stages agree only where their beat carries bytes. It also proves, on the
+RTL's copy, framing's rule that no byte is kept and no start admitted
+without a beat, which the header split's proof assumes.
+
+``hdr_undefined.sh idle`` takes those differences into the header split.
+Its miter shared the start lane between the copies, which the mutant does
+not do, so the lane now has an input of its own in the second copy and
+may differ while ``beat_valid`` is low. The split reads it only with
+``b_admit``, and the proof still passes. ``open_gate.sh slice`` carries the
+header words through the top's slice. Its input words agree only up to
+their byte count, and it proves that the words at the pins agree up to
+``hdr_bytes`` and everything else whole.
+
+The rest of the port (``page_build``, ``port_ctrl`` and the capture) sees
+only signals that agree. ``port_ctrl`` uses the enable only for the gate,
+and the gated clock reaches only the FIFO read register and the packer. So
+the partition's pins and the top's differ at most in header bytes above
+``hdr_bytes``. The frontend cannot read the FIFO's two pointer checks
+(``$onehot``), so the script cuts them from a copy of ``rx_fifo.sv`` in
+its build folder, and stops if it does not find exactly two. The units'
+other checks are taken out as in ``write_address.sh``.
+
+``open_gate.sh whole`` asks the same miter for FIFO read registers that
+agree in every cycle, which the open gate breaks at once, and it fails in
+the base case. We first tried a control whose RTL copy missed the read
+register's load. Its first difference lies about eight steps deep, behind
+the FIFO's pointer synchroniser, and after 47 minutes the base case had
+reached length 4 only, so we stopped it and kept ``whole``.
+
+Sign-off's own mutant check still compares ``hdr_data`` whole, so it will
+go on listing this mutant as a survivor. We did not run that check again.
 
 The dropped ``count_drop`` reset is out of reach of the pins for a plain
 reason. ``port_rst_n`` and ``regs_rst_n`` are loaded from the same trunk
@@ -226,19 +265,34 @@ and ``frame_parse.sv`` drops only a start in a beat). ``late`` removes it,
 so that a drop may come in the second reset cycle and reach the counters
 after a reset of two cycles, and fails.
 
-The link store mutant is visible, but only in timing that the interface
-leaves free. With 128 B pages, a link read whose bank still holds two
+The link store mutant can be neither caught nor proven out of sight, and
+it stays open. With 128 B pages, a link read whose bank still holds two
 queued writes after its first yield is issued by the original and held a
 cycle longer by the mutant, and a read to a full queue yields once instead
-of twice. The queue counts follow
-the page manager's grants, which no pin sets, so a directed run cannot aim
-at that state, and a check of exact link latency would hold the link store
-to today's schedule rather than to the interface. Built by hand and run
-through all twelve runs, the mutant passes every one. It ends the workload
-run 30 ns later (11,077 cycles against 11,045) with read latencies under
-traffic of up to 22 cycles against 20, and the longest link read stays at
-7 cycles in both. ``dry_list`` ends 53 cycles later and ``page_reuse`` 11,
-and the other runs print the same lines. It stays open.
+of twice. The queue counts follow the page manager's grants, which no pin
+sets, and the writes that drain in a yield decide when a pair can be
+offered, so the grants move too.
+
+It is seen at the pins, so no proof of equivalence can hold. Built by hand
+and run through all twelve runs, the mutant passes every one. It ends the
+workload run 30 ns later (11,077 cycles against 11,045) with read
+latencies under traffic of up to 22 cycles against 20, and the longest
+link read stays at 7 cycles in both. We traced the workload run on both
+with ``+trace``. The RTL returned 5,455 link entries and the mutant 5,427.
+From 509 ns on, port 7's chain holds other pages (stream page 36 is page
+247 in the RTL and 243 in the mutant), and 5,332 of the RTL's entries name
+other pages or come in another order.
+
+Both the cycle of a link entry and the pages that a port gets are free in
+the interface, and neither ``doc/interface.rst`` nor ``doc/plan.rst``
+fixes them. The yield rule is written only in the header comment of
+``link_store.sv``, so a test of it would hold the link store to today's
+schedule rather than to a document. The interface's two link rules do not
+reach the mutant. Each read yields at most two cycles in both versions,
+since ``read_wait`` stops it, so by our reading of the code the longest
+link read is 7 cycles in both, inside the 8 allowed. A read of an entry
+whose write is still queued gets that write's data by forwarding in both,
+which is what the write going first means for the reader.
 
 Running the checks
 ------------------
@@ -284,12 +338,18 @@ without finding a difference, or if Yosys is missing::
   tests/equiv/hdr_undefined.sh leak
   tests/equiv/drop_reset.sh kept
   tests/equiv/drop_reset.sh late
+  tests/equiv/open_gate.sh held
+  tests/equiv/open_gate.sh whole
+  tests/equiv/open_gate.sh slice
 
 ``run_all.sh`` was seen to fail with Yosys left off the path, and with the
 ``same_module.sh`` check given a change that is visible (``a_end`` differs).
-Run through with every entry above but the last four, it printed
-``run_all: PASS`` after 23 minutes. The last four were added after that run
-and were run alone, with the outcomes in the table further down.
+Run through with every entry above but the ``hdr_undefined.sh`` and
+``drop_reset.sh`` ones, it printed ``run_all: PASS`` after 23 minutes.
+Those four were added after that run and were run alone, with the outcomes
+in the table further down. With all of them and the three ``open_gate.sh``
+entries, the whole list later printed ``run_all: PASS`` after 15 minutes
+(``PROOF_JOBS=3``).
 ``count_reset.sh reset_kept`` was still at induction length 8 of 8 after
 about 50 minutes on the register block as it then stood, against about 100 s when it was
 written. The cause lay in the miter. The counters had since been split into
@@ -537,3 +597,88 @@ returns run took 1.8 s of CPU there.
 
 The proofs use a latch model of the clock gate cell,
 ``tests/equiv/icg_model.sv``. The mutant draw was not run again.
+
+The open gate and the link store
+--------------------------------
+
+The open gate's proofs were each run alone from the repository's root, and
+then all together through ``run_all.sh``. ``hdr_undefined.sh`` ran again
+because its miter changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Expected
+     - Seen
+     - Time
+   * - ``tests/equiv/open_gate.sh held``
+     - pass
+     - ``open_gate held: PASS``, induction at length 1
+     - 7.0 min
+   * - ``tests/equiv/open_gate.sh whole``
+     - fail
+     - ``model found for base case: FAIL!``
+     - 5.8 min
+   * - ``tests/equiv/open_gate.sh slice``
+     - pass
+     - ``open_gate slice: PASS``, induction at length 1
+     - 7 s
+   * - ``tests/equiv/hdr_undefined.sh idle``, start lane free without a beat
+     - pass
+     - ``hdr_undefined idle: PASS``, induction at length 1
+     - 7.4 min
+   * - ``tests/equiv/hdr_undefined.sh leak``, in ``run_all.sh``
+     - fail
+     - ``model found for base case: FAIL!``
+     - 1.4 min
+   * - ``PROOF_JOBS=3 tests/equiv/run_all.sh``
+     - pass
+     - ``run_all: PASS``, every entry as expected
+     - 15 min
+
+For the bench we applied each mutation by hand to a copy of the tree
+outside the work tree, built it with sign-off's own bench build command,
+and ran it as sign-off does
+(``bench +verilator+seed+1 +test=NAME +period_ns=0.9412``). The RTL ran
+from sign-off's build of the work tree. For the pin monitor we built the
+RTL and the open-gate mutant again from copies, with a module bound into
+the bench that printed every header word (masked to ``hdr_bytes`` and
+whole), descriptor, read word and link entry at the pins. The monitor
+stayed in the copies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - ``ipw_port.sv:335``
+     - ``link_store.sv:189``
+   * - all 12 runs
+     - pass
+     - pass
+     - pass
+   * - ``workload`` with ``+trace``
+     - 5,455 link entries, 11,045 cycles
+     - not traced
+     - 5,427 link entries, 11,077 cycles, other pages from 509 ns on
+   * - pin monitor in ``rx_reset``, ``workload``, ``core_reset`` and
+       ``framing``
+     - 84,850 lines
+     - the same lines, whole header words included
+     - not run
+
+The open gate thus changed nothing that these runs put on the pins, which
+fits the proofs, and the lane resets of ``rx_reset`` did not happen to
+leave different bytes above ``hdr_bytes`` either. No bench run was added
+for either mutant, and ``tb/`` is unchanged. Sign-off's bench check on the
+working tree after the changes:
+
+::
+
+  signoff run signoff/ipw_top.toml --only bench -j 4 --out /var/cache/mutant-work/bench
+  PASS  bench        25 of 25 items passed, 72 s
+  figures: bench_lane_gbps=199.98 bench_dropped_packets=0 bench_read_latency_cycles=5 bench_header_latency_cycles=10
+
+The partition's bench was not run, since neither its bench nor its RTL
+changed. Sign-off's mutant check was not run.

@@ -2,7 +2,7 @@
 # Header bytes at or below hdr_bytes never come from a beat register that
 # loads while beat_valid is low.
 # Usage: tests/equiv/hdr_undefined.sh [idle|leak]
-#   idle  the beat data differs only while beat_valid is low (must pass)
+#   idle  the beat data and start lane differ only while beat_valid is low (must pass)
 #   leak  it also differs in beats that admit no start (must fail)
 set -eu
 

@@ -1,5 +1,5 @@
-// Two copies of the header split whose beat data may differ while
-// beat_valid is low, as it does with the core clock gate held open
+// Two copies of the header split whose beat data and start lane may differ
+// while beat_valid is low, as they do with the core clock gate held open
 module hdr_undefined_miter
   import ipw_pkg::*;
 (
@@ -14,6 +14,7 @@ module hdr_undefined_miter
   input  logic              a_runt,
   input  logic              b_admit,
   input  logic [1:0]        b_lane,
+  input  logic [1:0]        gate_lane,
   input  logic [SEQ_W-1:0]  b_seq,
   input  logic              hdr_ready
 );
@@ -38,15 +39,16 @@ module hdr_undefined_miter
   hdr_split gate (
     .clk (clk), .reset (reset), .beat_valid (beat_valid), .beat_data (gate_beat),
     .keep_bytes (keep_bytes), .a_end (a_end), .a_resolve (a_resolve), .a_runt (a_runt),
-    .b_admit (b_admit), .b_lane (b_lane), .b_seq (b_seq), .hdr_room (gate_room),
+    .b_admit (b_admit), .b_lane (gate_lane), .b_seq (b_seq), .hdr_room (gate_room),
     .hdr_valid (gate_valid), .hdr_data (gate_data), .hdr_last (gate_last), .hdr_bytes (gate_bytes),
     .hdr_seq (gate_seq), .hdr_ready (hdr_ready)
   );
 
-  // Framing keeps no byte and admits no start without a beat.
+  // Framing keeps no byte and admits no start without a beat. The start
+  // lane comes from the beat's sideband, so it too may differ without one.
   always_comb begin
     if (beat_valid)
-      assume (gold_beat == gate_beat);
+      assume (gold_beat == gate_beat && b_lane == gate_lane);
     if (!beat_valid)
       assume (keep_bytes == 6'd0 && !b_admit);
   end

@@ -19,10 +19,12 @@ fi
 # for an expected failure, the script and its arguments
 cases=(
   "pass|-|hdr_undefined.sh idle"
+  "pass|-|open_gate.sh held"
   "pass|-|hdr_queue.sh pair_enable"
   "pass|-|write_address.sh idle"
   "pass|-|pack_shift.sh copy_index"
   "pass|-|pack_shift.sh carry_mask"
+  "fail|build/equiv/open_gate_whole/proof.log|open_gate.sh whole"
   "fail|build/equiv/hdr_undefined_leak/proof.log|hdr_undefined.sh leak"
   "pass|-|drop_reset.sh kept"
   "pass|-|count_reset.sh trunc_kept"
@@ -32,6 +34,7 @@ cases=(
   "fail|build/equiv/count_reset_pulse_set/proof.log|count_reset.sh pulse_set"
   "fail|build/equiv/pack_shift_start_lost/proof.log|pack_shift.sh start_lost"
   "fail|build/equiv/write_address_leak/proof.log|write_address.sh leak"
+  "pass|-|open_gate.sh slice"
   "same|-|same_module.sh"
 )
 
