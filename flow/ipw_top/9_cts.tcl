@@ -380,6 +380,39 @@ detailed_placement
 estimate_parasitics -placement
 puts [format "cts: registers at %.1f ps, %d SRAM clocks aimed at %.1f ps, worst aim missed by %.1f ps" \
         $register_mean $index $ram_target $worst_miss]
+
+# Early clock for the partitions' reset copies
+# Each copy drives one partition's core_rst_n, whose budget leaves about
+# 70 ps of wire after the copy's clock-to-output. The copies stand beside
+# the reset trunk, up to 200 um from their partitions, and their branch is
+# padded to the partitions' clock, so partition 6's input missed setup by
+# 26.2 ps at SS in run R33. Each copy is clocked from its own driver 50 ps
+# before the mean register clock. The paths into the copies and out of them
+# keep well over 100 ps of hold.
+set reset_lead 50
+set reset_driver_delay 25
+set reset_target [expr {$register_mean - $reset_lead}]
+set reset_copies 0
+foreach inst [$block getInsts] {
+  if {![string match {u_clk_rst_test.port_rst_n*} [string map {\\ {}} [$inst getName]]]} continue
+  set clock_pin [$inst findITerm CLK]
+  lassign [$inst getLocation] copy_x copy_y
+  lassign [pick_tap $reset_target $reset_driver_delay $copy_x $copy_y $::env(RAM_CLOCK_TOLERANCE)] \
+    miss distance tap_arrival tap_net
+  set net [odb::dbNet_create $block "reset_copy_clk_$reset_copies"]
+  $net setSigType CLOCK
+  $clock_pin disconnect
+  $clock_pin connect $net
+  new_buffer "reset_copy_clock_driver_$reset_copies" $::env(REGISTER_PAD_BUFFER) $copy_x $copy_y $tap_net $net
+  puts [format "cts: [$inst getName] clocked from a tap at %.1f ps, %.1f um away" $tap_arrival [expr {$distance / double($dbu)}]]
+  incr reset_copies
+}
+if {$reset_copies == 0} {
+  error "cts: no reset copy of the partitions found"
+}
+detailed_placement
+estimate_parasitics -placement
+
 set_dont_use [get_lib_cells [lmap cell $clock_cells {string cat */ $cell}]]
 
 # Constraints behind the tree
