@@ -26,19 +26,40 @@ interfaces toward the rest of the chip. Chip integration sees only
      - Module
      - Instances
      - Contents
-     - Cells (est.)
+     - Placed cells
    * - partition
      - ``ipw_port``
      - ``u_port0`` to ``u_port7``
      - capture, clock crossing, header splitter, packer, page builder, four
        64x64 staging SRAMs
-     - 22,000 each
+     - 46,929 each
    * - top
      - ``ipw_top``
      - 1
      - sixteen 256x256 bank SRAMs, four 256x32 link banks, two 256x32 free
        lists, page manager, descriptor collector, APB registers
-     - 20,000 of its own
+     - 118,914 of its own
+
+The cell counts leave out taps, fill and decap. They come from ``make
+design-summary``, which runs ``flow/reports/design_summary.tcl`` on the final
+layouts and writes ``build/reports/design_summary.txt``. The whole block has
+494,346 placed cells (eight partitions and the top's own). That is 2.5 times
+the requirements' estimate of 196,000 and 1.36 times the corrected plan's
+364,000 (38,000 for each partition and 60,000 for the top, see
+``doc/plan.rst``). Synthesis gives 38,445 and 75,662 cells
+(``build/ipw_port/reports/synth_results.txt`` and
+``build/ipw_top/reports/synth_results.txt``), and scan, the clock trees and
+the repairs add the rest. SLVT cells are 0.9% of the partition, 1.4% of the
+top and 1.0% of the whole block, against a limit of 35%.
+
+All figures in these notes come from the final layouts that ``make handoff``
+reads, ``build/ipw_port/11_eco.odb`` (partition run W) and
+``build/ipw_top/12_eco.odb`` (top run R35), as built from commit
+``27d2a3f``. The state of sign-off stands in the README. The top has not
+passed sign-off yet: its whole run misses setup by 4.3 ps at SS on one
+input and hold by 8.4 ps at FF in shift mode. Its SS view
+(``ipw_top_ss.lib``) gives ``core_clk`` a minimum period of 923.0 ps. The
+views must be written again from the layout that signs off.
 
 Clocks
 ------
@@ -74,22 +95,73 @@ interface specification, section Receive lanes, at the block's west pins. The
 wires from the MAC/PCS to those pins are the chip's, and they must keep each
 lane's data matched to its own clock. Lanes need not be matched to each other.
 
-The chip's clock tree sees the following figures inside the block. They are
-the block's limits and have not been measured yet.
+The chip's clock tree must allow for the insertion inside the block, which
+the table gives at each clock pin, from its earliest to its latest sink. The
+figures are the clock tree paths of the top's timing views
+(``build/handoff/ipw_top_{ss,tt,ff}.lib``, written by
+``flow/handoff/top_views.tcl``) at a 20 ps transition at the pin, without
+on-chip variation. They include the trees inside the partitions.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
+   * - Clock pin
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
      - Limit
-   * - ``core_clk`` insertion, pin to every sink
-     - 595 ps
-   * - ``core_clk`` skew across the block
-     - 100 ps
-   * - ``rx_clk[p]`` insertion
-     - 350 ps
+   * - ``core_clk``
+     - 446.9 to 570.1
+     - 357.9 to 449.3
+     - 309.8 to 387.0
+     - 595 ps insertion, 100 ps skew
+   * - ``rx_clk[p]``, every lane
+     - 97.3 to 195.5
+     - 75.7 to 152.9
+     - 64.2 to 130.4
+     - 350 ps insertion
+   * - ``pclk``
+     - 300.6 to 319.9
+     - 245.5 to 259.7
+     - 215.1 to 226.0
+     -
+   * - ``scan_clk``
+     - shift mode only, no view
+     -
+     -
+     -
 
-The ``core_clk`` pin is on the south edge.
+The earliest ``core_clk`` sinks are the bank SRAMs' clock pins, which the
+top's tree clocks about 50 ps ahead of the registers on purpose, so the
+spread in the table is not the registers' skew. Flat timing
+(``make flat-timing``) gives the skew at the registers. The runs that write
+the views also print ``report_clock_latency`` into ``build/handoff/logs/``,
+with the 5% derates.
+
+The port budgets of the ``core_clk`` and APB groups count from the mean
+clock arrival at the top's own registers (below). A chip register that
+exchanges data with these ports should therefore be clocked that much later
+than the block's clock pin, which is what the chip's tree must match.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mean register clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``core_clk``
+     - 520.3
+     - 410.3
+     - 350.7
+   * - ``pclk``
+     - 308.1
+     - 249.4
+     - 216.9
+
+The ``core_clk`` pin is on the south edge, on M5, under the spine. The lane
+clocks sit on the west edge among their lanes' pins, and ``pclk`` on the
+south edge with the APB pins.
 
 Port budgets
 ------------
@@ -128,6 +200,15 @@ each port.
 Descriptors and page returns are given the most time of the ``core_clk``
 groups, because the queue manager is placed far from the block.
 
+The lane inputs are timed against the ``rx_clk[p]`` pin itself, and their
+data must be valid from 250 ps before to 250 ps after each rising edge
+(input delays of 250 ps minimum and 1,030 ps maximum in a 1,280 ps period).
+Every other budget counts from the mean register clock given above, which
+the constraints find once the tree is built. In functional mode the scan
+pins take 283 ps, 30% of the core period. In shift mode every port takes
+3,000 ps of the 10,000 ps ``scan_clk`` period, counted from the mean
+``scan_clk`` arrival at the registers.
+
 Resets
 ------
 
@@ -147,6 +228,10 @@ At power-up we recommend this order:
 3. Release them in any order. After ``presetn`` every port stays disabled until
    software enables it, and no port admits a packet before the free list has
    been rebuilt after ``core_rst_n``.
+
+The constraints bound each reset's path to its synchroniser to one period
+of its own domain, counted without clock latency, and check no hold or
+removal on it, because the synchroniser retimes the release.
 
 A reset of one domain alone is allowed at any time. The table gives what the
 rest of the chip sees.
@@ -246,63 +331,130 @@ Outline and pins
 ----------------
 
 The top is an L. The packet processor fills the north-east notch of its
-bounding box, and the block puts no cells, wires or power grid there. The flow
-builds the outline as a rectilinear die. If it has to fall back to a rectangle
-with the notch fully blocked, the LEF will cover the notch and these notes will
-say so. The partitions are stacked on the west edge in lane order, lane 0 at
-the north, each beside its lane's pins.
+bounding box, and the block puts no cells, wires or power grid there. The
+partitions are stacked on the west edge in lane order, lane 0 at the north,
+each beside its lane's pins. The figures below come from the final layouts,
+the design summary and the top's abstract.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Planned value
+     - Value
    * - bounding box
-     - about 680 x 450 um
+     - 755.0 x 558.0 um
    * - notch
-     - x 264 to 680 um, y 230 to 450 um (about 30% of the box)
+     - x 319.0 to 755.0 um, y 260.0 to 558.0 um (31% of the box)
    * - partition outline
-     - about 184 x 46 um
+     - 234.198 x 59.4 um, core 233.118 x 58.32 um (4.00:1), 60.9% used
+   * - partition placement
+     - x 4.032 um, lane 0 at y 496.512 um and each further lane 69.312 um
+       lower, down to 11.328 um for lane 7
    * - channel between partitions
-     - 10 um at most
+     - 9.912 um
    * - top routing layers
-     - M1 to M7, supply pins on M7
+     - M2 to M7 (M1 only inside the cells), supply pins on M7
    * - partition routing layers
-     - M1 to M6, supply pins on M6
+     - M2 to M6, supply pins on M6
    * - static IR drop per rail
      - 3% at most (2% in the top, 1% in each partition)
 
-Layers above M7 are left to the chip. The IR drop in the chip's grid down to
-the block's supply pins adds to the block's share.
+Layers above M7 are left to the chip, outside the notch. The signal wire of
+each level lies on its layers as follows (design summary, clock nets left
+out).
 
-The header pins on the notch's west edge touch the die's edge, as every
-other pin touches its own, so the packet processor's pins can abut them. The
-block's routing obstructions over the notch stand 50 nm off its edges.
+.. list-table::
+   :header-rows: 1
 
-The pin counts below are taken from the port list of ``ipw_top``.
+   * - Layer
+     - Partition
+     - Top
+   * - M2
+     - 17.6%
+     - 8.4%
+   * - M3
+     - 22.1%
+     - 13.8%
+   * - M4
+     - 28.7%
+     - 19.5%
+   * - M5
+     - 13.4%
+     - 17.5%
+   * - M6
+     - 18.3%
+     - 28.1%
+   * - M7
+     -
+     - 12.6%
+   * - in all
+     - 332 mm
+     - 3,273 mm
+
+ASAP7's technology LEF defines no overlap layer, so the top's abstract
+(``ipw_top.lef``, written by ``flow/handoff/top_abstract.tcl``) is a
+rectangle of the bounding box with the notch fully blocked. M1 to M7 are
+obstructed over the whole box, and M8, M9 and the pad layer over the notch
+alone, so every routing layer is closed over the notch. The well, implant
+and base layers are obstructed over the L only. The DEF
+(``build/ipw_top/12_eco.def``) keeps the L as its die polygon. The chip's
+floorplan must allow the packet processor to overlap the abstract in the
+notch, since a tool that reads the LEF alone takes the whole box for the
+block. In the layout itself the routing obstructions over the notch stand
+50 nm off its edges.
+
+The header pins on the notch's west edge touch the die's edge at x = 319.0 um,
+as every other pin touches its own, so the packet processor's pins can abut
+them. Each lane's 272 header pins take their own stretch of about 36.7 um,
+on M4 and M6, from lane 7 at the corner (y 262.1 to 298.7 um) up to lane 0
+(y 519.3 to 556.0 um). The pin counts below are taken from the abstract.
 
 .. list-table::
    :header-rows: 1
 
    * - Side
      - Ports
+     - Layers
      - Pins
    * - west
      - ``rx_clk[7:0]``, ``rx_rst_n[7:0]``, ``rx{p}_data``, ``rx{p}_ctl``, in
        lane order
+     - M4, M6
      - 2,144
    * - notch west edge
      - ``hdr{p}_*``, and ``scan_in``, ``scan_out`` of chains 0 to 39 (lanes 0
        to 4), each level with its partition
+     - M4, M6
      - 2,256
    * - east
      - ``rd{k}_*``
+     - M4, M6
      - 2,144
    * - south
-     - ``desc_*``, ``free_*``, ``lnk_*``, APB, ``core_clk``, ``core_rst_n``,
-       ``scan_clk``, ``scan_mode``, ``scan_en``, and ``scan_in``,
-       ``scan_out`` of chains 40 to 79
-     - 467
+     - ``desc_*``, ``free_*``, ``lnk_*``, APB with ``pclk`` and ``presetn``,
+       ``core_clk``, ``core_rst_n``, ``scan_clk``, ``scan_mode``,
+       ``scan_en``, and ``scan_in``, ``scan_out`` of chains 40 to 79
+     - M5, M7
+     - 483
+
+Supply and IR drop
+------------------
+
+VDD and VSS reach the block on M7 straps 0.544 um wide, one of each net
+every 10.8 um, over the whole L. The abstract also marks where the lower
+supply wires end at the die's edges, but the chip connects on M7.
+
+Sign-off computes the static drop at the typical corner's 0.7 V. The
+partition drops 0.503% on its worse rail
+(``build/signoff/ipw_port/report.json``, on the partition that the views
+come from). The top drops 1.02% on VDD and 1.28% on VSS
+(``build/signoff/ipw_top/report.json``, run R35). The two levels add, so
+they take 1.78% of the supply together, against the specification's 3% per
+rail. By their shares the levels may take the whole 3% (2% for the top and
+1% for each partition), which leaves nothing to the chip. As measured,
+1.22% of the supply is left for the drop in the chip's grid down to the
+block's M7 straps. ``make design-summary`` sums the two levels from both
+sign-off reports.
 
 Scan
 ----
@@ -316,37 +468,111 @@ clock tree to another, to absorb the skew between the trees. In functional mode
 both controls must be 0. The block's constraints cover the functional and
 shift modes only.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Lie in
+     - Flops a chain
+     - Pins
+   * - 8p to 8p + 7, p = 0 to 4
+     - ``u_port{p}``
+     - 1,213 to 1,229
+     - notch west edge, M4 and M6, level with the partition
+   * - 8p to 8p + 7, p = 5 to 7
+     - ``u_port{p}``
+     - 1,213 to 1,229
+     - south edge under the partition column, M5 and M7
+   * - 64 to 79
+     - top
+     - 1,480 to 1,493
+     - south edge under the spine, M5 and M7
+
+``scan_clk``, ``scan_mode`` and ``scan_en`` are on the south edge, on M5,
+beside ``core_rst_n``. The chains of each partition pass through 9,808
+flops and 17 lockup latches, and those of the top through 23,844 flops and
+212 latches
+(``build/ipw_port/reports/scan_chains.txt`` and
+``build/ipw_top/reports/scan_chains.txt``). ASAP7's scan flop has only an
+inverted output, so some chains shift out the complement of what was
+shifted in: chains 8p + 1, 8p + 3, 8p + 4 and 8p + 7 of every partition,
+and chains 64, 65, 69, 73, 78 and 79 of the top. The test program must
+expect that.
+
 The chains are stitched after the first global placement. Until then
 ``scan_out`` is 0.
 
 Hand-off views
 --------------
 
-The Makefile builds the views below from a clean checkout into the build
-directory. None of them is committed.
+``make handoff`` writes the views of both levels into ``build/handoff`` from
+the final layouts, ``build/ipw_port/11_eco.odb`` and
+``build/ipw_top/12_eco.odb`` with the DEF, netlist and GDS beside them, and
+from the partition's views in ``build/ipw_port/views``. Its rules are in
+``flow/handoff/rules.mk``. None of these files is committed.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - File
      - Contents
-   * - GDS
-     - layout of ``ipw_top`` merged with the eight partitions
-   * - LEF
-     - abstract of ``ipw_top`` with its outline, pins and obstructions on M1 to
-       M7
-   * - Liberty
-     - timing model of ``ipw_top`` at the sign-off corners
-   * - netlist
-     - Verilog netlist of ``ipw_top`` and ``ipw_port``
-   * - SPEF
-     - parasitics of the routed top and partition
-   * - SDC
-     - constraints of ``ipw_top`` in the modes ``func`` and ``shift``, in ps
-       and fF
-   * - reports
-     - per-lane capture timing and Gray pointer skew at SS and FF
+   * - ``ipw_top.gds``
+     - layout of ``ipw_top``, with the partition's stream and the kit's cells
+       merged in
+   * - ``ipw_port.gds``
+     - layout of ``ipw_port``, with the kit's cells merged in
+   * - ``ipw_top.lef``
+     - abstract of the top, the bounding box with the notch blocked on every
+       routing layer (``flow/handoff/top_abstract.tcl``)
+   * - ``ipw_port.lef``
+     - abstract of the partition, blocked on M1 to M6
+   * - ``ipw_top_ss.lib``, ``ipw_top_tt.lib``, ``ipw_top_ff.lib``
+     - timing views of the top, with the partitions' views and the SRAMs
+       inside (``flow/handoff/top_views.tcl``)
+   * - ``ipw_port_ss.lib``, ``ipw_port_tt.lib``, ``ipw_port_ff.lib``
+     - timing views of the partition (``flow/ipw_port/views.tcl``)
+   * - ``ipw_top.v``
+     - netlist of the top, with ``ipw_port`` and the SRAMs as macros
+   * - ``ipw_port.v``
+     - netlist of the partition
+   * - ``ipw_top_with_port.v``
+     - the partition's netlist followed by the top's, for flat simulation
+       or timing
+   * - ``ipw_top.spef``, ``ipw_port.spef``
+     - parasitics of each level, one file for every corner
+   * - ``ipw_top.func.sdc``, ``ipw_top.shift.sdc``, ``ipw_port.func.sdc``,
+       ``ipw_port.shift.sdc``
+     - constraints by level and mode, in ps and fF
+   * - ``ipw_top.func.flat.sdc``, ``ipw_top.shift.flat.sdc``
+     - the bounds that only flat timing reads, after the top's own file
+   * - ``logs/``
+     - a log of each run, and the constraints without drivers from which
+       each timing view of the top was written
 
-No view has been built yet, and no figure in these notes has been measured.
-Timing through the SRAMs rests on typical-only models, so every figure that
-passes through them will be an estimate at each corner.
+Each timing view is written in a run of its own, with one corner's
+libraries loaded, from the functional constraints with their
+``set_driving_cell`` lines taken out. With several corners loaded every view
+would take the slow corner's clock-to-output and hide hold misses at the
+next level up, and a driver in the constraints would be counted into every
+arc, where the chip's own driver adds it again. The views model the
+functional mode alone, and the shift mode is timed from the SDC. The
+writer leaves out exceptions given with ``-to`` or ``-through``, which here
+are the clock-to-clock bounds of the crossings, so the views can be tighter
+than the block on those paths.
+
+ASAP7 offers one set of extraction rules (``rcx_patterns.rules`` in the
+platform), with one model and no minimum or maximum corner. Each level
+therefore has one SPEF, named without a corner, and the same file serves SS,
+TT and FF. Sign-off's own extraction shows the same, with equal wire
+capacitance at all three corners.
+
+The kit has no layout of the SRAMs, so their cells are empty in both GDS
+files, and their timing views are typical only. Every corner's view takes
+the typical one, with 10% derates in place of 5%, so every figure that
+passes through an SRAM is an estimate at each corner.
+
+The constraints source the sign-off command's SDC procedures
+(``/opt/signoff/sdc.tcl``) for the budgets' reference. A chip flow without
+it should put the mean register clock given under Clocks in its place. The
+layout-only output budgets of the top's routed repair
+(``ipw_top.func.layout.sdc``) are not handed off.

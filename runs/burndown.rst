@@ -636,3 +636,172 @@ which the output margin does not touch. The scan shift runs pass on R29
 on that one top chain (chain 68, 30 bits wrong). R29 is the top's layout
 of record. The router's report of that stage reads the outputs against
 the tighter budget, so its -16.2 ps is not a miss.
+
+The whole run of R29
+--------------------
+
+The first whole sign-off of the top ran on R29 with the partition's run V
+(2 h 35 min, ``runs/signoff_excerpts.rst``). It passed 25 checks, among
+them ``slack``, ``clocks``, ``exceptions``, ``constrained``, ``sdc``,
+``ir``, ``equiv``, ``gatesim`` and ``rtl``, and failed four:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Miss
+     - Cause
+     - Fix
+   * - ``routing``: 196 spacing markers on M4 to M7, all on lane 0's
+       header nets, against an obstruction at the notch's west edge
+     - Sign-off reads the DEF back, and a polygon die brings its own
+       obstructions on the notch's exact outline, which count as wide
+       metal (72 nm on M4) and cannot be removed there. Our flow removes
+       them and keeps its own 50 nm off the edge with the minimum width, so
+       the router let M5 and M7 wires and their vias run within 72 nm of
+       the edge
+     - ``flow/ipw_top/notch_guard.tcl``: wide obstructions on the notch's
+       outline while the router routes (R31 to R33, below)
+   * - ``lvs``, wells: two n-wells with no tap, at the bottom rows beside
+       the descriptor pins
+     - the routed repair removed hold buffers from rows that the route's
+       fill had packed, and the gaps cut the wells
+     - the routed repair fills the rows again (R30)
+   * - ``drc``: one V0.M1.AUX.3 marker at (146.93, 118.84) um
+     - inside partition 6. The partition's router used M1 as its bottom
+       layer, the cause found for the top's marker in R19, and the
+       partition's own deck had drawn 36 of its 144 windows, not this one
+     - M2 is the partition's bottom layer as well (run W); the route has no
+       M1 wire, only vias to the cells' pins
+   * - ``levels``
+     - the partition's whole run (V) predates a change of
+       ``rtl/top/desc_collect.sv``, which the partition's RTL list holds
+     - a new whole run of the partition (W)
+
+Run W and the top's runs R31 to R35
+-----------------------------------
+
+Run W is the partition with M2 as the router's bottom layer, rebuilt
+from synthesis. Its whole sign-off passes (28 checks, 17 minutes): setup
++7.3 ps at SS, hold +19.0 ps, IR 0.50% on VDD, power 48.84 mW. Its
+figures are recorded in ``runs/signoff.csv``.
+
+R31 rebuilt the top on W with the notch guard on every routing layer for
+both the route and the routed repair. The header pins abut the guard, so
+the router counted 4,512 shorts and end-of-line markers at them, took the
+route for broken and repaired nothing (-69.5 ps at SS against the repair's
+budgets, -15.1 ps of hold at FF). R32 set the guard 80 nm east of the edge
+on the pin layers (M4 and M6) for both stages. The repair then ran, but the
+route put M4 wires on the pins' east ends and beside the notch's corner,
+47 nm from the edge (78 places). R33 keeps the guard on the edge for the
+route and moves it off the pin layers only for the repair, which leaves
+the nets beside the notch as routed. A probe of the router's own checker
+on R33's DEF read back in OpenROAD, over both edges of the notch, found no
+marker, nor did the router's check. The whole sign-off judges it.
+
+Sign-off's timing of R33 then missed setup by 26.2 ps at SS on the reset
+copy of partition 6 (``u_clk_rst_test.port_rst_n[6]`` into
+``u_port6/core_rst_n``). The copy stood beside the reset trunk, 120 um
+from the partition's pin, behind two repeaters (116 ps), and its branch
+of the tree is padded to the partitions' clock. The partition's view asks
+about 480 ps of setup at that pin, since the reset fans out inside it. R34
+fenced each copy beside its partition's control pins. The tree changed
+with the placement, and the SRAMs' clock taps all fell on one tap 300 um
+from most of them (1,056 ps of latency at the far ones). R34 was stopped
+and the fence taken back. R35 keeps R33's placement and clocks each reset
+copy 50 ps before the mean register clock, from a tap of its own. The
+reset paths then meet, and the paths into the copies and out of them keep
+over 100 ps of hold.
+
+R35's first routed repair left -5.0 ps of hold at FF on ``hdr3_ready``
+into its header slice. The step that gives hold buffers back had taken one
+there, and the slice lies in the strip beside the notch that the repair
+keeps as routed, so the repair could not put one back. Buffers in that
+strip now stay. Sign-off's timing of R35 (``--only slack,electrical``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - R33
+     - R35
+   * - setup at SS
+     - -26.2 ps, 3 ends (reset copy into ``u_port6``)
+     - -4.3 ps, 3 ends (``free_page1[0]`` into ``free_page_q[1][0]``)
+   * - hold at FF
+     - +10.4 ps
+     - -8.4 ps in shift mode, 5 ends (``u_apb_regs.request_addr[5]`` into
+       ``u_core_regs.command_addr[5]``)
+   * - electrical
+     - 13 of 13
+     - 13 of 13
+
+The hold miss has a plain cause. In shift mode both APB and core
+registers run on the scan clock, and the APB tree reaches its registers
+about 300 ps at FF before the core tree does (184 against 481 ps on the
+worst path), so the APB-to-core paths carry
+seven hold buffers. In functional mode the same paths are bounded by the
+941.18 ps maximum delay of the APB-to-core crossing, with 12.3 ps left by
+the router, and the repair cannot add the 7 ps of hold that shift mode
+wants without breaking that bound. The fix lies in the clock tree, with the
+APB tree built to the core tree's latency so that shift mode has no skew
+between them. It is not made yet. The setup miss on ``free_page1[0]`` sits
+behind five hold buffers (310 ps at SS) that the repair left in place; which
+mode's hold needs them was not read.
+
+The whole run of R35
+--------------------
+
+The whole sign-off of R35 with W (``--record -j 12``, alone, 1 h 32 min)
+passed 28 checks and failed ``slack`` alone, with the two misses above.
+``routing`` (0 violations, 0 opens and shorts over 130,647 nets), ``drc``
+(852 of 4,256 windows), ``lvs`` (every well tapped), ``levels`` and
+``goals`` now pass, with ``clocks``, ``exceptions``, ``constrained``,
+``sdc``, ``ir`` (VDD 1.02%, VSS 1.28%), ``power`` (585.2 mW at TT),
+``equiv``, ``gatesim`` and ``rtl``. Since the run failed, the figures that
+``--record`` wrote to ``runs/signoff.csv`` were taken out again.
+
+Flat timing of R35 with W, on sign-off's netlists and parasitics of both
+levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Setup
+     - Hold
+     - core_clk insertion and skew
+   * - func, SS
+     - +6.5 ps
+     - +44.5 ps
+     - 576.4 ps, 83.3 ps
+   * - func, FF
+     - +211.0 ps
+     - +12.6 ps
+     - 396.8 ps, 62.3 ps
+   * - shift, SS
+     - met
+     - +44.5 ps
+     -
+   * - shift, FF
+     - met
+     - -8.1 ps, 5 ends
+     -
+
+Every lane's capture flops see rx_clk at 114.3 ps at the most at SS, with
+a capture skew of 4.4 ps (4.9 ps at FF). The shift-mode hold miss is the
+one that sign-off reports. The setup miss on ``free_page1[0]`` does not
+show flat, where the port reference is the mean over all 89,360
+registers. The core_clk insertion at SS (576.4 ps of the 595 ps limit) is
+78 ps higher than R29's 498.7 ps. The partitions' registers arrive at 501.3
+to 558.8 ps (R29: 426.5 to 493.2 ps) and the top's follow them; the two
+trees were not compared further, so the cause of the shift is not known.
+
+R36 tried the fix in the clock tree: a chain of ten buffers at the APB
+mux's output brought the APB registers to 560.9 ps at SS against the core
+registers' 552.4 ps. Hold then met in both modes (+13.4 ps at FF by the
+router), but the router read -89.3 ps of setup on ``hdr0_ready`` into its
+header slice, through a BUFx2 that drives 59 pins with a 257 ps slew
+beside the notch, where the routed repair keeps the cells as routed. Where
+that buffer came from was not read. The trial was not kept. The APB tree is the next fix,
+with that header net read first.
+

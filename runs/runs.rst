@@ -510,3 +510,77 @@ reaches the stage that measures them.
      - 0 (router's check)
      - 178,039 and 850 fill cells
      - burndown (gaps filled after the repair)
+   * - W
+     - ipw_port
+     - routed (M2 as the bottom layer), routed repair, GDS, views, whole
+       sign-off
+     - +7.3 (sign-off)
+     - 0
+     - +19.0 (FF, sign-off)
+     - not read
+     - 0 (router's check), DRC clean (36 windows)
+     - 8,347
+     - burndown (SIGNOFF PASS)
+   * - R31
+     - ipw_top
+     - whole flow on W, notch guard on every layer for route and repair, GDS
+     - -69.5 (router, against the repair's budgets)
+     - -2.118
+     - -15.1 (FF, router)
+     - not read
+     - 0 (router's check)
+     - 178,340 (with the partitions)
+     - burndown (the repair repaired nothing)
+   * - R32
+     - ipw_top
+     - as R31, guard 80 nm off the pin layers for route and repair
+     - -24.9 (router, against the repair's budgets)
+     - -0.320
+     - +9.0 (FF, router)
+     - not read
+     - 0 (router's check); 78 M4 wires 47 nm from the notch
+     - 178,400 (with the partitions)
+     - burndown
+   * - R33
+     - ipw_top
+     - as R32, guard on the edge for the route, GDS, sign-off's timing
+     - -26.2 (sign-off, 3 ends)
+     - -0.039
+     - +10.4 (FF, sign-off)
+     - not read
+     - 0 (router's check), none near the notch
+     - 178,400 (with the partitions)
+     - burndown (reset copy into partition 6)
+   * - R34
+     - ipw_top
+     - as R33, reset copies fenced at their partitions; stopped after the
+       repair
+     - -431.8 (router)
+     - -221.3
+     - -459.2 (FF, router)
+     - not read
+     - not read
+     - 179,954 (with the partitions)
+     - burndown (SRAM clocks on one far tap)
+   * - R35
+     - ipw_top
+     - as R33, reset copies clocked 50 ps early, GDS, sign-off's timing,
+       whole sign-off
+     - -4.3 (sign-off, 3 ends)
+     - -0.008
+     - -8.4 (shift, FF, sign-off, 5 ends)
+     - 970 gcell edges
+     - 0 (router's check), none near the notch
+     - 177,888 (with the partitions)
+     - burndown
+   * - R36
+     - ipw_top
+     - as R35, the APB tree delayed at its root to the core registers'
+       mean; stopped after the repair
+     - -89.3 (router, ``hdr0_ready`` into its header slice)
+     - -2.810
+     - +13.4 (FF, router, both modes)
+     - not read
+     - not read
+     - not read
+     - burndown (trial, not kept)

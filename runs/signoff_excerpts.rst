@@ -286,3 +286,63 @@ marker names left out::
 The run took 2 h 35 min. Since the run failed, the 17 figures that
 ``--record`` wrote to ``runs/signoff.csv`` were taken out again: the
 record is for a passing run.
+
+Partition, whole run on run W
+-----------------------------
+
+``signoff run signoff/ipw_port.toml --record -j 6`` on the partition's run
+W (M2 as the router's bottom layer), beside the top's flow, as printed,
+notes left out but the deck's::
+
+    PASS  lock, placement, size, structure, grid, design, crossings, lvs,
+          macros, equiv, parasitics, electrical, corners, slack, rtl, bench,
+          coverage, clocks, constrained, exceptions, sdc, routing, power,
+          gatesim, drc, ir, mutants, goals
+    PASS  slack        42 of 42 items passed, 231 s
+            setup/func/SS: 0.007256 ns, u_fifo.beat_ctl[0]$_DFF_P_/QN to
+              u_hdr.slot_word[1][165]$_DFFE_PP_/D
+    PASS  drc          3 of 3 items passed, 852 s
+            note: the deck ran on 36 of the die's 144 windows
+    PASS  ir           2 of 2 items passed, 923 s
+            drop/VDD: 0.49 % (at most 1), drop/VSS: 0.503 %
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    figures: synth_cells=38441 die_area_um2=13911 cell_area_um2=7348
+      wire_length_um=3.4463e+05 power_mw=48.837 period_ns=0.94118
+      setup_slack_ns=0.007256 hold_slack_ns=0.018963
+    SIGNOFF PASS ipw_port: 28 passed; not applicable: frozen, antenna,
+      rebuilt, levels, faults, record
+
+The run took 17 minutes.
+
+Top, whole run on run R35
+-------------------------
+
+``signoff run signoff/ipw_top.toml --record -j 12`` on the top's run R35
+(partition run W), alone on the machine, as printed, notes left out::
+
+    PASS  lock, size, structure, bench, design, placement, crossings,
+          coverage, grid, equiv, rtl, macros, gatesim, parasitics,
+          electrical, corners, power, mutants, lvs, ir, routing, drc,
+          exceptions, clocks, constrained, sdc, levels, goals
+    FAIL  slack        40 of 42 items passed, 947 s
+            fail setup/func/SS: -0.004304 ns (at least 0), free_page1[0] to
+              u_page_mgr.free_page_q[1][0]$_DFF_P_/D; 3 of 54981 endpoints miss
+            fail hold/shift/FF: -0.008372 ns (at least 0),
+              u_apb_regs.request_addr[5]$_DFFE_PP_/QN to
+              u_core_regs.command_addr[5]$_DFFE_PP_/D; 5 of 52842 endpoints miss
+    PASS  lvs          7 of 7 items passed, 1629 s
+    PASS  ir           2 of 2 items passed, 2121 s
+            drop/VDD: 1.0237 % (at most 2), drop/VSS: 1.2764 %
+    PASS  routing      6 of 6 items passed, 3034 s
+            rules: 0 violations; opens: 0 of 130647 signal nets open
+    PASS  drc          3 of 3 items passed, 4120 s
+            note: the deck ran on 852 of the die's 4256 windows
+    PASS  levels       1 of 1 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    figures: synth_cells=75632 die_area_um2=4.2129e+05 cell_area_um2=19031
+      wire_length_um=3.3278e+06 power_mw=585.16 period_ns=0.94118
+      setup_slack_ns=-0.004304 hold_slack_ns=-0.008372
+    SIGNOFF FAIL ipw_top (not signed off): 28 passed; failed: slack
+
+The run took 1 h 32 min. The 17 figures that ``--record`` wrote were taken
+out of ``runs/signoff.csv`` again.
