@@ -805,3 +805,15 @@ beside the notch, where the routed repair keeps the cells as routed. Where
 that buffer came from was not read. The trial was not kept. The APB tree is the next fix,
 with that header net read first.
 
+R37 tried a narrower fix: the 23 APB registers that the core reads (the
+request and port-enable registers) clocked two buffers later, after the
+tree, so that their paths into the core registers gain hold in shift mode
+while the functional crossing, timed without clock latency, keeps its
+bound. The router then read no miss on those paths, but -3.4 ps of hold at
+FF on ``hdr3_ready`` into its header slice again, in both modes, in the
+strip beside the notch where the repair keeps the cells as routed. Sign-off
+was not run on R37, and the trial was not kept. Both misses of R35 and the
+header-slice hold of R35's first repair and of R37 point at the same two
+places: the APB tree's skew in shift mode, and the header slices' input
+paths, which the repair may not touch beside the notch.
+

@@ -584,3 +584,14 @@ reaches the stage that measures them.
      - not read
      - not read
      - burndown (trial, not kept)
+   * - R37
+     - ipw_top
+     - as R35, the 23 APB request and port-enable registers clocked two
+       buffers later, GDS
+     - -5.6 (router, against the repair's budgets)
+     - -0.043
+     - -3.4 (FF, router, ``hdr3_ready``)
+     - not read
+     - not read
+     - not read
+     - burndown (trial, not kept)
