@@ -279,7 +279,12 @@ wide as itself and wants 72 nm from it, so ours carry each layer's minimum
 width for the spacing rules, and the obstructions that the polygon die
 brings on the notch's exact outline are removed from the routing and cut
 layers. The header pins then sit on the notch's edge, where the packet
-processor's pins abut them (``runs/closure.rst``).
+processor's pins abut them (``runs/closure.rst``). Any tool that reads the
+DEF back gets the die's own obstructions again, so while the router routes
+it also gets wide obstructions on the notch's exact outline, and every wire
+keeps 72 nm from the notch. During the routed repair they stand 80 nm off
+the edge on the header pins' layers, so that no pin touches them
+(``runs/burndown.rst``, runs R31 to R33).
 
 The south arm is 436 um wide: a 54 um zone for the write muxes, four pairs of
 2 x 33.25 um banks around a 12 um channel each, 8 um between pairs, and a
