@@ -20,10 +20,13 @@ set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
-# The SRAM views are typical only, so their cells take 10% in place of 5%.
+# The SRAM views are typical only, so their cells take 10% in place of 5%,
+# and their setup and hold times grow by as much.
 set typical_only [get_lib_cells {*/fakeram7_256x256 */fakeram7_256x32}]
 set_timing_derate -early -cell_delay 0.90 $typical_only
 set_timing_derate -late -cell_delay 1.10 $typical_only
+set_timing_derate -early -cell_check 1.10 $typical_only
+set_timing_derate -late -cell_check 1.10 $typical_only
 
 # drivers and loads outside the block
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

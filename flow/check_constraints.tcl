@@ -1,8 +1,10 @@
 # Holds a placed stage to its constraints and supplies: every SDC name
-# matches an object, no endpoint is unconstrained or unclocked, and every
-# supply pin is on a connected grid. Exits 1 on any miss.
-# Environment: LIB_FILES, SDC_FILE, CHECK_ENDPOINTS (0 or 1), and CHECK_ODB,
-# or CHECK_DEF with TECH_LEF, SC_LEF and MACRO_LEFS.
+# matches an object, every typical-only macro takes its derates, no
+# endpoint is unconstrained or unclocked, and every supply pin is on a
+# connected grid. Exits 1 on any miss.
+# Environment: LIB_FILES, SDC_FILE, TYPICAL_ONLY_MACROS, CHECK_ENDPOINTS
+# (0 or 1, and SKIP_ENDPOINTS_REASON with 0), and CHECK_ODB, or CHECK_DEF
+# with TECH_LEF, SC_LEF and MACRO_LEFS.
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
@@ -59,11 +61,27 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
     return [sdc_QUERY {*}$args]
   }]
 }
+source [file join [file dirname [info script]] common derates.tcl]
 read_sdc $::env(SDC_FILE)
 verdict [expr {[llength $::unmatched] == 0}] \
   "every name in $::env(SDC_FILE) matches ([llength $::unmatched] queries found nothing)"
 foreach query $::unmatched {
   puts "      $query"
+}
+
+# Macros with a typical view alone take 10% on their delays and checks
+set typical_only $::env(TYPICAL_ONLY_MACROS)
+set absent {}
+foreach master $typical_only {
+  if {[llength [sdc_get_cells -quiet -hierarchical -filter "ref_name == $master" *]] == 0} {
+    lappend absent $master
+  }
+}
+set misses [check_typical_derates $typical_only 0.10]
+verdict [expr {[llength $typical_only] > 0 && [llength $absent] == 0 && [llength $misses] == 0}] \
+  "each typical-only macro ([join $typical_only {, }]) is in the design and derated by 10% on delay and check, early and late ([llength $misses] derates missing)"
+foreach item [concat $misses [lmap master $absent {list not placed: $master}]] {
+  puts "      $item"
 }
 
 # Endpoints
@@ -79,7 +97,7 @@ if {$::env(CHECK_ENDPOINTS)} {
     puts [string range $text 0 2000]
   }
 } else {
-  puts "NOTE  endpoints are not checked in this mode here: the timer passes no edge through a clock gate whose test enable is held at 1"
+  puts "NOTE  endpoints are not checked here: $::env(SKIP_ENDPOINTS_REASON)"
 }
 
 # Supplies

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # CI for the top: synthesis with the partition as a hardened block, the
-# floorplan with macros, partitions and pins, the floorplan check, and
-# sign-off's early checks on the synthesized netlist. The partition's views
+# floorplan with macros, partitions and pins, the floorplan and constraints
+# checks, and sign-off's early checks on the synthesized netlist. The partition's views
 # come from the layout that flow/ci_port.sh placed.
 set -euo pipefail
 cd "$(dirname "$0")/.."
@@ -32,6 +32,18 @@ if run_make top-check-floorplan TOP_FLOORPLAN_DEF="$dir/faults/flipped_port.def"
 fi
 grep '^FAIL' "$dir/logs/check_floorplan_flipped_port.log"
 echo "PASS  a flipped partition fails the floorplan check"
+
+echo "== top constraints check"
+run_make top-constraints
+
+# Without the SRAMs' check derates the constraints check must fail.
+echo "== top constraints check against a planted fault"
+grep -v -- '-cell_check' constraints/ipw_top.func.sdc > "$dir/faults/no_check_derate.sdc"
+if run_make top-constraints TOP_CHECK_SDC_FUNC="$dir/faults/no_check_derate.sdc" > "$dir/faults/no_check_derate.log" 2>&1; then
+  echo "FAIL  the constraints check passed the SRAMs without check derates"; exit 1
+fi
+grep '^FAIL' "$dir/logs/check_constraints_no_check_derate.log"
+echo "PASS  SRAMs without check derates fail the constraints check"
 
 # Sign-off must know the partition as a hardened block. Until its
 # configuration names the partition's views, the early run takes a copy of

@@ -44,10 +44,18 @@ foreach instance $instances {
 # The port budgets count from the mean register clock, so the SDC is read
 # as after the tree.
 set ::clock_tree_built 1
+source [file join [file dirname [info script]] .. common derates.tcl]
 read_sdc $::env(SDC_FILE)
 # Exceptions on paths that lie inside the partitions, which only a flat
 # read has
 read_sdc $::env(FLAT_SDC_FILE)
+
+# Every macro with a typical view alone takes 10% on delay and check
+set derate_misses [check_typical_derates {fakeram7_256x256 fakeram7_256x32 fakeregfile_64x64} 0.10]
+if {[llength $derate_misses]} {
+  puts "FAIL  typical-only macros without their 10% derates: [join $derate_misses {, }]"
+  exit 1
+}
 set_propagated_clock [all_clocks]
 
 # Annotation

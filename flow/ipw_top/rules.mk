@@ -141,8 +141,20 @@ TOP_STAGES = 2_floorplan 3_macro_place 4_pdn 5_pin_place 5_scan 6_place 6_stitch
 TOP_CHECK_ENV = TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) MACRO_LEFS="$(TOP_MACRO_LEFS)" \
   SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS)
 TOP_CHECK_DEF ?= $(TOP_DIR)/8_detail_place.def
+TOP_CHECK_SDC_FUNC ?= $(TOP_SDC)
+TOP_CHECK_SDC_SHIFT ?= $(TOP_SHIFT_SDC)
+TOP_CONSTRAINTS_ENV = LIB_FILES="$(TOP_LAYOUT_LIBS)" CHECK_ODB=$(TOP_DIR)/5_pin_place.odb CHECK_ENDPOINTS=0 \
+  SKIP_ENDPOINTS_REASON="the top's chains are stitched after placement" TYPICAL_ONLY_MACROS="fakeram7_256x256 fakeram7_256x32"
 OPENROAD ?= openroad
 TOP_IMAGE = doc/images/ipw_top_placed.png
+
+# Names, derates and supplies of the floorplan, in each mode
+.PHONY: top-constraints
+top-constraints: $(TOP_DIR)/5_pin_place.odb
+	@$(call layout_stage,$(TOP_CONSTRAINTS_ENV) SDC_FILE=$(TOP_CHECK_SDC_FUNC),flow/check_constraints.tcl,$(TOP_LOGS)/check_constraints_$(notdir $(basename $(TOP_CHECK_SDC_FUNC))).log)
+	@grep -E '^(PASS|FAIL|NOTE|      )|check_constraints' $(TOP_LOGS)/check_constraints_$(notdir $(basename $(TOP_CHECK_SDC_FUNC))).log
+	@$(call layout_stage,$(TOP_CONSTRAINTS_ENV) SDC_FILE=$(TOP_CHECK_SDC_SHIFT),flow/check_constraints.tcl,$(TOP_LOGS)/check_constraints_$(notdir $(basename $(TOP_CHECK_SDC_SHIFT))).log)
+	@grep -E '^(PASS|FAIL|NOTE|      )|check_constraints' $(TOP_LOGS)/check_constraints_$(notdir $(basename $(TOP_CHECK_SDC_SHIFT))).log
 
 .PHONY: top-check-floorplan top-views top-synth top-floorplan top-place top top-report top-check top-image clean-top
 top-views: $(TOP_PORT_LEF)
