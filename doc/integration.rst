@@ -218,16 +218,22 @@ synchroniser inside the block, so it can be driven from any domain. The
 minimum width is given in the interface specification, section Clocks and
 resets.
 
-At power-up we recommend this order:
+At power-up, the block is brought out of reset in this order:
 
 1. Start every clock.
 2. Hold all resets of the block low together, and hold the queue manager, the
    egress reader and the packet processor's header input in reset with them.
    The pointers of each clock-crossing FIFO clear only while both its lane and
-   the core are in reset, so the resets should overlap.
+   the core are in reset with the lane's clock running, so the overlap is
+   required and must last the number of lane clock cycles that the interface
+   specification gives in section Resets.
 3. Release them in any order. After ``presetn`` every port stays disabled until
    software enables it, and no port admits a packet before the free list has
    been rebuilt after ``core_rst_n``.
+
+A lane whose link is down at power-up, with its clock stopped, cannot be
+brought up by its own reset later. It needs a core reset, overlapped with its
+lane reset in the same way once its clock runs.
 
 The constraints bound each reset's path to its synchroniser to one period
 of its own domain, counted without clock latency, and check no hold or
@@ -252,8 +258,9 @@ rest of the chip sees.
      - Only lane p is affected. A packet in progress ends with its descriptor
        marked in error. A lane can be reset this way when its link goes down.
    * - ``presetn``
-     - Every port is disabled after its packet in progress. The page size and
-       the buffer are kept, and software must enable the ports again.
+     - Every port is disabled after its packet in progress. The page size,
+       ``STATUS``, the counters with their snapshots and the buffer are kept,
+       and software must enable the ports again.
 
 Note that a core reset alone leaves the ports enabled at 128 B pages. A system
 that runs 512 B pages should clear ``PORT_EN`` before it resets the core, and

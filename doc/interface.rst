@@ -17,6 +17,8 @@ Byte ``j`` of any 256-bit word is bits ``[8j+7:8j]``. Byte 0 is the first byte
 in time. Signals named ``*_n`` are active low. A valid/ready transfer happens on
 a rising clock edge where both are high. An output's valid, once high, stays
 high with its data unchanged until the transfer, unless its domain is reset.
+Bytes above ``hdr{p}_bytes`` and the fields of a descriptor slot whose valid
+bit is 0 are undefined and may change while the output waits for ready.
 Fields marked reserved read as 0.
 
 Clocks and resets
@@ -130,7 +132,13 @@ belong to no packet are idle and are ignored. The MAC uses these forms:
    * - 1
      - 1
      - no
-     - a packet of one beat, always shorter than 64 B
+     - with ``8 * lane <= count``, a packet of one beat, always shorter than
+       64 B
+   * - 1
+     - 1
+     - no
+     - with ``8 * lane > count``, a stray end and a packet starting at byte
+       ``8 * lane`` (a shared beat whose ending packet began before a reset)
    * - 1
      - 0
      - yes
@@ -150,8 +158,10 @@ A packet is *admitted* at its start beat when all of these hold: its port is
 enabled, the free list is initialised, the port's header queue has room for a
 full header copy, the port's descriptor queue has room, and the port's granted pages have room
 for the start beat's bytes. Otherwise the packet is dropped whole and
-counted in ``DROP``. An admitted packet is stored, copied and described as
-below, except in these cases.
+counted in ``DROP``. A one-beat packet and the starting packet of a shared
+beat with ``8 * lane <= count`` are the exception, as they count in ``RUNT``
+whether or not the port would admit them. An admitted packet is stored,
+copied and described as below, except in these cases.
 
 .. list-table::
    :header-rows: 1
@@ -192,6 +202,10 @@ is not dropped as a runt gets exactly one header copy and one descriptor, with
 the same sequence number. ``PKT`` counts them. The sequence number is 8 bits per
 port, starts at 0 after a core reset and adds one for each such packet.
 A packet that turns out to be a runt uses no sequence number.
+
+With every output ready and the egress side returning pages once read, no
+packet of 64 B to 9,216 B is dropped or cut at full bus occupancy, that is
+with each packet starting at the next 8-byte lane after the previous end.
 
 Packing
 -------
@@ -265,8 +279,9 @@ A header copy is the first ``min(length, 128)`` bytes of the stored packet,
 realigned to byte 0, in 2 to 4 words. Header words of one port leave in packet
 order and are never interleaved. A word may leave before the packet has ended.
 With ``hdr{p}_ready`` held high, each header word is on the pins at most 14
-core cycles after the rx_clk edge that samples the beat completing it. A word
-is complete when its last byte, or the packet's end, has been sampled.
+core cycles after it is complete. A word is complete at the rx_clk edge that
+samples its last byte or the packet's end, or, for a packet cut by a lane
+reset, when ``rx_rst_n[p]`` falls.
 When ``hdr{p}_ready`` stays low, the header queue fills and new packets of that
 port are dropped at their start beat and counted in ``DROP``.
 
@@ -364,9 +379,10 @@ Read channels
 
 Channel k reads words with ``g[2:0] = k``. Data returns in request order. A read
 whose bank is not written meanwhile returns its data 5 cycles after the request
-was taken: a request taken at the edge ending cycle ``c`` is on ``rd{k}_data``
-during cycle ``c + 5``. A write to the same bank in the same cycle goes first
-and the read waits. A read returns the word as written by every bank write that
+was taken (a request taken at the edge ending cycle ``c`` is on ``rd{k}_data``
+during cycle ``c + 5``), or in the cycle after the previous read's data on the
+channel, whichever is later. A write to the same bank in the same cycle goes
+first and the read waits. A read returns the word as written by every bank write that
 reached the bank before the read, which includes every byte of every
 descriptor already taken. ``rd{k}_addr_ready`` is low while the channel's read
 queue is full and while the core is in reset.
@@ -449,7 +465,8 @@ The APB slave (``psel``, ``penable``, ``pwrite``, ``paddr[11:0]``,
 ``pwdata[31:0]``, ``prdata[31:0]``, ``pready``, ``pslverr``) runs on ``pclk``.
 Accesses are 32 bits wide at word addresses. An access may add wait states with
 ``pready`` low, at most 40 pclk cycles. An unmapped address reads 0 and ignores
-writes, without error.
+writes, without error. A write to a read-only register is ignored and a read
+of ``SNAPSHOT`` returns 0, also without error.
 
 .. list-table::
    :header-rows: 1
@@ -463,17 +480,17 @@ writes, without error.
      - ``PORT_EN``
      - RW
      - 0
-     - bit p enables port p
+     - bit p enables port p; bits 31:8 reserved
    * - 0x004
      - ``PAGE_SIZE``
      - RW
      - 0
      - bit 0: 0 for 128 B pages, 1 for 512 B pages. Reads the core's active
-       value. Kept through an APB reset, cleared by a core reset.
+       value.
    * - 0x008
      - ``STATUS``
      - RO
-     - \-
+     - 0
      - bit 0 list ready; bit 1 core in reset; bits 15:8 port p idle;
        bits 26:16 pages out
    * - 0x00C
@@ -507,6 +524,10 @@ writes, without error.
      - 0
      - packets whose descriptor carries error
 
+``PORT_EN`` lives on the APB side and is cleared by ``presetn``. Every other
+register is kept in the core, so its reset value is that of a core reset and
+an APB reset leaves it unchanged.
+
 Counters are 32 bits, wrap, and count in the core domain. A core reset clears
 them. ``STATUS`` and the snapshot registers are updated at each ``SNAPSHOT``
 write; ``STATUS`` reads its value from the last snapshot.
@@ -518,9 +539,15 @@ unused pages to the free list, and sets its idle bit.
 
 A ``PAGE_SIZE`` write of a new value is accepted only when every port is
 disabled and idle and no page is out. It then rebuilds the free list, with list
-ready low until done. Otherwise, or while the core is in reset, the write ends
-with ``pslverr`` and changes nothing. A write of the current value is accepted
-and does nothing. A ``SNAPSHOT`` write during core reset also ends with
+ready low until done. Otherwise the write ends with ``pslverr`` and changes
+nothing. Out of core reset, a write of the current value is accepted and does
+nothing.
+
+While the core is in reset, a ``STATUS`` read returns 0x00000002 (core in
+reset) without a snapshot. Reads of ``PAGE_SIZE``, ``RET_REFUSED`` and the
+counters and writes to ``PAGE_SIZE`` and ``SNAPSHOT`` end with ``pslverr``
+and change nothing, a ``PAGE_SIZE`` write of the current value included. An
+access already under way when the core enters reset may also end with
 ``pslverr``.
 
 Resets
@@ -533,8 +560,9 @@ Resets
      - Its domain
      - Other domains
    * - ``core_rst_n``
-     - all core logic, counters, sequence numbers, page size (to 128 B); the
-       free list is rebuilt after release; every page is free again
+     - all core logic, counters, ``STATUS`` and the snapshot registers,
+       sequence numbers, page size (to 128 B); the free list is rebuilt after
+       release; every page is free again
      - rx sides discard beats until the core is out of reset and then wait for
        a start beat; APB keeps ``PORT_EN``; the queue manager and egress reader
        must be reset with the core, since the buffer's contents are lost
@@ -543,8 +571,8 @@ Resets
      - port p ends a packet in progress with error and waits for the next start
        beat after the lane's reset ends
    * - ``presetn``
-     - APB registers to their reset values, so every port is disabled;
-       ``PAGE_SIZE`` is not changed
+     - ``PORT_EN`` to 0, so every port is disabled; ``PAGE_SIZE``,
+       ``STATUS`` and the snapshot registers are kept
      - ports finish the packet in progress, then admit none
 
 While the core is in reset, ``hdr{p}_valid`` and ``desc_valid`` are low and
@@ -552,9 +580,18 @@ While the core is in reset, ``hdr{p}_valid`` and ``desc_valid`` are low and
 admit packets only after the free list is ready. The lane's reset is
 synchronised to its clock, so beats sampled at the first two rising edges of
 ``rx_clk[p]`` after ``rx_rst_n[p]`` rises are ignored. A packet whose start
-beat is ignored is ignored whole and counted nowhere. An APB access that
-starts in the first pclk cycle after ``presetn`` rises is served, with wait
-states while the slave leaves reset.
+beat is ignored is ignored whole and counted nowhere.
+
+The pointers of lane p's clock-crossing FIFO are cleared only while
+``rx_rst_n[p]`` and ``core_rst_n`` are both low and ``rx_clk[p]`` runs. The
+reset at power-up must therefore hold both low together for at least six
+rising edges of ``rx_clk[p]``, with ``core_clk`` running. A lane whose clock
+was stopped through that overlap (a link down at power-up) starts with
+undefined pointers and would lose packets, so it must be brought up only
+together with a later core reset that gives it the same overlap.
+
+An APB access that starts in the first pclk cycle after ``presetn`` rises is
+served, with wait states while the slave leaves reset.
 
 Scan
 ----
