@@ -40,13 +40,20 @@ here. Rows marked planned are covered at a later milestone of the flow.
      - Reads served in order, one a cycle per pair, stall behind writes to
        their bank in about 37% of cycles. That leaves about 0.63 reads a cycle
        against 0.735 needed. Letting a read overtake would reorder data on a
-       bus that carries no tag.
+       bus that carries no tag. With 512 B pages a channel reads the two banks
+       in turn while lanes in step write one bank of a pair for about 11
+       cycles, and three data slots gave 0.64 reads a cycle. Eight lanes of
+       long packets then filled the 256 pages and packets were cut.
      - serious
      - Each bank has its own read queue, a read issues to the bank of the pair
        that is not being written, and a reorder buffer returns data in request
-       order. Queue depths are sized for full load.
+       order. The buffer has six slots, so the free bank reads up to seven
+       words ahead (0.90 reads a cycle in that pattern). With 512 B pages a
+       port holds one pair of space ahead and one prepared pair. Both are
+       derived in the design plan, Read rate and buffer margin.
      - bench run workload, with the egress model reading at line rate and the
-       order of every word checked
+       order of every word checked (128 B pages); runs with 512 B pages and
+       long packets at line rate: named when they are added to the bench
    * - R3
      - The entry ``link[K] = {L, N}`` was written only when the next pair was
        granted. With the free list empty, a packet spanning K and L is

@@ -192,6 +192,118 @@ takes a data slot; the slots hand the words to the output register in request
 order. The request register and the data slots each drive up to 350 um of
 wire across the south arm, with a whole cycle for wire and buffers.
 
+Read rate and buffer margin
+---------------------------
+
+Eight lanes at 781.25 MHz and 100 ppm bring 0.735 words a core cycle each,
+so every pair takes 0.735 writes a cycle, and an egress that reads every
+stored byte once needs the same 0.735 reads a cycle on every channel. A bank
+does one access a cycle and its write goes first, so the pair has two
+bank-cycles a cycle for 1.47 accesses. Since data returns in request order,
+a read that waits behind writes to its bank holds back every later read,
+unless the other bank reads ahead into a data slot. The number of slots
+therefore sets the read rate, and it depends on how the writes fall on the
+two banks.
+
+With 128 B pages the bank of a word is ``P[1]`` of its page, which comes from
+the free list, so writes and reads fall on the banks at random. With 512 B
+pages words 0 to 7 of a page lie in bank 0 of each pair and words 8 to 15 in
+bank 1. A channel then reads the two banks in turn, and each port writes a
+pair's banks in turn as well. Every port stores at the same rate, so lanes
+that start together stay in step, and then all of them write the same bank
+of a pair: eight writes in about 11 cycles, then eight to the other bank.
+That bank has three free cycles in those 11, and the other bank must read
+ahead by several words to keep the channel going.
+
+We measured the pair with its read channel alone, with writes at 0.735 a
+cycle and a reader that requests whenever the channel takes it:
+
+.. list-table:: Reads a cycle under 0.735 writes a cycle (ten credits)
+   :header-rows: 1
+
+   * - Data slots
+     - Writes and reads at random
+     - Reads in turn, writes at random
+     - Reads in turn, writes in runs of 11 cycles a bank
+   * - 3
+     - 0.796
+     - 0.873
+     - 0.641
+   * - 4
+     - 0.864
+     - 0.950
+     - 0.791
+   * - 5
+     - 0.900
+     - 0.970
+     - 0.808
+   * - 6
+     - 0.913
+     - 0.984
+     - 0.897
+   * - 8
+     - 0.929
+     - 0.992
+     - 0.955
+
+A pair has six slots. A read may issue when its tag lies within eight of the
+oldest read (the six slots and the two that leave in this cycle and the next),
+which lets the free bank run up to seven words ahead. In the whole design,
+with eight lanes in step on 512 B pages and every channel busy, the channels
+take 0.78 to 0.81 of the cycles in which a read waits, still above 0.735, and
+each slot more than six costs 256 flops a pair.
+
+The buffer must also hold what the ports have not written yet. Each port
+asks for a pair when its granted space falls to a threshold, and the page
+manager keeps pairs prepared for it, with their links already written.
+
+.. list-table:: Pages held ahead of the writes
+   :header-rows: 1
+
+   * - Page size
+     - Port asks at
+     - Port holds at most
+     - Prepared pairs
+     - Pages a port
+     - Eight ports
+   * - 128 B
+     - 512 B
+     - 768 B
+     - 2
+     - 10
+     - 80 of 1,024 (8%)
+   * - 512 B
+     - 1,024 B
+     - 2,048 B
+     - 1
+     - 6
+     - 48 of 256 (19%)
+
+A port fills at most 23.5 B a cycle. A pair of 128 B pages lasts 11 cycles,
+and the page manager makes pairs for all eight ports at 0.735 a cycle, so
+two prepared pairs and 512 B of space are kept there. A pair of 512 B pages
+lasts 43 cycles. With an offer waiting beside the port, the take comes three
+cycles after the port asks. The next offer needs three link writes, and with
+512 B pages all of them go to link bank 0 (``P[1:0]`` is 0), so when eight
+ports ask at once we expect the last offer after about 24 cycles of link
+writes and 8 of pipeline. That is well inside the 43 cycles until the same
+port asks again, and asking at 1,024 B leaves another 43 cycles.
+
+The worst case for the buffer is eight lanes that end 9,216 B packets
+together. Nothing of a packet is read before its descriptor, so each lane
+then holds the packet's 19 pages (18 and the page shared with the packet
+before) and 6 pages ahead, 200 of 256. Until the first pages come back
+(descriptor, link read and reads, about 40 cycles) the lanes take another
+0.37 pages a cycle, about 15, so the count peaks near 215. After that the
+channels free pages faster than the lanes take them. At the 0.78 reads a
+cycle seen with the lanes in step, the 288 words that each channel then has
+to read take about 370 cycles, close to the 392 cycles until the next
+packets end, so little is left over when they do. With 10 pages ahead, as
+128 B pages keep, the same case needs 247 pages before any read is late. In
+the whole design, with eight lanes of 8,000 to 9,216 B or of 9,216 B packets
+on 512 B pages, at most 186 pages were out (STATUS), with up to 16 more in
+offers.
+
 Partition outline
 -----------------
 

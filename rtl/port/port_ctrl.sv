@@ -111,12 +111,13 @@ module port_ctrl
     end
   end
 
-  // A disabled port still takes pages for the packet it is finishing. Two
-  // pairs of space are kept ahead, because a grant can take that long to
-  // come while the page manager serves the other ports.
+  // A disabled port still takes pages for the packet it is finishing. With
+  // 128 B pages two pairs of space are kept ahead, because a grant can take
+  // that long to come while the page manager serves the other ports. A pair
+  // of 512 B pages lasts four times as long, so one pair is enough there.
   assign admit_enable  = (state == RUN) && port_enable;
   assign grant_allow   = (state == RUN) && (port_enable || keeping)
-                      && (space <= (page_large ? 16'd2048 : 16'd512));
+                      && (space <= (page_large ? 16'd1024 : 16'd512));
   assign close_request = (state == CLOSE) && stored;
   assign release_start = state == RELEASE_START;
   assign releasing     = state == RELEASE;

@@ -1,7 +1,7 @@
 // Two buffer banks of one pair, with read scheduling and in-order return.
 // Reads wait in a queue per bank, and each bank that the write register leaves
 // idle issues its queue head, so both banks can read in one cycle. Each read
-// lands in one of three data slots, which are also the pair's output register,
+// lands in one of six data slots, which are also the pair's output register,
 // and issues only if its slot is free when its data arrives. The banks hold
 // every word inverted, so that the write register and the read channel's
 // output register drive banks and pins from their flops' inverting outputs.
@@ -34,36 +34,41 @@ module bank_pair (
     .checking (checking)
   );
 
-  localparam int SLOTS   = 3;
+  // While one bank is written for several cycles in a row, the other reads
+  // ahead into the slots. Six slots cover the runs of writes to one bank
+  // that 512 B pages bring (eight writes in about eleven cycles).
+  localparam int SLOTS   = 6;
   localparam int DEPTH   = 6;
-  localparam int TAGS    = 15;
-  localparam int ENTRY_W = 4 + 8;
+  localparam int TAGS    = 18;
+  localparam int TAG_W   = $clog2(TAGS);
+  localparam int SLOT_W  = $clog2(SLOTS);
+  localparam int WINDOW  = SLOTS + 2;
+  localparam int ENTRY_W = TAG_W + 8;
 
-  // Tags count modulo 15, a multiple of the slot count above the 14 reads
-  // that can be queued or in flight at once, so a tag also names its slot.
-  // The read channel keeps that bound with a total of ten credits, while
-  // each queue holds six for the extra credit a bank has there.
-  function automatic logic [3:0] tag_after(input logic [3:0] tag);
-    return (tag == 4'(TAGS - 1)) ? 4'd0 : tag + 4'd1;
+  // Tags count modulo 18, a multiple of the slot count above the 16 reads
+  // that can be queued or in flight at once (the read channel's ten credits
+  // and six in slots), so a tag also names its slot. Each queue holds six
+  // for the extra credit a bank has there.
+  function automatic logic [TAG_W-1:0] tag_after(input logic [TAG_W-1:0] tag);
+    return (tag == TAG_W'(TAGS - 1)) ? '0 : tag + 1'b1;
   endfunction
 
-  function automatic logic [1:0] slot_of(input logic [3:0] tag);
-    return 2'(tag % 4'(SLOTS));
+  function automatic logic [SLOT_W-1:0] slot_of(input logic [TAG_W-1:0] tag);
+    return SLOT_W'(tag % TAG_W'(SLOTS));
   endfunction
 
-  function automatic logic [1:0] slot_after(input logic [1:0] slot);
-    return (slot == 2'(SLOTS - 1)) ? 2'd0 : slot + 2'd1;
+  function automatic logic [SLOT_W-1:0] slot_after(input logic [SLOT_W-1:0] slot);
+    return (slot == SLOT_W'(SLOTS - 1)) ? '0 : slot + 1'b1;
   endfunction
 
-  logic [3:0]         next_tag;
-  logic [3:0]         head_tag;
-  logic [1:0]         head_slot;
+  logic [TAG_W-1:0]   next_tag;
+  logic [SLOT_W-1:0]  head_slot;
 
   logic [1:0]         queue_push;
   logic [1:0]         queue_busy;
   logic [ENTRY_W-1:0] queue_head [2];
-  logic [3:0]         near_tag [5];
-  logic [4:0]         window_open;
+  logic [TAG_W-1:0]   near_tag [WINDOW];
+  logic [WINDOW-1:0]  window_open;
   logic [1:0]         issue;
 
   logic [1:0]         bank_enable;
@@ -71,7 +76,7 @@ module bank_pair (
   logic [255:0]       bank_rdata [2];
 
   logic [1:0]         read_valid_q;
-  logic [1:0]         read_slot_q [2];
+  logic [SLOT_W-1:0]  read_slot_q [2];
 
   logic [SLOTS-1:0][255:0] slot_data;  // packed: one register a slot, each under its own clock gate
   logic [SLOTS-1:0]   slot_load;
@@ -141,25 +146,19 @@ module bank_pair (
   assign second_ready = slot_valid[slot_after(head_slot)];
 
   // A read may issue when its tag is one of the next few after the head.
-  // The tags of that window come from the head tag alone, so the queue head
-  // only meets equality compares on its way to the bank enable.
-  always_comb begin
-    near_tag[0] = head_tag;
-    for (int j = 1; j < 5; j++) begin
-      near_tag[j] = tag_after(near_tag[j - 1]);
-    end
-  end
-
-  assign window_open = {head_ready & second_ready, head_ready, 3'b111};
+  // The tags of that window are registers that shift as the head leaves, so
+  // the queue head only meets equality compares with flops on its way to
+  // the bank enable.
+  assign window_open = {head_ready & second_ready, head_ready, {SLOTS{1'b1}}};
 
   for (genvar b = 0; b < 2; b++) begin : gen_issue
-    logic [4:0] near;
+    logic [WINDOW-1:0] near;
 
-    for (genvar j = 0; j < 5; j++) begin : gen_near
-      assign near[j] = queue_head[b][ENTRY_W-1 -: 4] == near_tag[j];
+    for (genvar j = 0; j < WINDOW; j++) begin : gen_near
+      assign near[j] = queue_head[b][ENTRY_W-1 -: TAG_W] == near_tag[j];
     end
 
-    assign issue[b] = queue_busy[b] & ~write_bank[b] & ((near & window_open) != 5'd0);
+    assign issue[b] = queue_busy[b] & ~write_bank[b] & ((near & window_open) != '0);
   end
 
   // banks
@@ -181,15 +180,20 @@ module bank_pair (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       next_tag  <= '0;
-      head_tag  <= '0;
       head_slot <= '0;
+      for (int j = 0; j < WINDOW; j++) begin
+        near_tag[j] <= TAG_W'(j);
+      end
     end else begin
       if (request_valid) begin
         next_tag <= tag_after(next_tag);
       end
       if (head_ready) begin
-        head_tag  <= tag_after(head_tag);
         head_slot <= slot_after(head_slot);
+        for (int j = 0; j < WINDOW - 1; j++) begin
+          near_tag[j] <= near_tag[j + 1];
+        end
+        near_tag[WINDOW - 1] <= tag_after(near_tag[WINDOW - 1]);
       end
     end
   end
@@ -208,8 +212,8 @@ module bank_pair (
   assign issued = read_valid_q;
 
   always_ff @(posedge clk) begin
-    read_slot_q[0] <= slot_of(queue_head[0][ENTRY_W-1 -: 4]);
-    read_slot_q[1] <= slot_of(queue_head[1][ENTRY_W-1 -: 4]);
+    read_slot_q[0] <= slot_of(queue_head[0][ENTRY_W-1 -: TAG_W]);
+    read_slot_q[1] <= slot_of(queue_head[1][ENTRY_W-1 -: TAG_W]);
   end
 
   // data slots
@@ -220,7 +224,7 @@ module bank_pair (
       for (int s = 0; s < SLOTS; s++) begin
         if (slot_load[s]) begin
           slot_valid[s] <= 1'b1;
-        end else if (head_ready && head_slot == 2'(s)) begin
+        end else if (head_ready && head_slot == SLOT_W'(s)) begin
           slot_valid[s] <= 1'b0;
         end
       end
@@ -229,8 +233,8 @@ module bank_pair (
 
   // Each slot has a clock gate of its own, so its flops need no hold path.
   for (genvar s = 0; s < SLOTS; s++) begin : gen_slot
-    assign slot_load[s]     = (read_valid_q[0] && read_slot_q[0] == 2'(s)) || (read_valid_q[1] && read_slot_q[1] == 2'(s));
-    assign slot_from_one[s] = ~(read_valid_q[0] && read_slot_q[0] == 2'(s));
+    assign slot_load[s]     = (read_valid_q[0] && read_slot_q[0] == SLOT_W'(s)) || (read_valid_q[1] && read_slot_q[1] == SLOT_W'(s));
+    assign slot_from_one[s] = ~(read_valid_q[0] && read_slot_q[0] == SLOT_W'(s));
 
     ipw_clock_gate u_slot_gate (
       .clk       (clk),

@@ -1,9 +1,11 @@
 // Page manager: free list, page-out bits, page pair grants, page returns
 // and the link port.
-// Each grant is one page from each half of the free list, and a port has
-// up to two pairs prepared ahead. Before a pair is offered its chain links
-// are queued with a tag of the port, and the offer is sent to the register
-// beside the port once each of them has been written to its bank. Every
+// Each grant is one page from each half of the free list. A port has up to
+// two pairs prepared ahead, or one with 512 B pages, where a pair lasts four
+// times as long and the list holds only 256 pages. Before a pair is offered
+// its chain links are queued with a tag of the port, and the offer is sent
+// to the register beside the port once each of them has been written to its
+// bank. Every
 // input from the ports is registered first, and returned pages are checked
 // against the page-out bits and against the prepared pairs, two a cycle.
 module page_mgr
@@ -481,7 +483,8 @@ module page_mgr
   always_comb begin
     logic [NUM_PORTS-1:0] eligible;
     logic [NUM_PORTS-1:0] above;
-    eligible = want_q & ~spare_busy & ~({NUM_PORTS{prep_valid}} & prep_onehot);
+    eligible = want_q & ~spare_busy & ~({NUM_PORTS{page_512}} & offer_busy) &
+               ~({NUM_PORTS{prep_valid}} & prep_onehot);
     above    = eligible & prep_mask;
     if (above != '0) begin
       select_onehot = above & (~above + NUM_PORTS'(1));
