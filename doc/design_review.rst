@@ -183,12 +183,18 @@ here. Rows marked planned are covered at a later milestone of the flow.
      - If every port uses the even page of a pair first, the writes to
        ``link[K]`` and ``link[N]`` all go to even pages, and with back-to-back
        9,216 B packets so do the reader's link reads. Link banks 0 and 2 then
-       need about 1.1 accesses a cycle each, which is more than one.
+       need about 1.1 accesses a cycle each, which is more than one. The same
+       holds for ``P[1]`` when it follows the order in which the egress
+       returns pages. A run of returns with one value of ``P[1]`` then puts
+       1.1 writes a cycle on each of two link banks.
      - serious
      - Ports 0 to 3 take the even page of a pair first and ports 4 to 7 the
-       odd one. The load is then about 0.74 accesses a cycle on each link
-       bank.
-     - bench run jumbo_128
+       odd one. Each half of the free list is kept as two lists by ``P[1]``,
+       and each port group takes its pairs from them in turn. The writes are
+       then 0.55 a cycle on each link bank, 0.83 with the reader's link reads
+       on one bank, whatever the return order.
+     - bench run jumbo_128 (even and odd page first), and a bench run still
+       to be named (returns with one value of ``P[1]``)
    * - S4
      - The page size was an APB register. An APB reset in mid-traffic with
        512 B pages either rebuilt the free list over unread pages or left the

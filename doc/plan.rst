@@ -192,6 +192,54 @@ takes a data slot; the slots hand the words to the output register in request
 order. The request register and the data slots each drive up to 350 um of
 wire across the south arm, with a whole cycle for wire and buffers.
 
+Page lists and links
+--------------------
+
+Eight lanes at line rate fill 1.47 pages of 128 B a cycle, so the page
+manager must make 0.735 pairs a cycle. Each pair writes three link entries
+(``link[K]``, ``link[L]`` and ``link[N]``), 2.2 writes a cycle in all, and
+the entry of page P lies in link bank ``P[1:0]``. A link bank does one access
+a cycle, and the egress reader's link reads can add up to 0.28 a cycle to a
+single bank. Spread evenly, the writes put 0.55 a cycle on each bank, 0.83
+with those reads.
+
+``P[0]`` is the half of the free list, and the port group sets which half is
+used first. Ports 0 to 3 take the even page of a pair first and ports 4 to 7
+the odd one. A pair's first page gets two link writes (as ``link[N]`` now and
+as ``link[K]`` with the port's next pair) and its second page one, so the two
+groups together load both halves alike. ``P[1]`` is chosen as well. Each half
+is kept as two lists, one for ``P[1] = 0`` and one for ``P[1] = 1``, and each
+port group takes its pairs from the two lists in turn, so every link bank
+gets a quarter of the writes whatever order pages come back in. If the pages
+came off one list per half instead, ``P[1]`` would follow the egress's return
+order. A run of returns with one value of ``P[1]`` would then put 1.5 writes
+per pair on two banks, 1.1 a cycle each, which no depth of write queue can
+absorb.
+
+The turn is kept per port group, not per port, because ``P[1]`` also picks
+the bank within a bank pair (``g[3]`` of word ``g = 4P + w``). At line rate
+each port needs a new pair every 10.9 cycles, so the ports' pair counts stay
+in step. With a turn per port they would all write the same bank of every
+pair for 11 cycles at a time, and the reads queued for that bank would wait.
+With a turn per group, consecutive pairs of a group alternate, and about half
+the ports write each bank.
+
+With 512 B pages every link lies in bank 0. The pages then come at 0.184
+pairs a cycle, which is 0.55 writes a cycle on that bank, and the lists split
+by ``P[3]`` only to share out the list SRAM.
+
+Each list keeps a flop queue of 12 entries in front of its own 128 words of
+the half's list SRAM (256 pages at two a word), which works as a stack. A list
+reads two pages from its stack when it holds 3 or fewer and writes two back
+when it holds 6 or more, and ``free_ready`` falls while a list holds 7. The
+two lists share the SRAM's one access a cycle. A write-back goes first, from
+the fuller list, so that returns arriving two a cycle cannot outgrow the
+flops. A list whose read has to wait can run dry, and the pair then takes the
+other list of the half rather than wait. A read lands its two pages a cycle
+after the request, so with two returns in each of those cycles a list goes
+from 3 to 9 pages. While both lists hold 6 or more, the one that is not
+written back can still gain two, so a list holds 11 at most.
+
 Partition outline
 -----------------
 

@@ -115,7 +115,9 @@ module page_mgr
   // halves
   logic [1:0]              half_head_valid;
   logic [PAGE_W-1:0]       half_head [2];
-  logic [1:0]              half_head_bit;
+  logic [1:0]              half_head_list;
+  logic [1:0]              list_turn;
+  logic                    list_pick;
   logic                    pop;
 
   // offers and chains
@@ -401,10 +403,11 @@ module page_mgr
       .page_512     (page_512),
       .push_valid   (half_push[h]),
       .push_page    (push_page_q),
+      .pick         (list_pick),
       .pop          (pop),
       .head_valid   (half_head_valid[h]),
       .head_page    (half_head[h]),
-      .head_row_bit (half_head_bit[h]),
+      .head_list    (half_head_list[h]),
       .near_full    (half_near_full[h])
     );
   end
@@ -535,6 +538,27 @@ module page_mgr
     prep_last_second  <= select_last_second;
   end
 
+  // Each port group takes its pairs from the two lists of each half in
+  // turn, so link writes spread evenly over the four link banks whatever
+  // order pages come back in. The turn is kept per group, not per port,
+  // because P[1] also picks the bank within a bank pair: ports at line rate
+  // make their pairs in step, and a turn of their own would have them all
+  // write the same bank of every pair at once. The pick a cycle ahead
+  // already counts a pair made now.
+  always_ff @(posedge clk) begin
+    if (!rst_n || init) begin
+      list_turn <= '0;
+    end else if (prep_fire) begin
+      list_turn[prep_port[2]] <= ~list_turn[prep_port[2]];
+    end
+  end
+
+  always_comb begin
+    logic group;
+    group     = select_onehot[NUM_PORTS-1:NUM_PORTS/2] != '0;
+    list_pick = list_turn[group] ^ (prep_fire & (prep_port[2] == group));
+  end
+
   // Ports 0 to 3 use the even page first, ports 4 to 7 the odd one. The
   // write to link[K] is left out once page K has come back, because it may
   // already be in another chain. The same holds for link[L], which only a
@@ -570,10 +594,10 @@ module page_mgr
     link_data[2]  = {1'b0, {PAGE_W{1'b0}}, new_second};
 
     // The room check takes the bank of link[N] from flops: its low bit is
-    // the half with 128 B pages and 0 with 512 B pages, and its high bit
-    // comes from the free list a cycle ahead.
+    // the half and its high bit the list within the half, both 0 with 512 B
+    // pages.
     new_bank[0] = ~page_512 & prep_port[2];
-    new_bank[1] = ~page_512 & half_head_bit[prep_port[2]];
+    new_bank[1] = ~page_512 & half_head_list[prep_port[2]];
     link_room = 1'b1;
     for (int b = 0; b < 4; b++) begin
       if (link_count[b] + 3'(prep_first_valid && prep_last_first[1:0] == 2'(b))
