@@ -50,6 +50,39 @@ xcheck:
 ci:
 	bash scripts/ci.sh
 
+# Bench runs beyond the twelve that sign-off's bench list holds, each on its
+# own, and the partition's unit bench of a lane reset inside a packet. Both
+# fail when a run does not pass; make -k goes on to the other runs.
+BENCH_SOURCES = rtl/common/ipw_pkg.sv $(filter-out rtl/common/ipw_pkg.sv,$(wildcard rtl/common/*.sv)) \
+  $(wildcard rtl/port/*.sv rtl/top/*.sv macros/*.sv)
+EXTRA_RUNS = reset_outputs stream_wrap short_packets
+EXTRA_RUN_TARGETS = $(EXTRA_RUNS:%=bench-run-%)
+EXTRA_DIR = $(BUILD)/tb/extra
+LANE_RESET_DIR = $(BUILD)/tb/lane_reset
+
+.PHONY: bench-extra lane-reset-sim $(EXTRA_RUN_TARGETS)
+bench-extra: $(EXTRA_RUN_TARGETS)
+
+$(EXTRA_RUN_TARGETS): bench-run-%:
+	@mkdir -p $(EXTRA_DIR)
+	@printf '%s\n' $(BENCH_SOURCES) tb/ipw_tb_pkg.sv tb/ipw_tb.sv +test=$* +period_ns=0.9412 > $(EXTRA_DIR)/$*.f
+	@$(call simulate,$(EXTRA_DIR)/$*.f,ipw_tb,$(EXTRA_DIR)/$*.log)
+	@if grep -qx "BENCH PASS" $(EXTRA_DIR)/$*.log && ! grep -q "BENCH FAIL" $(EXTRA_DIR)/$*.log; then \
+	  echo "$*: PASS"; \
+	else \
+	  echo "$*: FAIL ($(EXTRA_DIR)/$*.log)"; grep -m 10 "^ERROR\|BENCH FAIL" $(EXTRA_DIR)/$*.log; exit 1; \
+	fi
+
+lane-reset-sim:
+	@mkdir -p $(LANE_RESET_DIR)
+	@printf '%s\n' $(filter-out rtl/top/%,$(BENCH_SOURCES)) tb/unit/ipw_port_lane_reset_tb.sv > $(LANE_RESET_DIR)/files.f
+	@$(call simulate,$(LANE_RESET_DIR)/files.f,ipw_port_lane_reset_tb,$(LANE_RESET_DIR)/run.log)
+	@if grep -qx "PASS" $(LANE_RESET_DIR)/run.log && ! grep -q "^ERROR" $(LANE_RESET_DIR)/run.log; then \
+	  echo "lane-reset-sim: PASS"; \
+	else \
+	  echo "lane-reset-sim: FAIL ($(LANE_RESET_DIR)/run.log)"; grep -m 10 "^ERROR\|FAIL" $(LANE_RESET_DIR)/run.log; exit 1; \
+	fi
+
 # Both levels from a clean checkout to GDS, the sign-off command on each,
 # and the project's own checks
 .PHONY: signoff handoff

@@ -304,6 +304,92 @@ SEEDS = {
 }
 
 
+# Each packet starts at lane 0 of the beat after the previous end beat.
+def new_beat_starts(*lengths):
+    def build(rng, lane, mac, uids):
+        for length in lengths:
+            mac.open_end = None
+            mac.send(Packet(next(uids), length))
+    return build
+
+
+def spaced(gap, *lengths):
+    def build(rng, lane, mac, uids):
+        for length in lengths:
+            mac.send(Packet(next(uids), length, gap=gap))
+        mac.idle(2)
+    return build
+
+
+# 148 idle beats are 200 core cycles. A 100 B packet followed by an 8,192 B
+# one leaves the stream at 8,292, which is 100 modulo 8,192 again.
+def wrap_partial(first, gap, second):
+    def build(rng, lane, mac, uids):
+        mac.send(Packet(next(uids), first))
+        mac.send(Packet(next(uids), second, gap=gap))
+        mac.idle(2)
+    return build
+
+
+# A long packet, then short ones each at the next 8-byte lane, then a pause.
+# The long packet starts at lane 1, so it and each short one end early in a
+# beat that the next packet shares.
+def short_after_long(rounds, long_length, short_count, pause):
+    def build(rng, lane, mac, uids):
+        for _ in range(rounds):
+            mac.send(Packet(next(uids), long_length, lane=1))
+            for _ in range(short_count):
+                mac.send(Packet(next(uids), 64))
+            mac.idle(pause)
+    return build
+
+
+# IMIX: 64, 576 and 1,500 B in 7:4:1
+def imix_length(rng):
+    pick = rng.randrange(12)
+    if pick < 7:
+        return 64
+    return 576 if pick < 11 else 1500
+
+
+# Every lane starts at lane 1 to 3. IMIX sizes keep a lane's alignment, so
+# each packet then starts in the end beat of the one before.
+def imix(duration_ns):
+    def build(rng, lane, mac, uids):
+        beats = int(duration_ns * TIME_SCALE / RX_PERIOD_NS)
+        first_lane = rng.randint(1, 3)
+        while len(mac.beats) < beats:
+            mac.send(Packet(next(uids), imix_length(rng), lane=first_lane))
+            first_lane = None
+    return build
+
+
+HELD_DESCRIPTORS = [3000] * 10
+AFTER_HELD = (1200, 64, 3000, 500)
+
+RUNS.update({
+    "reset_outputs": [([0], fixed(300), False, None, 128)]
+    + [([0], fixed(300), False, "core", 128)] * 3,
+    "stream_wrap": [
+        ([0], wrap_partial(100, 148, 8192), False, None, 128),
+        ([0], new_beat_starts(*HELD_DESCRIPTORS), True, "core", 128),
+        ([0], spaced(100, *AFTER_HELD), False, None, 128),
+        ([0], new_beat_starts(*HELD_DESCRIPTORS), True, "core", 512),
+        ([0], spaced(100, *AFTER_HELD), False, None, 512),
+    ],
+    "short_packets": [
+        ([0], short_after_long(10, 1500, 20, 100), False, None, 128),
+        (ALL, imix(3000), False, None, 128),
+    ],
+})
+
+SEEDS.update({
+    "reset_outputs": 1101,
+    "stream_wrap": 1102,
+    "short_packets": 1103,
+})
+
+
 def make_run(name, phases, seed):
     rng = random.Random(seed)
     beat_lines = []

@@ -2383,6 +2383,214 @@ module ipw_tb;
     end_of_run();
   endtask
 
+  // Our side holds every valid and ready high while core_rst_n is low, so an
+  // output still high there would make a transfer at the next edge.
+  function automatic bit reset_outputs_low();
+    return hdr_valid === 8'h00 && desc_valid === 1'b0 && rd_addr_ready === 8'h00 &&
+           lnk_addr_ready === 1'b0 && free_ready === 1'b0;
+  endfunction
+
+  function automatic string reset_outputs_text();
+    return $sformatf("hdr_valid %b desc_valid %b rd_addr_ready %b lnk_addr_ready %b free_ready %b",
+                     hdr_valid, desc_valid, rd_addr_ready, lnk_addr_ready, free_ready);
+  endfunction
+
+  task automatic reset_between_edges(int phase, real before_edge);
+    int picoseconds;
+    picoseconds = int'(before_edge * 1000.0);
+
+    // a header word and a descriptor waiting, the other ports idle
+    hdr_ready_mode[0] = 1;
+    desc_ready_mode = 1;
+    load_phase(phase);
+    wait_lanes_idle();
+    repeat (120) @(posedge core_clk);
+    if (hdr_valid[0] !== 1'b1 || desc_valid !== 1'b1 || rd_addr_ready !== 8'hFF || lnk_addr_ready !== 1'b1 ||
+        free_ready !== 1'b1)
+      fail($sformatf("before the reset, no header word and descriptor waiting with every ready high: %s",
+                     reset_outputs_text()));
+
+    @(posedge core_clk);
+    #(core_period - before_edge);
+    core_rst_n = 1'b0;
+    force hdr_ready = 8'hFF;
+    force desc_ready = 1'b1;
+    force rd_addr_valid = 8'hFF;
+    force lnk_addr_valid = 1'b1;
+    force free_valid = 2'b11;
+    reset_egress();
+    #0.01;
+    if (!reset_outputs_low())
+      fail($sformatf("10 ps after core_rst_n fell %0d ps before a core_clk edge: %s", picoseconds,
+                     reset_outputs_text()));
+
+    // 20 ps before each edge while core_rst_n is low
+    #(before_edge - 0.03);
+    for (int edge_number = 1; edge_number <= 6; edge_number++) begin
+      if (!reset_outputs_low())
+        fail($sformatf("core_clk edge %0d after core_rst_n fell %0d ps before edge 1: %s, so a transfer is taken in reset",
+                       edge_number, picoseconds, reset_outputs_text()));
+      @(posedge core_clk);
+      #(core_period - 0.02);
+    end
+
+    release hdr_ready;
+    release desc_ready;
+    release rd_addr_valid;
+    release lnk_addr_valid;
+    release free_valid;
+    hdr_ready_mode[0] = 0;
+    desc_ready_mode = 0;
+    #0.05;
+    core_rst_n = 1'b1;
+    wait_list_ready();
+  endtask
+
+  task automatic run_reset_outputs();
+    real before_edge [3] = '{0.154, 0.244, 0.475};
+    enable_ports(8'h01);
+    for (int phase = 0; phase < 3; phase++)
+      reset_between_edges(phase, before_edge[phase]);
+    desc_timing_check = 1'b1;
+    load_phase(3);
+    end_of_run();
+  endtask
+
+  function automatic int last_packet(int phase, int lane);
+    int uid;
+    uid = 0;
+    for (int i = 0; i < lane_order[lane].size(); i++)
+      if (pk_phase[lane_order[lane][i]] == phase)
+        uid = lane_order[lane][i];
+    return uid;
+  endfunction
+
+  task automatic wait_after_end(int uid, int cycles);
+    real deadline;
+    if (!pk_end_time.exists(uid)) begin
+      fail($sformatf("packet %h has no end beat to wait from", uid));
+      return;
+    end
+    deadline = pk_end_time[uid] + cycles * core_period;
+    if (deadline > $realtime)
+      #(deadline - $realtime);
+  endtask
+
+  // Every admitted packet that is not a runt has a header copy, so the
+  // descriptors must have caught up with them.
+  function automatic void expect_descriptors_out(int port, string what);
+    if (desc_order[port] != header_order[port])
+      fail($sformatf("port %0d has sent %0d header copies and %0d descriptors, %s", port, header_order[port],
+                     desc_order[port], what));
+  endfunction
+
+  task automatic restart_core();
+    @(posedge core_clk);
+    #0.3;
+    core_rst_n = 1'b0;
+    reset_egress();
+    repeat (8) @(posedge core_clk);
+    #0.3;
+    core_rst_n = 1'b1;
+    wait_list_ready();
+  endtask
+
+  // desc_ready stays low while port 0 stores ten 3,000 B packets, so the
+  // waiting descriptors fall more than 4 KB behind the port's write position.
+  // How many of them the port admits is its own choice.
+  task automatic held_descriptors(int phase);
+    int waiting;
+    maybe_kind = KIND_WHOLE_OR_DROP;
+    desc_timing_check = 1'b0;
+    desc_ready_mode = 1;
+    load_phase(phase);
+    wait_lanes_idle();
+    wait_after_end(last_packet(phase, 0), 300);
+    waiting = header_order[0] - desc_order[0];
+    note($sformatf("%0d header copies and %0d descriptors waiting on desc_ready", header_order[0], waiting));
+    if (header_order[0] < 3)
+      fail($sformatf("port 0 admitted %0d packets with desc_ready low, too few to hold a descriptor 4 KB behind",
+                     header_order[0]));
+
+    desc_ready_mode = 0;
+    wait (desc_ready === 1'b1);
+    repeat (101) @(posedge core_clk);
+    expect_descriptors_out(0, $sformatf("101 cycles after desc_ready rose with %0d descriptors waiting", waiting));
+    wait_quiet(3000.0);
+    maybe_kind = KIND_MAYBE;
+
+    // later packets, each followed by an idle lane
+    desc_timing_check = 1'b1;
+    load_phase(phase + 1);
+    wait_lanes_idle();
+    wait_after_end(last_packet(phase + 1, 0), 101);
+    expect_descriptors_out(0, "101 cycles after the last end beat of the packets that followed");
+    wait_quiet(3000.0);
+  endtask
+
+  task automatic run_stream_wrap();
+    enable_ports(8'hFF);
+    desc_timing_check = 1'b1;
+    load_phase(0);
+    wait_lanes_idle();
+    wait_after_end(last_packet(0, 0), 101);
+    expect_descriptors_out(0, "101 cycles after the end beat of an 8,192 B packet ending at stream byte 8,291");
+    wait_quiet(3000.0);
+
+    restart_core();
+    held_descriptors(1);
+
+    restart_core();
+    port_enable_view = '0;
+    apb_write(REG_PORT_EN, 32'h0);
+    wait_ports_idle();
+    set_large_pages();
+    enable_ports(8'hFF);
+    held_descriptors(3);
+    end_of_run();
+  endtask
+
+  // DROP since the last look, per port
+  int drops_seen [LANES];
+
+  task automatic expect_no_loss(int phase, string what);
+    logic [31:0] dropped;
+    int sent;
+    int lost;
+    int uid;
+    apb_write(REG_SNAPSHOT, 32'h1);
+    for (int port = 0; port < LANES; port++) begin
+      apb_read(REG_COUNT_BASE + 12'(16 * port + 4), dropped);
+      sent = 0;
+      lost = 0;
+      for (int i = 0; i < lane_order[port].size(); i++) begin
+        uid = lane_order[port][i];
+        if (pk_phase[uid] != phase || pk_model_kind[uid] != KIND_DELIVER)
+          continue;
+        sent++;
+        if (!delivered_whole(uid))
+          lost++;
+      end
+      if (lost != 0 || int'(dropped) != drops_seen[port])
+        fail($sformatf("%s: port %0d stored %0d of %0d packets whole, DROP rose by %0d", what, port, sent - lost,
+                       sent, int'(dropped) - drops_seen[port]));
+      drops_seen[port] = dropped;
+    end
+  endtask
+
+  task automatic run_short_packets();
+    enable_ports(8'hFF);
+    desc_timing_check = 1'b1;
+    load_phase(0);
+    wait_quiet(5000.0);
+    expect_no_loss(0, "1,500 B and twenty 64 B packets, ten times");
+
+    load_phase(1);
+    wait_quiet(5000.0);
+    expect_no_loss(1, "IMIX on eight lanes");
+    end_of_run();
+  endtask
+
   // results
 
   task automatic final_checks();
@@ -2518,6 +2726,9 @@ module ipw_tb;
       "links":        run_links();
       "arbitration":  run_arbitration();
       "page_reuse":   run_page_reuse();
+      "reset_outputs": run_reset_outputs();
+      "stream_wrap":  run_stream_wrap();
+      "short_packets": run_short_packets();
       default:        fail({"unknown test ", test_name});
     endcase
     final_checks();
