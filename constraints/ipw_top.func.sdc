@@ -109,6 +109,21 @@ for {set lane 0} {$lane < 8} {incr lane} {
   set_false_path -hold -from [get_ports "rx_rst_n\[$lane\]"]
 }
 
+# core_rst_n also closes the core's valid and ready outputs through gates
+# alone (the handshake gate in u_clk_rst_test). Its bound of one core period,
+# less each output's budget outside, has those outputs read low outside at
+# every core_clk edge that comes a period or more after the assertion.
+set handshake_outputs [get_ports "hdr*_valid rd*_addr_ready rd*_data_valid desc_valid free_ready lnk_addr_ready lnk_data_valid"]
+set_max_delay 941.18 -ignore_clock_latency -from [get_ports core_rst_n] -to $handshake_outputs
+# The gate opens again with the core reset synchroniser, two edges before
+# the groups behind those outputs leave their synchronous reset, so every
+# such output stays low until then whatever the gate does. The path from
+# the synchroniser to the outputs has three cycles, and its hold stays at
+# the launching edge.
+set core_reset_release [get_pins {u_clk_rst_test.u_core_reset_sync.stage2*/CLK}]
+set_multicycle_path -setup 3 -from $core_reset_release -to $handshake_outputs
+set_multicycle_path -hold 2 -from $core_reset_release -to $handshake_outputs
+
 # APB and core cross by a request/acknowledge handshake whose data is
 # held until it is acknowledged. Each direction keeps a datapath-only bound
 # of one destination period, as in "An in-depth look at set_max_delay and

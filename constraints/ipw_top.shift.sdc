@@ -47,7 +47,9 @@ set_output_delay {*}$shift -max 3000 [all_outputs]
 # Resets still reach the synchronisers' asynchronous pins in this mode.
 # They keep a bound of one shift period without clock latency and no
 # hold or removal check, because the synchronisers' outputs are held
-# inactive and no chain ends on a synchroniser's first stage.
+# inactive and no chain ends on a synchroniser's first stage. scan_mode
+# also holds the core's handshake gate open, so core_rst_n reaches no
+# output here.
 set resets [get_ports "core_rst_n rx_rst_n* presetn"]
 set_max_delay 10000 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets

@@ -167,13 +167,19 @@ c + 5 when its bank is not being written.
 
 Every core-domain input of the top (``rd*``, ``lnk*``, ``free_*``) lands in a
 flop at its pin, with no gate ahead of it, and every output of those groups
-comes straight from a register. Hold buffers at a pin then sit on a path
-with most of a cycle to spare, rather than ahead of a whole fan-out. The
-handshake is decided a cycle later from registered values: the request
-register holds the raw valid and address, and a request counts as taken when
-the registered valid meets a registered copy of the ready that was on the
-pin. The request register still drives the bank address, so the read
-latency stays 5. Since the credit count learns of a take a cycle late, each
+comes straight from a register, a valid or ready through one AND gate after
+it. Hold buffers at a pin then sit on a path with most of a cycle to spare,
+rather than ahead of a whole fan-out. The AND gate, shared by every valid and
+ready output of the core, is closed by ``core_rst_n`` itself, because the
+logic behind the pins takes its synchronous reset from copies two flops after
+the core reset synchroniser. The synchroniser opens the gate again while that
+logic is still held in reset, so no valid or ready shows at the pins while
+any of it is in reset. The handshake is decided a cycle later from registered
+values: the request register holds the raw valid and address, and a request
+counts as taken when the registered valid meets a registered copy of the
+ready ahead of the gate, which differs from the pin only while the core
+enters reset. The request register still drives the bank address, so the
+read latency stays 5. Since the credit count learns of a take a cycle late, each
 bank queue has a sixth entry and the ready holds one credit back while it is
 high. ``desc_ready`` is the exception: the descriptor output's valid/ready
 rule needs it in the same cycle. The descriptor output is therefore a pair

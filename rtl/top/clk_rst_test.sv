@@ -12,6 +12,7 @@ module clk_rst_test
   output logic                 core_clk_root,
   output logic                 pclk_root,
   output logic                 core_sync_n,
+  output logic                 handshake_open,
   output logic [NUM_PORTS-1:0] port_rst_n,
   output logic                 write_rst_n,
   output logic [NUM_PORTS-1:0] pair_rst_n,
@@ -53,6 +54,13 @@ module clk_rst_test
     .scan_mode (scan_mode),
     .rst_n_out (apb_rst_n)
   );
+
+  // Gate of the core's valid and ready pins
+  // The groups take their reset two flops after the synchroniser, so
+  // core_rst_n closes the pins itself, through gates alone. The synchroniser
+  // opens them again while every group is still held in reset, and
+  // scan_mode holds them open.
+  assign handshake_open = core_sync_n & (core_rst_n | scan_mode);
 
   // Every group gets its own copy one stage after the trunk, so all of the
   // core leaves reset in the same cycle and no copy drives far.

@@ -159,6 +159,7 @@ module ipw_top
   logic                                  clk;
   logic                                  pclk_root;
   logic                                  core_sync_n;
+  logic                                  handshake_open;
   logic [NUM_PORTS-1:0]                  port_rst_n;
   logic                                  write_rst_n;
   logic [NUM_PORTS-1:0]                  pair_rst_n;
@@ -226,6 +227,12 @@ module ipw_top
   logic [NUM_PORTS-1:0][DATA_W-1:0]      rd_data_pin;
   logic [NUM_PORTS-1:0]                  rd_data_valid_pin;
 
+  // queue and link outputs ahead of the handshake gate
+  logic                                  desc_valid_reg;
+  logic                                  free_ready_reg;
+  logic                                  lnk_addr_ready_reg;
+  logic                                  lnk_data_valid_reg;
+
   // header copies, partition side and pin side
   logic [NUM_PORTS-1:0]                  port_hdr_valid;
   logic [NUM_PORTS-1:0][DATA_W-1:0]      port_hdr_data;
@@ -241,23 +248,24 @@ module ipw_top
   logic [NUM_PORTS-1:0]                  hdr_ready_pin;
 
   clk_rst_test u_clk_rst_test (
-    .core_clk      (core_clk),
-    .pclk          (pclk),
-    .scan_clk      (scan_clk),
-    .scan_mode     (scan_mode),
-    .core_rst_n    (core_rst_n),
-    .presetn       (presetn),
-    .core_clk_root (clk),
-    .pclk_root     (pclk_root),
-    .core_sync_n   (core_sync_n),
-    .port_rst_n    (port_rst_n),
-    .write_rst_n   (write_rst_n),
-    .pair_rst_n    (pair_rst_n),
-    .read_rst_n    (read_rst_n),
-    .page_rst_n    (page_rst_n),
-    .desc_rst_n    (desc_rst_n),
-    .regs_rst_n    (regs_rst_n),
-    .apb_rst_n     (apb_rst_n)
+    .core_clk       (core_clk),
+    .pclk           (pclk),
+    .scan_clk       (scan_clk),
+    .scan_mode      (scan_mode),
+    .core_rst_n     (core_rst_n),
+    .presetn        (presetn),
+    .core_clk_root  (clk),
+    .pclk_root      (pclk_root),
+    .core_sync_n    (core_sync_n),
+    .handshake_open (handshake_open),
+    .port_rst_n     (port_rst_n),
+    .write_rst_n    (write_rst_n),
+    .pair_rst_n     (pair_rst_n),
+    .read_rst_n     (read_rst_n),
+    .page_rst_n     (page_rst_n),
+    .desc_rst_n     (desc_rst_n),
+    .regs_rst_n     (regs_rst_n),
+    .apb_rst_n      (apb_rst_n)
   );
 
   // Each partition's scan_clk pin takes the core clock root, which carries
@@ -700,7 +708,7 @@ module ipw_top
     .send_ready (send_desc_ready),
     .close_seen (close_seen),
     .desc_data  (desc_data),
-    .desc_valid (desc_valid),
+    .desc_valid (desc_valid_reg),
     .desc_ready (desc_ready)
   );
 
@@ -726,12 +734,12 @@ module ipw_top
     .free_valid     (free_valid),
     .free_page0     (free_page0),
     .free_page1     (free_page1),
-    .free_ready     (free_ready),
+    .free_ready     (free_ready_reg),
     .lnk_addr       (lnk_addr),
     .lnk_addr_valid (lnk_addr_valid),
-    .lnk_addr_ready (lnk_addr_ready),
+    .lnk_addr_ready (lnk_addr_ready_reg),
     .lnk_data       (lnk_data),
-    .lnk_data_valid (lnk_data_valid)
+    .lnk_data_valid (lnk_data_valid_reg)
   );
 
   core_regs u_core_regs (
@@ -782,58 +790,64 @@ module ipw_top
     .port_en        (apb_port_en)
   );
 
+  // Valid and ready pins of the core, closed while the core is in reset
+  assign desc_valid     = desc_valid_reg & handshake_open;
+  assign free_ready     = free_ready_reg & handshake_open;
+  assign lnk_addr_ready = lnk_addr_ready_reg & handshake_open;
+  assign lnk_data_valid = lnk_data_valid_reg & handshake_open;
+
   // header pins
 
-  assign hdr0_valid       = hdr_valid_pin[0];
+  assign hdr0_valid       = hdr_valid_pin[0] & handshake_open;
   assign hdr0_data        = hdr_data_pin[0];
   assign hdr0_last        = hdr_last_pin[0];
   assign hdr0_bytes       = hdr_bytes_pin[0];
   assign hdr0_seq         = hdr_seq_pin[0];
   assign hdr_ready_pin[0] = hdr0_ready;
 
-  assign hdr1_valid       = hdr_valid_pin[1];
+  assign hdr1_valid       = hdr_valid_pin[1] & handshake_open;
   assign hdr1_data        = hdr_data_pin[1];
   assign hdr1_last        = hdr_last_pin[1];
   assign hdr1_bytes       = hdr_bytes_pin[1];
   assign hdr1_seq         = hdr_seq_pin[1];
   assign hdr_ready_pin[1] = hdr1_ready;
 
-  assign hdr2_valid       = hdr_valid_pin[2];
+  assign hdr2_valid       = hdr_valid_pin[2] & handshake_open;
   assign hdr2_data        = hdr_data_pin[2];
   assign hdr2_last        = hdr_last_pin[2];
   assign hdr2_bytes       = hdr_bytes_pin[2];
   assign hdr2_seq         = hdr_seq_pin[2];
   assign hdr_ready_pin[2] = hdr2_ready;
 
-  assign hdr3_valid       = hdr_valid_pin[3];
+  assign hdr3_valid       = hdr_valid_pin[3] & handshake_open;
   assign hdr3_data        = hdr_data_pin[3];
   assign hdr3_last        = hdr_last_pin[3];
   assign hdr3_bytes       = hdr_bytes_pin[3];
   assign hdr3_seq         = hdr_seq_pin[3];
   assign hdr_ready_pin[3] = hdr3_ready;
 
-  assign hdr4_valid       = hdr_valid_pin[4];
+  assign hdr4_valid       = hdr_valid_pin[4] & handshake_open;
   assign hdr4_data        = hdr_data_pin[4];
   assign hdr4_last        = hdr_last_pin[4];
   assign hdr4_bytes       = hdr_bytes_pin[4];
   assign hdr4_seq         = hdr_seq_pin[4];
   assign hdr_ready_pin[4] = hdr4_ready;
 
-  assign hdr5_valid       = hdr_valid_pin[5];
+  assign hdr5_valid       = hdr_valid_pin[5] & handshake_open;
   assign hdr5_data        = hdr_data_pin[5];
   assign hdr5_last        = hdr_last_pin[5];
   assign hdr5_bytes       = hdr_bytes_pin[5];
   assign hdr5_seq         = hdr_seq_pin[5];
   assign hdr_ready_pin[5] = hdr5_ready;
 
-  assign hdr6_valid       = hdr_valid_pin[6];
+  assign hdr6_valid       = hdr_valid_pin[6] & handshake_open;
   assign hdr6_data        = hdr_data_pin[6];
   assign hdr6_last        = hdr_last_pin[6];
   assign hdr6_bytes       = hdr_bytes_pin[6];
   assign hdr6_seq         = hdr_seq_pin[6];
   assign hdr_ready_pin[6] = hdr6_ready;
 
-  assign hdr7_valid       = hdr_valid_pin[7];
+  assign hdr7_valid       = hdr_valid_pin[7] & handshake_open;
   assign hdr7_data        = hdr_data_pin[7];
   assign hdr7_last        = hdr_last_pin[7];
   assign hdr7_bytes       = hdr_bytes_pin[7];
@@ -844,50 +858,50 @@ module ipw_top
 
   assign rd_addr_pin[0]       = rd0_addr;
   assign rd_addr_valid_pin[0] = rd0_addr_valid;
-  assign rd0_addr_ready       = rd_addr_ready_pin[0];
+  assign rd0_addr_ready       = rd_addr_ready_pin[0] & handshake_open;
   assign rd0_data             = rd_data_pin[0];
-  assign rd0_data_valid       = rd_data_valid_pin[0];
+  assign rd0_data_valid       = rd_data_valid_pin[0] & handshake_open;
 
   assign rd_addr_pin[1]       = rd1_addr;
   assign rd_addr_valid_pin[1] = rd1_addr_valid;
-  assign rd1_addr_ready       = rd_addr_ready_pin[1];
+  assign rd1_addr_ready       = rd_addr_ready_pin[1] & handshake_open;
   assign rd1_data             = rd_data_pin[1];
-  assign rd1_data_valid       = rd_data_valid_pin[1];
+  assign rd1_data_valid       = rd_data_valid_pin[1] & handshake_open;
 
   assign rd_addr_pin[2]       = rd2_addr;
   assign rd_addr_valid_pin[2] = rd2_addr_valid;
-  assign rd2_addr_ready       = rd_addr_ready_pin[2];
+  assign rd2_addr_ready       = rd_addr_ready_pin[2] & handshake_open;
   assign rd2_data             = rd_data_pin[2];
-  assign rd2_data_valid       = rd_data_valid_pin[2];
+  assign rd2_data_valid       = rd_data_valid_pin[2] & handshake_open;
 
   assign rd_addr_pin[3]       = rd3_addr;
   assign rd_addr_valid_pin[3] = rd3_addr_valid;
-  assign rd3_addr_ready       = rd_addr_ready_pin[3];
+  assign rd3_addr_ready       = rd_addr_ready_pin[3] & handshake_open;
   assign rd3_data             = rd_data_pin[3];
-  assign rd3_data_valid       = rd_data_valid_pin[3];
+  assign rd3_data_valid       = rd_data_valid_pin[3] & handshake_open;
 
   assign rd_addr_pin[4]       = rd4_addr;
   assign rd_addr_valid_pin[4] = rd4_addr_valid;
-  assign rd4_addr_ready       = rd_addr_ready_pin[4];
+  assign rd4_addr_ready       = rd_addr_ready_pin[4] & handshake_open;
   assign rd4_data             = rd_data_pin[4];
-  assign rd4_data_valid       = rd_data_valid_pin[4];
+  assign rd4_data_valid       = rd_data_valid_pin[4] & handshake_open;
 
   assign rd_addr_pin[5]       = rd5_addr;
   assign rd_addr_valid_pin[5] = rd5_addr_valid;
-  assign rd5_addr_ready       = rd_addr_ready_pin[5];
+  assign rd5_addr_ready       = rd_addr_ready_pin[5] & handshake_open;
   assign rd5_data             = rd_data_pin[5];
-  assign rd5_data_valid       = rd_data_valid_pin[5];
+  assign rd5_data_valid       = rd_data_valid_pin[5] & handshake_open;
 
   assign rd_addr_pin[6]       = rd6_addr;
   assign rd_addr_valid_pin[6] = rd6_addr_valid;
-  assign rd6_addr_ready       = rd_addr_ready_pin[6];
+  assign rd6_addr_ready       = rd_addr_ready_pin[6] & handshake_open;
   assign rd6_data             = rd_data_pin[6];
-  assign rd6_data_valid       = rd_data_valid_pin[6];
+  assign rd6_data_valid       = rd_data_valid_pin[6] & handshake_open;
 
   assign rd_addr_pin[7]       = rd7_addr;
   assign rd_addr_valid_pin[7] = rd7_addr_valid;
-  assign rd7_addr_ready       = rd_addr_ready_pin[7];
+  assign rd7_addr_ready       = rd_addr_ready_pin[7] & handshake_open;
   assign rd7_data             = rd_data_pin[7];
-  assign rd7_data_valid       = rd_data_valid_pin[7];
+  assign rd7_data_valid       = rd_data_valid_pin[7] & handshake_open;
 
 endmodule
