@@ -111,8 +111,13 @@ set_max_delay 1280 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cl
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk]
 
 # Lane reset
-# rx_rst_n is asserted asynchronously and released through the lane's reset
-# synchroniser, so its flight is bounded to one rx_clk period.
-set_max_delay 1280 -ignore_clock_latency -from [get_ports rx_rst_n]
-# rx_rst_n has no clock, so a hold check on it has no meaning.
-set_false_path -hold -from [get_ports rx_rst_n]
+# rx_rst_n reaches only the clears of the lane's reset synchroniser, whose
+# two flops retime its release, so its flight there is bounded to one rx_clk
+# period. Its assertion leaves the synchroniser at any phase and enters the
+# lane's logic only through first synchroniser stages (u_fifo.rx_reset_held
+# on rx_clk, u_fifo.u_rx_reset_sync on core_clk), so the bound stops at
+# the clears.
+set lane_reset_clears [get_pins {u_lane_reset_sync.stage*/RESETN}]
+set_max_delay 1280 -ignore_clock_latency -from [get_ports rx_rst_n] -to $lane_reset_clears
+# rx_rst_n has no clock, so a removal check on it has no meaning.
+set_false_path -hold -from [get_ports rx_rst_n] -to $lane_reset_clears

@@ -115,7 +115,8 @@ reason = "the lane-in-reset level into core_clk through two flops"
 [[crossing]]
 scheme = "reset"
 from = ["rx_rst_n"]
-reason = "the lane reset, asserted at any time and released through the lane's reset synchroniser"
+to = ["u_lane_reset_sync.stage1", "u_lane_reset_sync.stage2"]
+reason = "the lane reset, which reaches only the clears of the lane's reset synchroniser, where its release is retimed; its assertion reaches the lane's logic only through the FIFO's flops rx_reset_held and rx_reset_settled and through the rx_in_reset synchroniser"
 
 [files]
 synth = "build/ipw_port/1_synth.v"

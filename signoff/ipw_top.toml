@@ -119,7 +119,7 @@ reason = "each domain's synchronised reset, which the other domain reads only th
 scheme = "other"
 from = ["rx_rst_n"]
 to = ["u_port*.rx_rst_n"]
-reason = "the lane reset goes straight to its partition, which releases it through its own synchroniser; the partition's own crossing check covers that"
+reason = "the lane reset goes straight to its partition's pin, with no logic of the top on the way; inside, it reaches only the clears of the lane's reset synchroniser, which the partition's own crossing check covers"
 
 [[crossing]]
 scheme = "other"

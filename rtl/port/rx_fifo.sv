@@ -91,6 +91,7 @@ module rx_fifo
   logic               stop;
   logic               shared_start;
   logic               rx_reset_held;
+  logic               rx_reset_settled;
   logic               lane_quiet;
 
   ipw_sync u_core_reset_sync (
@@ -102,15 +103,22 @@ module rx_fifo
   assign start = capture_ctl[CTL_START];
   assign stop  = capture_ctl[CTL_END];
   assign shared_start = {capture_ctl[CTL_LANE_LSB +: 2], 3'b000} > capture_ctl[CTL_COUNT_LSB +: 5];
-  assign lane_quiet = rx_reset || rx_reset_held;
   assign write = !lane_quiet && !core_in_reset && (start || in_packet);
   assign write_binary_next = next_binary(write_binary);
 
-  // The synchroniser drops the beat of the first edge after the lane reset
-  // ends, and this flop the beat of the second one.
+  // The lane reset asserts at any phase of rx_clk, so the write side sees it
+  // only through these two flops, which it does not clear. The second one
+  // masks a metastable first one for a cycle. The writes at the two edges
+  // after the assertion still go ahead, and the core drops the beat sampled
+  // after the assertion, since rx_in_reset reaches the core first.
+  // At the release the synchroniser drops the beat of the first edge and
+  // rx_reset_held the beat of the second one.
   always_ff @(posedge rx_clk) begin
-    rx_reset_held <= rx_reset;
+    rx_reset_held    <= rx_reset;
+    rx_reset_settled <= rx_reset_held;
   end
+
+  assign lane_quiet = rx_reset_held && rx_reset_settled;
 
   // lane framing: a start opens a packet, an end alone closes it, and a
   // start and end open one only when they can be a shared beat
@@ -128,7 +136,7 @@ module rx_fifo
 
   // write pointer, cleared only with both domains in reset
   always_ff @(posedge rx_clk) begin
-    if (rx_reset && core_in_reset) begin
+    if (lane_quiet && core_in_reset) begin
       write_binary <= PTR_W'(FIRST);
       write_gray   <= to_gray(PTR_W'(FIRST));
       write_index  <= '0;
@@ -150,7 +158,7 @@ module rx_fifo
   end
 
   always_ff @(posedge rx_clk) begin
-    if (write_checking && write && !rx_reset) begin
+    if (write_checking && write) begin
       assert ($onehot(write_gray ^ to_gray(write_binary_next)))
         else $error("write pointer changes more than one bit");
     end
