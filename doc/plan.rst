@@ -60,8 +60,8 @@ its range (5 to 7) nearest the requirements' size. An entry is read about
 four core cycles (under three rx_clk periods) after it is written, through
 the pointer's two synchroniser flops, up to a cycle of phase and the read
 register, so five entries leave about two rx_clk periods before the writer
-comes round to it again. The partition synthesizes to 38,445 cells with it
-(9,810 registers). The header slices, added at the top after the freeze,
+comes round to it again. The partition synthesizes to 38,289 cells with it
+(10,255 registers). The header slices, added at the top after the freeze,
 bring the top to 75,425 cells (23,657 registers, run R19), within its
 limit of 120,000.
 
@@ -191,6 +191,53 @@ A pair reads both banks in one cycle when neither is written, and each read
 takes a data slot; the slots hand the words to the output register in request
 order. The request register and the data slots each drive up to 350 um of
 wire across the south arm, with a whole cycle for wire and buffers.
+
+Descriptor queue
+----------------
+
+Each port keeps its packets' descriptors in a queue of 16 entries
+(``DESC_DEPTH``) in the page builder. An entry is taken when a start is
+admitted and given back when the descriptor is loaded into the port's output
+register, so a start that finds all 16 in use is dropped. Descriptors are
+loaded in packet order, each once the last byte of its packet has been put
+on the bank write port.
+
+The densest traffic that the interface allows is a run of 64 B packets, each
+starting at the next 8-byte lane after the previous end, so one packet every
+two beats (0.37 a core cycle). The queue is fullest when such a run follows a
+long packet whose last word has just missed its bank pair slot, because the
+short packets queue behind the long one. Counted from the long packet's end
+beat, which also starts the first short packet, its entry is held for the
+steps below.
+
+.. list-table:: Long packet's entry after its end beat
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - the end beat waits in the hold stage until the short packet that
+       starts in it is known to reach 64 B (two more beats)
+     - 2.7
+   * - hold stage, four packer stages and the staging write
+     - 6
+   * - the last word is completed by the next beat
+     - 1.4
+   * - the last word waits for its pair slot, which has just passed
+     - 8
+   * - staging read, bank write register and the written mark
+     - 3
+   * - total, to the load of its descriptor
+     - 21.1
+
+In 21.1 cycles up to eight short packets are admitted, so nine entries are
+in use when the long packet's descriptor leaves. The short packets' last
+words follow in slot order, and their descriptors then leave at one every two
+cycles, the rate of the collector's credit loop for one port (two credits on
+a four-cycle loop). That is faster than one packet every 2.7 cycles, so the
+queue drains from there. Sixteen entries leave seven to spare, which covers
+about 19 cycles of further delay. In simulation of this traffic on all eight
+lanes, behind 9,216 B and behind 1,500 B packets, at most nine entries were
+in use.
 
 Partition outline
 -----------------

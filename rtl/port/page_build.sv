@@ -66,7 +66,7 @@ module page_build
 );
 
   localparam int RING = 16;
-  localparam int DESC_DEPTH = 8;
+  localparam int DESC_DEPTH = 16;
   localparam int QUIET_CYCLES = 16;
 
   function automatic logic [3:0] ordinal(input logic [7:0] word_number, input logic big_pages);
@@ -157,66 +157,91 @@ module page_build
     end
   end
 
-  // descriptor queue, filled by framing and by both packer marks
+  // Descriptor queue, filled by framing and by both packer marks. Stream
+  // positions wrap every 8 KB, so written_ptr moves past each entry as soon
+  // as the write position passes its end, while the two are still close. A
+  // descriptor that then waits on desc_ready is never compared again with a
+  // write position that may have run 4 KB past it.
   logic              entry_error  [DESC_DEPTH];
   logic [LEN_W-1:0]  entry_length [DESC_DEPTH];
   logic [SEQ_W-1:0]  entry_seq    [DESC_DEPTH];
   logic [PAGE_W-1:0] entry_page   [DESC_DEPTH];
   logic [OFFSET_W-1:0] entry_offset [DESC_DEPTH];
   logic [12:0]       entry_end    [DESC_DEPTH];
-  logic [3:0]        record_ptr;
-  logic [3:0]        start_ptr;
-  logic [3:0]        end_ptr;
-  logic [3:0]        desc_ptr;
-  logic [3:0]        reserved;
-  logic [2:0]        head;
+  logic [4:0]        record_ptr;
+  logic [4:0]        start_ptr;
+  logic [4:0]        end_ptr;
+  logic [4:0]        written_ptr;
+  logic [4:0]        desc_ptr;
+  logic [4:0]        admitted;
+  logic [4:0]        freed;
+  logic              runt_return;
+  logic              queue_empty;
+  logic [3:0]        head;
   logic              head_complete;
   logic [12:0]       sent_position;
-  logic [12:0]       head_lead;
+  logic              unwritten;
+  logic [12:0]       unwritten_end;
+  logic [12:0]       unwritten_lead;
   logic              release_packet;
   logic              load_packet;
   logic              load_close;
 
-  assign head          = desc_ptr[2:0];
-  assign head_complete = (record_ptr != desc_ptr) && (start_ptr != desc_ptr) && (end_ptr != desc_ptr);
-  assign head_lead     = sent_position - entry_end[head];
-  assign release_packet = head_complete && !head_lead[12];
-  assign load_packet   = release_packet && (!desc_valid || desc_ready);
-  assign load_close    = close_request && !close_done && (reserved == 4'd0) && (!desc_valid || desc_ready);
-  assign desc_room     = reserved != 4'(DESC_DEPTH);
-  assign drained       = (reserved == 4'd0) && !desc_valid;
+  assign head           = desc_ptr[3:0];
+  assign head_complete  = (record_ptr != desc_ptr) && (start_ptr != desc_ptr);
+  assign unwritten      = written_ptr != end_ptr;
+  assign unwritten_end  = entry_end[written_ptr[3:0]];
+  assign unwritten_lead = sent_position - unwritten_end;
+  assign release_packet = head_complete && (written_ptr != desc_ptr);
+  assign load_packet    = release_packet && (!desc_valid || desc_ready);
+  assign load_close     = close_request && !close_done && queue_empty && (!desc_valid || desc_ready);
+  assign queue_empty    = admitted == freed;
+  assign desc_room      = (admitted[4] == freed[4]) || (admitted[3:0] != freed[3:0]);
+  assign drained        = queue_empty && !desc_valid;
 
   always_ff @(posedge clk) begin
     if (record_push) begin
-      entry_error[record_ptr[2:0]]  <= record_error;
-      entry_length[record_ptr[2:0]] <= record_length;
-      entry_seq[record_ptr[2:0]]    <= record_seq;
+      entry_error[record_ptr[3:0]]  <= record_error;
+      entry_length[record_ptr[3:0]] <= record_length;
+      entry_seq[record_ptr[3:0]]    <= record_seq;
     end
     if (mark_start) begin
-      entry_page[start_ptr[2:0]]   <= ring_page[ordinal(mark_position[12:5], page_512)];
-      entry_offset[start_ptr[2:0]] <= page_offset(mark_position, page_512);
+      entry_page[start_ptr[3:0]]   <= ring_page[ordinal(mark_position[12:5], page_512)];
+      entry_offset[start_ptr[3:0]] <= page_offset(mark_position, page_512);
     end
     if (mark_end) begin
-      entry_end[end_ptr[2:0]] <= mark_position;
+      entry_end[end_ptr[3:0]] <= mark_position;
     end
   end
 
+  // Entries are counted from admission to the load of their descriptor, as
+  // two counts so that an admission is only an enable. A runt's entry comes
+  // back a cycle late, which keeps that late framing decision off the adder
+  // and holds the entry one cycle longer.
   always_ff @(posedge clk) begin
     if (reset) begin
-      record_ptr <= '0;
-      start_ptr  <= '0;
-      end_ptr    <= '0;
-      desc_ptr   <= '0;
-      reserved   <= '0;
-      desc_valid <= 1'b0;
-      desc_data  <= '0;
-      close_done <= 1'b0;
+      record_ptr  <= '0;
+      start_ptr   <= '0;
+      end_ptr     <= '0;
+      written_ptr <= '0;
+      desc_ptr    <= '0;
+      admitted    <= '0;
+      freed       <= '0;
+      runt_return <= 1'b0;
+      desc_valid  <= 1'b0;
+      desc_data   <= '0;
+      close_done  <= 1'b0;
     end else begin
-      record_ptr <= record_ptr + 4'(record_push);
-      start_ptr  <= start_ptr + 4'(mark_start);
-      end_ptr    <= end_ptr + 4'(mark_end);
-      desc_ptr   <= desc_ptr + 4'(load_packet);
-      reserved   <= reserved + 4'(reserve) - 4'(unreserve) - 4'(load_packet);
+      record_ptr  <= record_ptr + 5'(record_push);
+      start_ptr   <= start_ptr + 5'(mark_start);
+      end_ptr     <= end_ptr + 5'(mark_end);
+      written_ptr <= written_ptr + 5'(unwritten && !unwritten_lead[12]);
+      desc_ptr    <= desc_ptr + 5'(load_packet);
+      if (reserve) begin
+        admitted  <= admitted + 5'd1;
+      end
+      freed       <= freed + 5'(runt_return) + 5'(load_packet);
+      runt_return <= unreserve;
       if (load_packet) begin
         desc_valid <= 1'b1;
         desc_data  <= {1'b0, entry_error[head], entry_length[head], entry_offset[head],
@@ -243,17 +268,15 @@ module page_build
   logic              full_ready;
   logic              partial_ready;
   logic              page_end;
-  logic [12:0]       partial_sent;
-  logic [12:0]       head_end;
+  logic              partial_sent;
+  logic              end_in_burst;
 
   assign slot_ahead = wr_pair_held + 3'd3;
   assign burst_page = ring_page[ordinal(burst_word, page_512)];
   assign burst_pair = page_512 ? burst_word[2:0] : {burst_page[0], burst_word[1:0]};
-  assign head_end   = entry_end[head];
   assign full_ready = full_words != burst_word;
   assign partial_ready = (full_words == burst_word) && (staged_position[12:5] == burst_word)
-                       && (staged_position != partial_sent) && (quiet == 5'(QUIET_CYCLES))
-                       && head_complete && (head_end[12:5] == burst_word) && (head_end[4:0] != 5'd0);
+                       && !partial_sent && (quiet == 5'(QUIET_CYCLES)) && end_in_burst;
   assign send       = (full_ready || partial_ready) && (burst_pair == slot_ahead);
   assign page_end   = page_512 ? (burst_word[3:0] == 4'd15) : (burst_word[1:0] == 2'd3);
 
@@ -265,10 +288,18 @@ module page_build
     wr_pair_held <= wr_pair;
   end
 
+  // The oldest unwritten packet ends inside the burst word. The flag is
+  // registered to keep the entry mux off the send path, so it lags the burst
+  // and the written mark by a cycle. At worst a partial word then goes once
+  // more than needed, and its full write replaces it later.
+  always_ff @(posedge clk) begin
+    end_in_burst <= unwritten && (unwritten_end[12:5] == burst_word) && (unwritten_end[4:0] != 5'd0);
+  end
+
   always_ff @(posedge clk) begin
     if (reset || restart) begin
       burst_word    <= '0;
-      partial_sent  <= '0;
+      partial_sent  <= 1'b0;
       sent_position <= '0;
       read_valid    <= 1'b0;
       wr_valid      <= 1'b0;
@@ -281,10 +312,17 @@ module page_build
           burst_word    <= burst_word + 8'd1;
           read_position <= {burst_word + 8'd1, 5'd0};
         end else begin
-          partial_sent  <= staged_position;
           read_position <= staged_position;
         end
       end
+
+      // a partial word goes once per staging write
+      if (stage_write) begin
+        partial_sent <= 1'b0;
+      end else if (send && !full_ready) begin
+        partial_sent <= 1'b1;
+      end
+
       wr_valid <= read_valid;
       if (read_valid) begin
         wr_addr       <= read_address;
