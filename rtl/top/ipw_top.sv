@@ -904,4 +904,35 @@ module ipw_top
   assign rd7_data             = rd_data_pin[7];
   assign rd7_data_valid       = rd_data_valid_pin[7] & handshake_open;
 
+  // Release check of the handshake gate
+  // The constraints give the path from the core reset synchroniser through
+  // the gate three cycles. That holds because the registers behind the gate
+  // are still low at the two edges after it opens, while the groups leave
+  // their reset. The two flops below feed this check alone.
+  logic release_checking;
+  logic sync_one_edge_ago;
+  logic sync_two_edges_ago;
+  logic behind_gate;
+
+  ipw_check_start u_release_check_start (
+    .clk      (clk),
+    .reset    (!core_sync_n),
+    .checking (release_checking)
+  );
+
+  always_ff @(posedge clk) begin
+    sync_one_edge_ago  <= core_sync_n;
+    sync_two_edges_ago <= sync_one_edge_ago;
+  end
+
+  assign behind_gate = desc_valid_reg | free_ready_reg | lnk_addr_ready_reg | lnk_data_valid_reg
+                     | (|hdr_valid_pin) | (|rd_addr_ready_pin) | (|rd_data_valid_pin);
+
+  always_ff @(posedge clk) begin
+    if (release_checking && core_sync_n && !sync_two_edges_ago) begin
+      assert (!behind_gate)
+        else $error("a valid or ready output rose within two edges of the core reset's release");
+    end
+  end
+
 endmodule
