@@ -238,6 +238,9 @@ lane reset in the same way once its clock runs.
 The constraints bound each reset's path to its synchroniser to one period
 of its own domain, counted without clock latency, and check no hold or
 removal on it, because the synchroniser retimes the release.
+``core_rst_n`` also reaches the core's valid and ready outputs through gates
+alone, bounded to one core period less each output's budget outside, and
+chip timing must cover that path as well.
 
 A reset of one domain alone is allowed at any time. The table gives what the
 rest of the chip sees.
@@ -563,9 +566,12 @@ would take the slow corner's clock-to-output and hide hold misses at the
 next level up, and a driver in the constraints would be counted into every
 arc, where the chip's own driver adds it again. The views model the
 functional mode alone, and the shift mode is timed from the SDC. The
-writer leaves out exceptions given with ``-to`` or ``-through``, which here
-are the clock-to-clock bounds of the crossings, so the views can be tighter
-than the block on those paths.
+writer leaves out exceptions given with ``-to`` or ``-through``. Here these
+are the clock-to-clock bounds of the crossings, the bound of the partition's
+lane reset to its synchroniser, and at the top the bound of ``core_rst_n``
+to the valid and ready outputs with the multicycle from the core reset
+synchroniser to them, so the views can be tighter than the block on those
+paths.
 
 ASAP7 offers one set of extraction rules (``rcx_patterns.rules`` in the
 platform), with one model and no minimum or maximum corner. Each level

@@ -575,8 +575,12 @@ Resets
        ``STATUS`` and the snapshot registers are kept
      - ports finish the packet in progress, then admit none
 
-While the core is in reset, ``hdr{p}_valid`` and ``desc_valid`` are low and
-``rd{k}_addr_ready``, ``lnk_addr_ready`` and ``free_ready`` are low. Ports
+While the core is in reset, ``hdr{p}_valid``, ``desc_valid``,
+``rd{k}_data_valid`` and ``lnk_data_valid`` are low and
+``rd{k}_addr_ready``, ``lnk_addr_ready`` and ``free_ready`` are low.
+``core_rst_n`` closes these outputs through gates alone, so they are low at
+every ``core_clk`` edge that comes one period or more after its assertion,
+and no transfer is taken from then on. Ports
 admit packets only after the free list is ready. The lane's reset is
 synchronised to its clock, so beats sampled at the first two rising edges of
 ``rx_clk[p]`` after ``rx_rst_n[p]`` rises are ignored. A packet whose start

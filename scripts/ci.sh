@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# The project's test command: sign-off's bench, coverage and mutant checks on the top, the
+# The project's test command: sign-off's bench, coverage and mutant checks on the top,
+# the further bench runs (make bench-extra, make lane-reset-sim), the
 # partition's flow through global placement with its checks and equivalence,
 # sign-off's early checks on both levels, the top's floorplan check, and the
 # equivalence proofs of tests/equiv.
@@ -43,6 +44,8 @@ function_lane() {
   step "top bench, coverage and mutants" "$logs/top_function.out" \
     signoff_partial "$logs/top_function.log" signoff/ipw_top.toml \
     --only lock,design,bench,coverage,mutants -j "$FUNCTION_JOBS"
+  step "further bench runs and the lane reset bench" "$logs/extra_bench.log" \
+    make --no-print-directory -k bench-extra lane-reset-sim
 }
 
 flow_lane() {
@@ -63,7 +66,7 @@ proof_lane &
 wait
 
 # Verdicts, with the tail of each failing log
-expected=("$logs/top_function.out" "$logs/port_flow.log" "$logs/top_flow.log" "$logs/proofs.log")
+expected=("$logs/top_function.out" "$logs/extra_bench.log" "$logs/port_flow.log" "$logs/top_flow.log" "$logs/proofs.log")
 passed=0
 failed=0
 for log in "${expected[@]}"; do
