@@ -224,6 +224,34 @@ def directed_then_shared(rng, lane, mac, uids):
     shared_runt(rng, lane, mac, uids)
 
 
+# Packets of 8,004 to 9,212 B with exactly 20 idle bytes between them, the gap
+# and preamble of 200GE. Every length is 4 modulo 8, so each end leaves the
+# next start on an 8-byte lane, in the same beat or in the next one.
+def long_gapped(count):
+    def build(rng, lane, mac, uids):
+        for _ in range(count):
+            length = 8 * rng.randint(1000, 1151) + 4
+            start = 0
+            if mac.open_end is not None:
+                start = (mac.open_end[0] >> 3 & 31) + 21
+            if start >= BEAT_BYTES:
+                mac.open_end = None
+                start -= BEAT_BYTES
+            mac.send(Packet(next(uids), length, lane=start // 8))
+        mac.idle(2)
+    return build
+
+
+# Back-to-back packets of 200 to 1,500 B for about duration_ns. They keep few
+# pages in flight, so half the buffer can be held back by the egress.
+def medium(duration_ns):
+    def build(rng, lane, mac, uids):
+        target = len(mac.beats) + int(duration_ns * TIME_SCALE / RX_PERIOD_NS)
+        while len(mac.beats) < target:
+            mac.send(Packet(next(uids), rng.randint(200, 1500)))
+    return build
+
+
 ALL = range(LANES)
 
 RUNS = {
@@ -302,6 +330,20 @@ SEEDS = {
     "arbitration": 1011,
     "page_reuse": 1012,
 }
+
+# Runs at full load that starve one resource of the top
+RUNS.update({
+    "link_banks": [(ALL, medium(3000), False, None, 128)],
+    "long_packets": [
+        (ALL, long_gapped(3), False, None, 128),
+        (ALL, long_gapped(3), False, "close", 512),
+    ],
+})
+
+SEEDS.update({
+    "link_banks": 2005,
+    "long_packets": 2006,
+})
 
 
 def make_run(name, phases, seed):

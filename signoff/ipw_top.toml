@@ -132,3 +132,12 @@ scheme = "other"
 from = ["scan_in"]
 to = ["u_port*.scan_in"]
 reason = "scan data, which the partition's chains shift only in shift mode; in functional mode scan_en deselects every scan input, and the first register of each partition chain is a core_clk register beside its scan_in pin"
+
+# The design's own bench lists twelve runs, the most that sign-off takes, so
+# later regression runs of the same bench stand here. Sign-off's coverage and
+# mutant checks run them, each first with no mutant on.
+[[extra_bench]]
+top = "ipw_tb"
+files = ["tb/ipw_tb_pkg.sv", "tb/ipw_tb.sv"]
+plusargs = ["+test=link_banks", "+test=long_packets"]
+timescale = "1ns/1ps"

@@ -282,16 +282,20 @@ module ipw_tb;
     end
   end
 
+  // A run may set other offsets at time 0, before the first lane edge.
+  real lane_ppm [LANES] = RX_PPM;
+
   for (genvar lane = 0; lane < LANES; lane++) begin : rx_clock
-    localparam real PERIOD = RX_PERIOD * (1.0 + RX_PPM[lane] * 1.0e-6);
     localparam real START = 0.3 + 0.137 * lane;
 
     initial begin
       longint edge_count;
+      real period;
       edge_count = 0;
       forever begin
         edge_count++;
-        #(START + edge_count * PERIOD / 2.0 - $realtime);
+        period = RX_PERIOD * (1.0 + lane_ppm[lane] * 1.0e-6);
+        #(START + edge_count * period / 2.0 - $realtime);
         rx_clk[lane] = ~rx_clk[lane];
       end
     end
@@ -780,6 +784,7 @@ module ipw_tb;
       return;
     end
     chain_page[key] = page;
+    count_granted(page);
     if (page_bytes == 512 && page[1:0] != 2'b00)
       fail($sformatf("port %0d got page %0d, not a 512 B page number", port, page));
     relative = index - stream_origin(port, index);
@@ -799,7 +804,7 @@ module ipw_tb;
   function automatic void return_page(int page);
     if (trace)
       note($sformatf("page %0d may go back", page));
-    if (hold_returns)
+    if (hold_returns || held_by_bank(page))
       held_pages.push_back(page);
     else
       return_queue.push_back(page);
@@ -2383,6 +2388,158 @@ module ipw_tb;
     end_of_run();
   endtask
 
+  // link banks of granted pages, and returns held by bank
+  bit hold_upper_banks = 1'b0;
+  bit count_banks = 1'b0;
+  int bank_pages [4] = '{0, 0, 0, 0};
+
+  function automatic bit held_by_bank(int page);
+    return hold_upper_banks && page[1];
+  endfunction
+
+  function automatic void count_granted(int page);
+    if (count_banks)
+      bank_pages[page[1:0]]++;
+  endfunction
+
+  // packets of a phase that the model delivers and that did not come out whole
+  function automatic int lost_packets(int phase);
+    int lost;
+    lost = 0;
+    foreach (pk_phase[uid])
+      if (pk_phase[uid] == phase && pk_started.exists(uid) && pk_model_kind[uid] == KIND_DELIVER &&
+          !delivered_whole(uid))
+        lost++;
+    return lost;
+  endfunction
+
+  // The link bank of a page is P[1:0]. Once the fresh pages are granted, the free
+  // list holds only what the egress gave back, so holding every returned page with
+  // P[1] = 1 leaves the page manager pages of link banks 0 and 1 alone. Pages are
+  // counted late in the hold, since a page is seen only when the egress reads it.
+  localparam real BANK_HOLD_NS = 2400.0;
+  localparam real BANK_COUNT_NS = 600.0;
+
+  task automatic run_link_banks();
+    logic [31:0] status;
+    real start;
+    int most_out;
+    int total;
+    int lost;
+    enable_ports(8'hFF);
+    desc_timing_check = 1'b1;
+    hold_upper_banks = 1'b1;
+    load_phase(0);
+    start = $realtime;
+
+    // pages out, to show that the free list never ran dry
+    most_out = 0;
+    while ($realtime < start + BANK_HOLD_NS) begin
+      count_banks = $realtime >= start + BANK_HOLD_NS - BANK_COUNT_NS;
+      read_status(status);
+      if (status[26:16] > most_out)
+        most_out = status[26:16];
+    end
+    count_banks = 1'b0;
+    hold_upper_banks = 1'b0;
+    note($sformatf("%0d returned pages held back, at most %0d pages out", held_pages.size(), most_out));
+    while (held_pages.size() > 0)
+      return_queue.push_back(held_pages.pop_front());
+
+    total = bank_pages[0] + bank_pages[1] + bank_pages[2] + bank_pages[3];
+    note($sformatf("pages granted late in the hold by link bank: %0d %0d %0d %0d",
+                   bank_pages[0], bank_pages[1], bank_pages[2], bank_pages[3]));
+    if (total < 300 || bank_pages[2] + bank_pages[3] > total / 20)
+      fail($sformatf("the free list did not run on link banks 0 and 1: %0d pages, %0d of banks 2 and 3",
+                     total, bank_pages[2] + bank_pages[3]));
+    if (most_out > 1000)
+      fail($sformatf("%0d pages out during the hold, so the free list ran nearly dry", most_out));
+
+    wait_quiet(5000.0);
+    lost = lost_packets(0);
+    note($sformatf("%0d packets cut or dropped", lost));
+    if (lost != 0)
+      fail($sformatf("%0d packets cut or dropped with pages of two link banks granted", lost));
+    end_of_run();
+  endtask
+
+  // slowest lane's stored bytes per time, over the beats recorded
+  function automatic real slowest_stored_rate(int phase);
+    longint stored [LANES];
+    real rate;
+    real least;
+    real duration;
+    foreach (stored[lane])
+      stored[lane] = 0;
+    foreach (pk_phase[uid])
+      if (pk_phase[uid] == phase && delivered_whole(uid))
+        stored[pk_lane[uid]] += pk_stored[uid];
+    least = 1.0e9;
+    for (int lane = 0; lane < LANES; lane++) begin
+      duration = lane_last_beat[lane] - lane_first_beat[lane] + RX_PERIOD * (1.0 + lane_ppm[lane] * 1.0e-6);
+      rate = beat_uid_a[lane].size() > 0 ? 8.0 * stored[lane] / duration : 0.0;
+      if (rate < least)
+        least = rate;
+    end
+    return least;
+  endfunction
+
+  // read requests offered on the channels, and those not taken at once,
+  // sampled mid-cycle where the requests and readies are settled
+  bit     count_reads = 1'b0;
+  longint reads_offered = 0;
+  longint reads_waiting = 0;
+
+  always @(negedge core_clk)
+    if (count_reads)
+      for (int channel = 0; channel < LANES; channel++)
+        if (rd_addr_valid[channel]) begin
+          reads_offered++;
+          reads_waiting += rd_addr_ready[channel] !== 1'b1;
+        end
+
+  task automatic long_packet_phase(int phase, string pages);
+    int lost;
+    for (int lane = 0; lane < LANES; lane++) begin
+      beat_uid_a[lane].delete();
+      beat_uid_b[lane].delete();
+    end
+    reads_offered = 0;
+    reads_waiting = 0;
+    enable_ports(8'hFF);
+    record_beats = 1'b1;
+    count_reads = 1'b1;
+    load_phase(phase);
+    wait_quiet(5000.0);
+    record_beats = 1'b0;
+    count_reads = 1'b0;
+    lost = lost_packets(phase);
+    note($sformatf("%s: slowest lane stored %0.2f Gb/s, %0d packets cut or dropped, %0.1f%% of read requests waited",
+                   pages, slowest_stored_rate(phase), lost, 100.0 * reads_waiting / (reads_offered > 0 ? reads_offered : 1)));
+    if (lost != 0)
+      fail($sformatf("%0d long packets cut or dropped with %s", lost, pages));
+  endtask
+
+  // Every lane runs 100 ppm fast with the gap and preamble of 200GE between long
+  // packets, first on 128 B pages and then on 512 B pages.
+  task automatic run_long_packets();
+    desc_timing_check = 1'b1;
+    long_packet_phase(0, "128 B pages");
+    port_enable_view = '0;
+    apb_write(REG_PORT_EN, 32'h0);
+    wait_ports_idle();
+    set_large_pages();
+    long_packet_phase(1, "512 B pages");
+    end_of_run();
+  endtask
+
+  initial begin : fast_lanes
+    string name;
+    if ($value$plusargs("test=%s", name) && name == "long_packets")
+      foreach (lane_ppm[lane])
+        lane_ppm[lane] = 100.0;
+  end
+
   // results
 
   task automatic final_checks();
@@ -2518,6 +2675,8 @@ module ipw_tb;
       "links":        run_links();
       "arbitration":  run_arbitration();
       "page_reuse":   run_page_reuse();
+      "link_banks":   run_link_banks();
+      "long_packets": run_long_packets();
       default:        fail({"unknown test ", test_name});
     endcase
     final_checks();
