@@ -55,7 +55,7 @@ ci:
 # fail when a run does not pass; make -k goes on to the other runs.
 BENCH_SOURCES = rtl/common/ipw_pkg.sv $(filter-out rtl/common/ipw_pkg.sv,$(wildcard rtl/common/*.sv)) \
   $(wildcard rtl/port/*.sv rtl/top/*.sv macros/*.sv)
-EXTRA_RUNS = reset_outputs stream_wrap short_packets
+EXTRA_RUNS = reset_outputs stream_wrap short_packets link_banks long_packets
 EXTRA_RUN_TARGETS = $(EXTRA_RUNS:%=bench-run-%)
 EXTRA_DIR = $(BUILD)/tb/extra
 LANE_RESET_DIR = $(BUILD)/tb/lane_reset
