@@ -113,11 +113,16 @@ for {set lane 0} {$lane < 8} {incr lane} {
 }
 
 # core_rst_n also closes the core's valid and ready outputs through gates
-# alone (the handshake gate in u_clk_rst_test). Its bound of one core period,
-# less each output's budget outside, has those outputs read low outside at
-# every core_clk edge that comes a period or more after the assertion.
+# alone (the handshake gate in u_clk_rst_test). Its bound of two core
+# periods, less each output's budget outside, has those outputs read low
+# outside at every core_clk edge that comes two periods or more after the
+# assertion. The core's groups take the reset at the third edge after it
+# (synchroniser, trunk, copy), which is always later, so no transfer is
+# taken while the logic behind a port is in reset. One period would not
+# serve: the pins lie up to 760 um from core_rst_n, and run R38 read
+# 1,155 ps to hdr0_valid against 516 ps.
 set handshake_outputs [get_ports "hdr*_valid rd*_addr_ready rd*_data_valid desc_valid free_ready lnk_addr_ready lnk_data_valid"]
-set_max_delay 941.18 -ignore_clock_latency -from [get_ports core_rst_n] -to $handshake_outputs
+set_max_delay 1882.35 -ignore_clock_latency -from [get_ports core_rst_n] -to $handshake_outputs
 # The gate opens again with the core reset synchroniser, two edges before
 # the groups behind those outputs leave their synchronous reset, so every
 # such output stays low until then whatever the gate does. The path from

@@ -239,7 +239,7 @@ The constraints bound each reset's path to its synchroniser to one period
 of its own domain, counted without clock latency, and check no hold or
 removal on it, because the synchroniser retimes the release.
 ``core_rst_n`` also reaches the core's valid and ready outputs through gates
-alone, bounded to one core period less each output's budget outside, and
+alone, bounded to two core periods less each output's budget outside, and
 chip timing must cover that path as well.
 
 A reset of one domain alone is allowed at any time. The table gives what the

@@ -579,8 +579,9 @@ While the core is in reset, ``hdr{p}_valid``, ``desc_valid``,
 ``rd{k}_data_valid`` and ``lnk_data_valid`` are low and
 ``rd{k}_addr_ready``, ``lnk_addr_ready`` and ``free_ready`` are low.
 ``core_rst_n`` closes these outputs through gates alone, so they are low at
-every ``core_clk`` edge that comes one period or more after its assertion,
-and no transfer is taken from then on. Ports
+every ``core_clk`` edge that comes two periods or more after its assertion.
+The core's logic takes the reset at the third edge after the assertion, so
+no transfer is taken while the logic behind a port is in reset. Ports
 admit packets only after the free list is ready. The lane's reset is
 synchronised to its clock, so beats sampled at the first two rising edges of
 ``rx_clk[p]`` after ``rx_rst_n[p]`` rises are ignored. A packet whose start
