@@ -334,6 +334,7 @@ SEEDS = {
 # Runs at full load that starve one resource of the top
 RUNS.update({
     "link_banks": [(ALL, medium(3000), False, None, 128)],
+    "link_turns": [(ALL, medium(5000), False, None, 128)],
     "long_packets": [
         (ALL, long_gapped(3), False, None, 128),
         (ALL, long_gapped(3), False, "close", 512),
@@ -342,6 +343,7 @@ RUNS.update({
 
 SEEDS.update({
     "link_banks": 2005,
+    "link_turns": 2007,
     "long_packets": 2006,
 })
 

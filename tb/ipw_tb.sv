@@ -2728,6 +2728,41 @@ module ipw_tb;
       fail($sformatf("%0d long packets cut or dropped with %s", lost, pages));
   endtask
 
+  // Returns of one P[1] value at a time
+  // For 150 core cycles in every 600 the egress holds back every page whose
+  // P[1] is 1, then returns them, as returns that run on one link bank for
+  // a while. Both values stay in the free list, so nothing may be lost.
+  localparam int TURN_WINDOWS = 8;
+  localparam real TURN_OPEN_NS = 450 * 0.9412;
+  localparam real TURN_HELD_NS = 150 * 0.9412;
+
+  task automatic run_link_turns();
+    int held;
+    int lost;
+    enable_ports(8'hFF);
+    desc_timing_check = 1'b1;
+    load_phase(0);
+    held = 0;
+    for (int window = 0; window < TURN_WINDOWS; window++) begin
+      #(TURN_OPEN_NS);
+      hold_upper_banks = 1'b1;
+      #(TURN_HELD_NS);
+      hold_upper_banks = 1'b0;
+      held += held_pages.size();
+      while (held_pages.size() > 0)
+        return_queue.push_back(held_pages.pop_front());
+    end
+    note($sformatf("%0d returns held back in %0d windows", held, TURN_WINDOWS));
+    if (held < 100 * TURN_WINDOWS)
+      fail($sformatf("only %0d returns held back, so the returns did not run on one P[1] value", held));
+    wait_quiet(5000.0);
+    lost = lost_packets(0);
+    note($sformatf("%0d packets cut or dropped", lost));
+    if (lost != 0)
+      fail($sformatf("%0d packets cut or dropped with returns of one P[1] value at a time", lost));
+    end_of_run();
+  endtask
+
   // Every lane runs 100 ppm fast with the gap and preamble of 200GE between long
   // packets, first on 128 B pages and then on 512 B pages.
   task automatic run_long_packets();
@@ -2888,6 +2923,7 @@ module ipw_tb;
       "short_packets": run_short_packets();
       "link_banks":   run_link_banks();
       "long_packets": run_long_packets();
+      "link_turns":   run_link_turns();
       default:        fail({"unknown test ", test_name});
     endcase
     final_checks();
