@@ -100,8 +100,10 @@ set clock_cells [concat $::env(CLOCK_TREE_BUFFERS) $::env(CLOCK_ROOT_BUFFER) $::
 unset_dont_use [get_lib_cells [lmap cell $clock_cells {string cat */ $cell}]]
 
 # Capture leaves and tree roots
-# The capture flops hang on two large leaf buffers right behind the lane
-# mux, so their insertion is the mux and one buffer. The mux is a weak AO22,
+# The capture flops hang on three large leaf buffers right behind the lane
+# mux, so their insertion is the mux and one buffer. With two, each drove
+# 133 flops, and sign-off read 61.3 ps of clock slew at TT on 27 of them
+# against 60 (run X). The mux is a weak AO22,
 # so the rest of the lane hangs on a small root buffer that keeps its load
 # light. core_clk likewise goes to a root buffer at its pin, and the builder
 # makes a tree under each root and under the clock gate. The gate moves

@@ -10,39 +10,6 @@ source $::env(FLOW_DIR)/ipw_top/outline.tcl
 source $::env(FLOW_DIR)/ipw_top/notch_guard.tcl
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 
-# Cells beside the notch kept as routed
-# The incremental route ran a wire 20 nm past the notch's west edge, beside
-# lane 2's header pins (run R20), and every round that rerouted there was
-# undone. Cells within the strip keep their wires, and their hold buffers
-# stay, since the repair could not put one back there (run R35: -5.0 ps of
-# hold at FF on hdr3_ready after a buffer went).
-lassign [outline] die_width die_height corner_x corner_y
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set strip [expr {$::env(NOTCH_KEEP_STRIP) * $dbu}]
-set notch_x [expr {round($corner_x * $dbu)}]
-set notch_y [expr {round($corner_y * $dbu)}]
-set kept 0
-set kept_cells {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  set near_west [expr {[$box xMax] >= $notch_x - $strip && [$box xMin] <= $notch_x && [$box yMax] >= $notch_y - $strip}]
-  set near_south [expr {[$box yMax] >= $notch_y - $strip && [$box yMin] <= $notch_y && [$box xMax] >= $notch_x - $strip}]
-  if {$near_west || $near_south} {
-    set_dont_touch [get_cells [$inst getName]]
-    dict set kept_cells [$inst getName] 1
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-        set_dont_touch [get_nets [$net getName]]
-      }
-    }
-    incr kept
-  }
-}
-puts "eco: $kept cells within [expr {$strip / $dbu}] um of the notch kept as routed"
-
 # Hold buffers that setup needs back
 # Hold repair before the route, on estimated wires, left more delay on some
 # pin-to-register paths than routed hold needs: in run R20 the path from
@@ -89,7 +56,6 @@ for {set round 0} {$round < $::env(HOLD_RECOVER_ROUNDS)} {incr round} {
       set name [get_full_name $cell]
       if {![string match hold* $name] || [get_property $pin direction] ne "output"} continue
       if {[lsearch -exact $chosen $name] >= 0 || [lsearch -exact $touched $name] >= 0} continue
-      if {[dict exists $kept_cells $name]} continue
       set delay [hold_buffer_delay $name]
       set spare [expr {[get_property $pin slack_min] - $delay}]
       set can_remove [expr {[lsearch -exact $refused $name] < 0}]
