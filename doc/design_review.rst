@@ -34,7 +34,7 @@ here. Rows marked planned are covered at a later milestone of the flow.
      - The free list is split by page parity and every grant is a pair with
        one page from each half. A port's consecutive pages therefore use
        alternate halves of the pairs.
-     - bench run jumbo_128 (back-to-back 9,216 B packets on all eight lanes,
+     - bench run dry_list (back-to-back 9,216 B packets on all eight lanes,
        128 B pages, shuffled free list)
    * - R2
      - Reads served in order, one a cycle per pair, stall behind writes to
@@ -52,8 +52,10 @@ here. Rows marked planned are covered at a later milestone of the flow.
        port holds one pair of space ahead and one prepared pair. Both are
        derived in the design plan, Read rate and buffer margin.
      - bench run workload, with the egress model reading at line rate and the
-       order of every word checked (128 B pages); runs with 512 B pages and
-       long packets at line rate: named when they are added to the bench
+       order of every word checked (128 B pages); bench run long_packets
+       (eight lanes of 8,004 to 9,212 B packets 100 ppm fast with 20 idle
+       bytes between them, every byte read once, at 128 B and then 512 B
+       pages, nothing cut or dropped)
    * - R3
      - The entry ``link[K] = {L, N}`` was written only when the next pair was
        granted. With the free list empty, a packet spanning K and L is
@@ -63,7 +65,7 @@ here. Rows marked planned are covered at a later milestone of the flow.
      - For each pair (N, M) that follows (K, L), the page manager writes
        ``link[K]``, ``link[L]`` and ``link[N]`` before the grant reaches the
        port.
-     - bench run list_empty (a two-page packet with the free list empty, read
+     - bench run dry_list (a two-page packet with the free list empty, read
        back through the link port)
    * - R4
      - Descriptors and header copies named neither port nor packet, so the
@@ -185,7 +187,7 @@ here. Rows marked planned are covered at a later milestone of the flow.
      - serious
      - The page manager cancels a port's pending ``link[K]`` write when K is
        returned.
-     - bench run list_empty
+     - bench run dry_list
    * - S3
      - If every port uses the even page of a pair first, the writes to
        ``link[K]`` and ``link[N]`` all go to even pages, and with back-to-back
@@ -200,8 +202,12 @@ here. Rows marked planned are covered at a later milestone of the flow.
        and each port group takes its pairs from them in turn. The writes are
        then 0.55 a cycle on each link bank, 0.83 with the reader's link reads
        on one bank, whatever the return order.
-     - bench run jumbo_128 (even and odd page first), and a bench run still
-       to be named (returns with one value of ``P[1]``)
+     - bench run dry_list (back-to-back 9,216 B packets on all eight lanes,
+       even and odd page first); bench run link_turns (returns of one value
+       of ``P[1]`` for 150 cycles in every 600, nothing lost). Bench run
+       link_banks holds one value of ``P[1]`` out of the list for 2.4 us, so
+       that only two link banks are granted, and fails; it is listed in
+       ``signoff/pending``
    * - S4
      - The page size was an APB register. An APB reset in mid-traffic with
        512 B pages either rebuilt the free list over unread pages or left the
