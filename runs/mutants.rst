@@ -132,7 +132,7 @@ Partition
      - ``open_gate.sh held`` and ``hdr_undefined.sh idle``
      - both proofs pass
      - as for the top's
-   * - ``port_ctrl.sv:141``, ``count_drop`` not reset
+   * - ``port_ctrl.sv:142``, ``count_drop`` not reset
      - a drop pulse at the partition's pin in the first reset cycle only,
        which the top's counters, reset by a copy of the same pipeline
        stage, never add (see below)
