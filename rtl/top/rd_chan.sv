@@ -55,11 +55,31 @@ module rd_chan #(
   // hold back one credit of each bank and of the total for it. A bank has six
   // credits, one more than a take seen at once would need, and the total of
   // ten keeps the reads in the pair within what its tags can tell apart.
+  // The pair's issue flags come from across the south arm late in the
+  // cycle, so each count and each room test is formed for every value of
+  // them first, and the flags only choose.
+  logic [2:0] credits_held [2];
+  logic [1:0] bank_room;
+  logic [3:0] total_held;
+  logic       total_room;
+
   for (genvar b = 0; b < 2; b++) begin : gen_credit
-    assign credits_next[b] = credits[b] - 3'(taken[b]) + 3'(issued[b]);
+    assign credits_held[b] = credits[b] - 3'(taken[b]);
+    assign credits_next[b] = issued[b] ? credits_held[b] + 3'd1 : credits_held[b];
+    assign bank_room[b]    = issued[b] ? (credits_held[b] + 3'd1 > 3'(rd_addr_ready))
+                                       : (credits_held[b] > 3'(rd_addr_ready));
   end
 
-  assign total_next = total - 4'(request_valid) + 4'(issued[0]) + 4'(issued[1]);
+  assign total_held = total - 4'(request_valid);
+  assign total_next = total_held + 4'(issued[0]) + 4'(issued[1]);
+
+  always_comb begin
+    case ({issued[0], issued[1]})
+      2'b00:   total_room = total_held > 4'(rd_addr_ready);
+      2'b11:   total_room = total_held + 4'd2 > 4'(rd_addr_ready);
+      default: total_room = total_held + 4'd1 > 4'(rd_addr_ready);
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -71,9 +91,7 @@ module rd_chan #(
       credits[0]    <= credits_next[0];
       credits[1]    <= credits_next[1];
       total         <= total_next;
-      rd_addr_ready <= (credits_next[0] > 3'(rd_addr_ready)) &
-                       (credits_next[1] > 3'(rd_addr_ready)) &
-                       (total_next > 4'(rd_addr_ready));
+      rd_addr_ready <= bank_room[0] & bank_room[1] & total_room;
     end
   end
 
