@@ -55,7 +55,7 @@ ci:
 # fail when a run does not pass; make -k goes on to the other runs.
 BENCH_SOURCES = rtl/common/ipw_pkg.sv $(filter-out rtl/common/ipw_pkg.sv,$(wildcard rtl/common/*.sv)) \
   $(wildcard rtl/port/*.sv rtl/top/*.sv macros/*.sv)
-EXTRA_RUNS = reset_outputs stream_wrap short_packets link_turns long_packets
+EXTRA_RUNS = reset_outputs stream_wrap short_packets link_turns long_packets short_reset chain_walk
 # Runs that fail on the design, each a listed miss (signoff/pending)
 MISSED_RUNS = link_banks
 EXTRA_RUN_TARGETS = $(EXTRA_RUNS:%=bench-run-%) $(MISSED_RUNS:%=bench-run-%)

@@ -434,6 +434,42 @@ SEEDS.update({
 })
 
 
+# Lane p sends first + p packets, so every port has loaded its own number of
+# descriptors when the next core reset comes.
+def count_by_lane(first, length):
+    def build(rng, lane, mac, uids):
+        for _ in range(first + lane):
+            mac.send(Packet(next(uids), length))
+        mac.idle(2)
+    return build
+
+
+# 256 B packets from lane 0 each fill one page pair exactly
+def whole_pairs(count):
+    def build(rng, lane, mac, uids):
+        for _ in range(count):
+            mac.send(Packet(next(uids), 256))
+        mac.idle(2)
+    return build
+
+
+CHAIN_STEPS = 8
+
+RUNS.update({
+    "short_reset": [
+        (ALL, count_by_lane(3, 200), False, None, 128),
+        (ALL, count_by_lane(1, 300), False, "core", 128),
+        (ALL, fixed(150, 150), False, "core", 128),
+    ],
+    "chain_walk": [([0], whole_pairs(CHAIN_STEPS), False, None, 128)] * 3,
+})
+
+SEEDS.update({
+    "short_reset": 1201,
+    "chain_walk": 1202,
+})
+
+
 def make_run(name, phases, seed):
     rng = random.Random(seed)
     beat_lines = []

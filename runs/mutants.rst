@@ -2,7 +2,7 @@ Surviving mutants
 =================
 
 The top's mutant check of run R15 left four survivors, the partition's
-draw left seven, and the top's latest draw left five more. We took each
+draw left seven, and the top's later draws left seven more. We took each
 one's change from ``mutants.csv`` and worked out what it does at the pins.
 Where the pins show a difference we added a bench run that checks for it. Where they cannot, we wrote an
 equivalence proof in ``tests/equiv/``. Every new run was checked on the RTL
@@ -108,6 +108,35 @@ Top, latest draw
      - ``tests/equiv/count_reset.sh trunc_kept``
      - proof passes
      - ``pulse_set`` as before
+   * - ``link_queue.sv:76``, ``entry_valid[1]`` of link bank 2's write
+       queue stuck at 1
+     - a link read of bank 2 still matches place 1 of the queue after its
+       write has drained, and takes it as the newest. When place 1 held the
+       first write of a pair's ``link[N]`` and the rewrite as ``link[K]``
+       followed, the read returns the first write, with no page after next,
+       until four more writes to the bank have gone through
+     - ``+test=chain_walk``: port 0 takes one pair for each 256 B packet,
+       with returns held, and once all is quiet the tail of its chain is
+       read up to the last pair handed over (pages out in ``STATUS``). Every
+       entry before that pair must name the page after next
+     - pass (144 entries read)
+     - fail (3 errors, "link entry of page 38 (port 0 stream page 28) names
+       no page after next, though stream page 30 is in use")
+   * - ``page_build.sv:222``, ``desc_ptr`` of ``u_port2`` left out of the
+       core reset
+     - while the reset lasts, the descriptor pointer steps on from its old
+       value over the cleared queue until it wraps to 0, up to 31 cycles.
+       Every reset of the other runs is longer or hits a port with no
+       descriptor loaded. After a shorter one the port sends descriptors
+       built from stale queue entries that no packet asked for
+     - ``+test=short_reset``: lane p sends 3 + p packets, then
+       ``core_rst_n`` is held low for four core_clk periods, the shortest
+       reset allowed, and again after 1 + p more. No descriptor or header
+       copy may come out with the lanes idle, and the next packets must
+       start again at seq 0
+     - pass
+     - fail (25 errors, stopped early, from "port 2 descriptor seq 255,
+       expected 0" just after the first release)
 
 Partition
 ---------
@@ -682,3 +711,100 @@ working tree after the changes:
 
 The partition's bench was not run, since neither its bench nor its RTL
 changed. Sign-off's mutant check was not run.
+
+The link queue and the descriptor pointer
+-----------------------------------------
+
+A later draw of the top, on the design with the page builder, page manager
+and reset repairs, left five survivors. Three are listed above already
+(``link_store.sv:189``, ``ipw_port.sv:335`` and ``core_regs.sv:92``), and
+two were new. Both change what the pins show, so each got a bench run.
+
+The link store answers a read of an entry that still has a write queued
+with the newest such write, and a queue place counts only while its write
+waits. With place 1 of bank 2 held valid, a write that has drained from
+there still matches, and it looks newer than any waiting write, so it wins.
+That matters only when the same entry was written again within the next
+three writes to the bank. It happens to ``link[N]`` of every pair, which is
+written first with no page after next and again as ``link[K]`` when the
+next pair is made. The other runs read such an entry only once the port
+has moved into the next pair, and by then the port has had several more
+pairs and the queue has gone round.
+
+``chain_walk`` reads the tail of the chain instead, where no later write
+has come. The bench cannot see when a pair is made, but with returns held
+and port 0 alone holding pages, pages out in ``STATUS`` is one past the
+stream index of the last page handed to port 0, and a pair's links are
+written before it is handed over. A port alone puts the first writes of
+its ``link[N]`` entries into every other place of a queue, and after a reset
+port 0's land in places 0 and 2, so the first eight steps find nothing.
+Between the phases, port 1 and then port 2 are enabled for 300 ns and
+disabled again. Their pairs and list turns move port 0's later writes by
+one place, and the mutant's three errors come in the second and third
+phases. To see how far the run reaches, we held each of the eight places
+of banks 0 and 2 valid in the same way on scratch copies, and every one
+failed the run (1 to 4 errors). With ports 0 to 3, banks 1 and 3 hold only
+entries that are written once, so a place held there would show only with
+ports 4 to 7, which the run does not use.
+
+The descriptor pointer that keeps counting through a core reset steps on
+once a cycle, because the cleared record, start and written pointers differ
+from it. It reaches 0 again after 32 - k cycles, where k is the number of
+descriptors loaded since the last reset, so it shows only after a shorter
+reset on a port that had loaded some. The interface allows a reset of four
+core_clk cycles. In ``short_reset`` lane p sends 3 + p packets before the
+first reset and 1 + p before the second, and ``core_rst_n`` is held low for
+four periods each time, asserted 0.3 ns and then 0.7 ns before an edge.
+After each release, 300 cycles with the lanes idle must bring no descriptor
+and no header copy from any port, and the packets that follow must come out
+whole from seq 0.
+
+We applied each mutation by hand to a copy of the tree in the build folder:
+``entry_valid[1]`` of ``gen_queue[2]`` held at 1 through a parameter, and
+``u_port2``'s page builder given the pointer's next value in reset instead
+of 0. Each copy was built with sign-off's bench build command and run as its
+mutant check runs the bench (``bench +verilator+seed+1
++verilator+rand+reset+1 +test=NAME +period_ns=0.9412``), and again without
+the reset option and with ``+verilator+rand+reset+2``. We also built the
+bench against sign-off's own mutated netlist of the draw and ran it as the
+mutant check does, with ``+signoff_mutant=101``, ``106`` and ``150`` (no
+mutant). Every one of these gave the same outcome:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - ``link_queue.sv:76``
+     - ``page_build.sv:222``
+     - Length on the RTL
+   * - ``short_reset``
+     - pass
+     - pass
+     - fail, 25 errors (stopped early)
+     - 4.3 us, 4,553 cycles, 0.65 s
+   * - ``chain_walk``
+     - pass, 144 link entries read
+     - fail, 3 errors
+     - pass
+     - 10.5 us, 11,194 cycles, 1.5 s
+
+The pointer mutant's log begins::
+
+  ERROR at 484.647 ns: port 2 descriptor seq 255, expected 0
+  ERROR at 484.647 ns: port 2 descriptor seq 255 with length 16383
+
+and the link queue mutant's::
+
+  ERROR at 4475.335 ns: link entry of page 38 (port 0 stream page 28) names no page after next, though stream page 30 is in use
+  ERROR at 6994.928 ns: link entry of page 62 (port 0 stream page 42) names no page after next, though stream page 44 is in use
+  ERROR at 8114.956 ns: link entry of page 70 (port 0 stream page 50) names no page after next, though stream page 52 is in use
+
+Through ``make bench-run-NAME``, whose simulator is four-state, the link
+queue copy fails ``chain_walk`` with the same three lines. The pointer copy
+there starts with an unknown pointer that no reset clears, so both runs
+fail through port 2 from the start, and that outcome is not counted. Both runs stand
+in ``EXTRA_RUNS`` and in the ``[[extra_bench]]`` list of
+``signoff/ipw_top.toml``, so CI runs them with ``make bench-extra`` and
+sign-off's mutant check repeats them for every mutant, about 2 s for the
+two.

@@ -140,5 +140,6 @@ reason = "scan data, which the partition's chains shift only in shift mode; in f
 [[extra_bench]]
 top = "ipw_tb"
 files = ["tb/ipw_tb_pkg.sv", "tb/ipw_tb.sv"]
-plusargs = ["+test=reset_outputs", "+test=stream_wrap", "+test=short_packets", "+test=link_turns", "+test=long_packets"]
+plusargs = ["+test=reset_outputs", "+test=stream_wrap", "+test=short_packets", "+test=link_turns", "+test=long_packets",
+            "+test=short_reset", "+test=chain_walk"]
 timescale = "1ns/1ps"

@@ -2783,6 +2783,164 @@ module ipw_tb;
         lane_ppm[lane] = 100.0;
   end
 
+  // core reset of whole core_clk periods, asserted before_edge ahead of an edge
+  task automatic pulse_core_reset(int periods, real before_edge);
+    @(posedge core_clk);
+    #(core_period - before_edge);
+    core_rst_n = 1'b0;
+    reset_egress();
+    repeat (periods) @(posedge core_clk);
+    #(core_period - before_edge);
+    core_rst_n = 1'b1;
+    wait_list_ready();
+  endtask
+
+  // no descriptor or header copy with the lanes idle since the reset
+  task automatic expect_silent_ports(int cycles, string what);
+    repeat (cycles) @(posedge core_clk);
+    for (int port = 0; port < LANES; port++)
+      if (tally_pkt[port] != 0 || header_order[port] != 0)
+        fail($sformatf("port %0d sent %0d descriptors and %0d header copies %s, with its lane idle since",
+                       port, tally_pkt[port], header_order[port], what));
+  endtask
+
+  // Each port has loaded its own number of descriptors when a core reset of
+  // the shortest allowed length comes. Anything left of a descriptor queue
+  // then comes out as descriptors that no packet asked for.
+  task automatic run_short_reset();
+    enable_ports(8'hFF);
+    desc_timing_check = 1'b1;
+    load_phase(0);
+    wait_quiet(3000.0);
+    pulse_core_reset(4, 0.3);
+    expect_silent_ports(300, "after a core reset of four cycles");
+
+    load_phase(1);
+    wait_quiet(3000.0);
+    pulse_core_reset(4, 0.7);
+    expect_silent_ports(300, "after a second core reset of four cycles");
+
+    load_phase(2);
+    end_of_run();
+  endtask
+
+  // the next packets of a phase on one lane, up to the end beat of the last
+  task automatic load_packets(int phase, int lane, int count);
+    beat_line_t line;
+    while (count > 0 && phase_beats[phase][lane].size() > 0) begin
+      line = phase_beats[phase][lane].pop_front();
+      lane_queue[lane].push_back(line);
+      if (line.ctl[1])
+        count--;
+    end
+    lane_active[lane] = 1'b1;
+  endtask
+
+  task automatic wait_port_idle(int port);
+    logic [31:0] status;
+    real start;
+    start = $realtime;
+    forever begin
+      read_status(status);
+      if (status[8 + port])
+        break;
+      if ($realtime - start > 3000.0) begin
+        fail($sformatf("port %0d not idle after its disable: STATUS %h", port, status));
+        break;
+      end
+    end
+  endtask
+
+  localparam int CHAIN_STEPS = 8;
+  int chain_reads = 0;
+
+  // Link entries of stream pages first to pages - 2, one read at a time.
+  // Every page up to pages - 1 was handed to the port, so every entry up to
+  // pages - 3 must name the page after next. monitor_links checks that from
+  // the request's reach, and learns the chain from each entry.
+  task automatic walk_chain(int port, int first, int pages);
+    LinkRequest request;
+    real start;
+    if (pages - 2 - first < 3)
+      fail($sformatf("port %0d: only stream pages %0d to %0d to read with %0d pages out", port, first, pages - 2,
+                     pages));
+    for (int index = first; index <= pages - 2; index++) begin
+      if (!chain_page.exists(chain_key(port, index))) begin
+        fail($sformatf("port %0d stream page %0d unknown in the walk to %0d pages out", port, index, pages));
+        return;
+      end
+      request = new;
+      request.port = port;
+      request.index = index;
+      request.page = chain_page[chain_key(port, index)];
+      request.stream_start = stream_start[port];
+      request.reach = index + 2 <= pages - 1 ? index + 2 : index;
+      link_pending.push_back(request);
+      start = $realtime;
+      while (link_pending.size() != 0 || link_out.size() != 0) begin
+        @(posedge core_clk);
+        if ($realtime - start > 200.0) begin
+          fail($sformatf("link entry of port %0d stream page %0d not returned", port, index));
+          return;
+        end
+      end
+      chain_reads++;
+    end
+  endtask
+
+  // one pair a step, then the chain's tail
+  task automatic chain_steps(int phase);
+    logic [31:0] status;
+    int pages;
+    int first;
+    for (int step = 0; step < CHAIN_STEPS; step++) begin
+      load_packets(phase, 0, 1);
+      wait_quiet(3000.0);
+      read_status(status);
+      pages = status[26:16];
+
+      // pages read back and held have left the chain map
+      first = pages - 8 > stream_start[0] ? pages - 8 : stream_start[0];
+      while (first < pages - 2 && !chain_page.exists(chain_key(0, first)))
+        first++;
+      if (trace)
+        note($sformatf("%0d pages out, walking port 0 from stream page %0d", pages, first));
+      walk_chain(0, first, pages);
+    end
+  endtask
+
+  // Another port of ports 0 to 3 takes its pairs and hands them back unused.
+  // Its link writes and list turns move the banks and queue places that port
+  // 0's later link writes land in.
+  task automatic borrow_pairs(int port);
+    enable_ports(8'h01 | (8'h01 << port), 300.0);
+    enable_ports(8'h01);
+    wait_port_idle(port);
+  endtask
+
+  // Port 0 takes a new pair for each 256 B packet. Once all is quiet, the
+  // tail of its chain is read, where the rewrite of link[K] is among the last
+  // writes of its link bank and nothing has pushed the first write out of
+  // the bank's queue. Returns are held and no other port holds pages, so
+  // pages out in STATUS is one past the stream index of the last page handed
+  // to the port.
+  task automatic run_chain_walk();
+    enable_ports(8'h01);
+    hold_returns = 1'b1;
+    desc_timing_check = 1'b1;
+    chain_steps(0);
+    borrow_pairs(1);
+    chain_steps(1);
+    borrow_pairs(2);
+    chain_steps(2);
+    note($sformatf("%0d link entries read in the walks", chain_reads));
+
+    hold_returns = 1'b0;
+    while (held_pages.size() > 0)
+      return_queue.push_back(held_pages.pop_front());
+    end_of_run();
+  endtask
+
   // results
 
   task automatic final_checks();
@@ -2924,6 +3082,8 @@ module ipw_tb;
       "link_banks":   run_link_banks();
       "long_packets": run_long_packets();
       "link_turns":   run_link_turns();
+      "short_reset":  run_short_reset();
+      "chain_walk":   run_chain_walk();
       default:        fail({"unknown test ", test_name});
     endcase
     final_checks();
