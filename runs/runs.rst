@@ -595,3 +595,106 @@ reaches the stage that measures them.
      - not read
      - not read
      - burndown (trial, not kept)
+   * - X
+     - ipw_port
+     - repaired RTL, whole flow, whole sign-off
+     - +7.0 (sign-off)
+     - 0
+     - +20.4 (FF, sign-off)
+     - not read
+     - 0 (router's check), DRC clean
+     - 7,549
+     - repairs (``clocks`` and ``goals`` fail)
+   * - Y
+     - ipw_port
+     - as X, three capture leaves, core at 56%, whole sign-off
+     - +5.8 (sign-off)
+     - 0
+     - +19.7 (FF, sign-off)
+     - not read
+     - 0 (router's check), DRC clean (36 windows)
+     - 7,582
+     - repairs (SIGNOFF PASS)
+   * - R38
+     - ipw_top
+     - repaired RTL on X, late APB clocks, no keep strip, GDS
+     - -638.5 (router, ``core_rst_n`` to ``hdr0_valid``)
+     - -22.8
+     - +12.1 (FF, router)
+     - not read
+     - 0 (router's check)
+     - not read
+     - repairs (bound of one period)
+   * - R39
+     - ipw_top
+     - as R38, ``core_rst_n`` bound of two periods, GDS
+     - -27.0 (router, against the repair's budgets)
+     - -0.350
+     - +13.5 (FF, router)
+     - not read
+     - 0 (router's check)
+     - 185,332 (with the partitions)
+     - repairs
+   * - R40
+     - ipw_top
+     - as R39 on Y, GDS
+     - -104.2 (router, against the repair's budgets)
+     - -3.103
+     - +13.8 (FF, router)
+     - not read
+     - 0 (router's check)
+     - 183,489 (with the partitions)
+     - repairs
+   * - R41
+     - ipw_top
+     - as R40, FAx1 left out of synthesis; stopped in the routed repair
+     - -628.5 (router, after the route)
+     - -18.8
+     - +5.7 (FF, router)
+     - not read
+     - not read
+     - not read
+     - repairs (hold cells on long wires)
+   * - R42
+     - ipw_top
+     - as R41, electrical repair after the hold repair at global route;
+       stopped after the route
+     - -985.9 (router, after the route)
+     - -21.2
+     - +8.7 (FF, router)
+     - not read
+     - not read
+     - not read
+     - repairs (not kept)
+   * - R43
+     - ipw_top
+     - as R42 with FAx1 again, the read channel's ready formed ahead of
+       the issue flags, GDS
+     - -135.8 (router, ``u_port6`` into its header slice)
+     - -2.397
+     - +12.4 (FF, router)
+     - not read
+     - 0 (router's check)
+     - not read
+     - repairs (not kept)
+   * - R44
+     - ipw_top
+     - as R43 without the electrical repair after the hold repair, GDS,
+       whole sign-off
+     - -0.0 (router, against the repair's budgets)
+     - 0
+     - +12.4 (FF, router, both modes)
+     - not read
+     - 0 (router's check)
+     - 183,833 (with the partitions)
+     - repairs
+   * - R44b
+     - ipw_top
+     - as R43 with a setup repair after the electrical repair, GDS
+     - -7.8 (router, against the repair's budgets)
+     - -0.041
+     - +12.3 (FF, router)
+     - not read
+     - 0 (router's check)
+     - not read
+     - repairs (trial, not kept)

@@ -1,0 +1,188 @@
+Repairs after the first closure
+===============================
+
+Eight defects were found in the design of runs W and R35: four that lose or
+corrupt packets at line rate, a lane FIFO that a lane reset could leave
+inconsistent, a core reset that reached the valid and ready pins late, and
+SRAM check derates missing at the top. Each repair went into the RTL or the
+constraints, with a bench run that fails before it and passes after it, and
+both levels were laid out again. The commit messages give each cause in
+full; this record gives the tests and the runs.
+
+The repairs and their tests
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Defect
+     - Repair
+     - Test
+     - Before
+     - After
+   * - ``core_rst_n`` reached the valid and ready outputs only at the third
+       ``core_clk`` edge
+     - every core valid and ready output passes an AND gate that
+       ``core_rst_n`` closes through gates alone
+     - bench run reset_outputs
+     - outputs high at three edges in reset, at 154, 244 and 475 ps
+     - pass
+   * - a waiting descriptor more than 4,096 bytes behind the write position
+       was held back
+     - a written mark per queue entry (``written_ptr``)
+     - bench run stream_wrap, second part
+     - 7 of 10 descriptors out, 5 never
+     - pass
+   * - a partial last word on the stream position of an earlier partial
+       write was never written
+     - ``partial_sent`` is a flag that every staging write clears
+     - bench run stream_wrap, first part
+     - no descriptor for the 8,192 B packet
+     - pass
+   * - short packets after a long one were dropped at line rate
+     - sixteen descriptor entries in place of eight (plan, Descriptor queue)
+     - bench run short_packets
+     - 14 of 210 dropped, 3 in IMIX
+     - pass
+   * - pair grants fell behind when returns ran on one value of ``P[1]``
+     - each free-list half is two lists by ``P[1]``, taken in turn per port
+       group (plan, Page lists and links)
+     - bench run link_turns
+     - packets cut from 1,119 ns
+     - pass (888 returns held back in 8 windows)
+   * - eight lanes of long packets on 512 B pages filled the buffer
+     - six data slots and an eight-tag window per bank pair, and less held
+       ahead at 512 B (plan, Read rate and buffer margin)
+     - bench run long_packets
+     - 5 cut or dropped at 512 B pages, the slowest lane at 131.3 Gb/s
+     - pass
+   * - the lane reset, asserted at any phase, was the load enable of FIFO
+       pointers that it did not clear
+     - the write side sees the lane reset only through two flops of its own
+     - ``make lane-reset-sim`` (a pointer left behind at the edge of the
+       assertion)
+     - packets without a descriptor or with a stale beat after the reset
+     - pass
+   * - the top's SRAM setup and hold checks, and the staging files in flat
+       timing, took no 10% derate
+     - ``-cell_check`` derates at the top, and the staging files' four
+       derates in the flat constraints
+     - the constraints check (``make top-constraints``), and flat timing's
+       own check
+     - four check derates missing
+     - pass
+
+The runs that hold these tests are the further runs of the bench (``make
+bench-extra``) and sign-off's ``[[extra_bench]]``, since the design's own
+bench list holds the twelve runs that sign-off allows. All of them, the
+twelve runs and coverage and mutants pass on the repaired RTL.
+
+One more run, link_banks, holds back every return with ``P[1]`` = 1 for
+2.4 us, until the list holds none, and fails on the repaired design too.
+With the pages of link banks 0 and 1 alone in the list, each pair's three
+link writes need 2.2 bank accesses a cycle on two banks of one access a
+cycle, so pairs fall behind and packets are cut. The link bank is fixed at
+``P[1:0]``, and no grant order avoids this once a value of ``P[1]`` is held
+out of the list. The run stays in the bench (``make bench-misses``) and in
+``signoff/pending``.
+
+Runs X and R38 to R40
+---------------------
+
+Run X is the partition with the repaired RTL: 38,450 cells after
+synthesis, 44 more than W. Its whole sign-off passed 26 checks, with
+setup +7.0 ps and hold +20.4 ps, and failed two. ``clocks`` read 61.3 ps of
+clock slew at TT on 27 capture flops against 60. The capture flops hung on
+two leaf buffers of 133 each behind the lane mux, and now hang on three of
+90. ``goals`` read a die of 14,306 um2 against 14,250: the sixteen-entry
+descriptor queue made the outline 237.6 x 60.2 um at 55%, so the core is now
+sized at 56% (234.4 x 59.9 um, 14,051 um2). Run Y is X with both changes.
+
+R38 laid out the top on X with all the repairs and the late APB clocks
+below. Its routed repair read -638.5 ps at SS on ``core_rst_n`` into
+``hdr0_valid``. The bound first given to that path was one core period less
+the output budget, 516 ps, for pins up to 760 um from ``core_rst_n``, and
+the path took 1,155 ps counted from its input delay. The repair spent
+itself there, and ``lnk_addr_ready`` was left at -144.9 ps behind three
+BUFx3. The groups of the core take the reset at the third edge after the
+assertion, always more than two periods later, so the bound is now two
+core periods less the budget, and the pins are still low whenever the
+logic behind them is in reset. R39 is R38 with that bound.
+
+The top carries two flow changes from the trials R36 and R37. The 23 APB
+request and port-enable registers are clocked two pad buffers behind their
+tree leaf, so that in shift mode they launch later against the core's
+registers. The cells within 5 um of the notch are no longer kept as
+routed in the routed repair, since the notch guard keeps every wire off
+the outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - R38 (router)
+     - R39 (router)
+   * - setup at SS after the route
+     - -596.2 ps
+     - -2.1 ps
+   * - setup at SS after the routed repair, against the repair's budgets
+     - -638.5 ps
+     - -27.0 ps (``desc_data``, budgets 45 ps inside sign-off's)
+   * - hold at FF, both modes
+     - +12.1 ps
+     - +13.5 ps
+   * - router's check
+     - 0 violations
+     - 0 violations
+   * - cells after synthesis
+     - 96,758
+     - 96,758
+
+R40 is R39 on run Y. Its routed repair left -104.2 ps against the
+repair's budgets on ``desc_data`` and -93.2 ps on ``rd_addr_ready`` of read
+channel 4, whose path ran from the pair's ``read_valid_q`` across 170 ps of
+wire into a three-operand credit sum mapped to full adders (318 ps in two
+FAx1, 227 ps of slew on one output). R41 left FAx1 out of synthesis. Its
+hold repair at global route then put chains of HB1xp67 on the far lanes'
+header outputs, one driving 30 fF with 724 ps of slew, and the path to
+``hdr3_data[103]`` missed setup by 778 ps. R42 added an electrical repair
+after the hold repair, which did not mend those chains (10,364 hold cells,
+-1,217 ps), and both runs were stopped.
+
+R43 took FAx1 back and mended the read channel in the RTL instead: the
+credit counts and the three room tests are formed for each value of the
+issue flags, which only select among them (proved equal to the old block).
+With the electrical repair after the hold repair still in, R43 left
+-135.8 ps on partition 6's header output into its slice, behind two BUFx2
+that the electrical repair had put on long wires, with no setup repair
+after them. R44 drops that repair again, and R44b keeps it with a setup
+repair after it. R44 closes at the router, and its whole sign-off follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - R40
+     - R43
+     - R44
+     - R44b
+   * - setup at SS after the route
+     - -93.8 ps
+     - -149.2 ps
+     - -128.5 ps
+     - -18.7 ps
+   * - setup at SS after the routed repair, against its budgets
+     - -104.2 ps
+     - -135.8 ps
+     - -0.0 ps
+     - -7.8 ps
+   * - hold at FF after the routed repair, both modes
+     - +13.8 ps
+     - +12.4 ps
+     - +12.4 ps
+     - +12.3 ps
+   * - router's check
+     - 0 violations
+     - 0 violations
+     - 0 violations
+     - 0 violations
