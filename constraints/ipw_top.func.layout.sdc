@@ -24,3 +24,11 @@ set_output_delay {*}$core -max [expr {425 + $layout_margin}] $read_outputs
 # descriptors and page returns
 set queue_outputs [get_ports "desc_data* desc_valid free_ready"]
 set_output_delay {*}$core -max [expr {470 + $layout_margin}] $queue_outputs
+
+# partitions' inputs
+# Sign-off read long nets into the partitions' pins up to 25 ps slower than
+# the router did (run R44: a BUFx12f into 22 fF toward u_port1's
+# grant_second[1] at 103 ps against 78 ps, and the path at -3.6 ps against
+# +22.1 ps), so the routed repair times the paths that the partitions
+# capture 25 ps inside the clock's setup uncertainty.
+set_clock_uncertainty -setup [expr {28 + 25}] [get_pins u_port*/core_clk]

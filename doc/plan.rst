@@ -60,10 +60,13 @@ its range (5 to 7) nearest the requirements' size. An entry is read about
 four core cycles (under three rx_clk periods) after it is written, through
 the pointer's two synchroniser flops, up to a cycle of phase and the read
 register, so five entries leave about two rx_clk periods before the writer
-comes round to it again. The partition synthesizes to 38,289 cells with it
-(10,255 registers). The header slices, added at the top after the freeze,
-bring the top to 75,425 cells (23,657 registers, run R19), within its
-limit of 120,000.
+comes round to it again. The partition synthesizes to 38,454 cells with it
+(10,256 registers, run Y). The header slices, added at the top after the freeze,
+brought the top to 75,425 cells (23,657 registers, run R19). The six data
+slots of each bank pair (Read rate and buffer margin) and the two page
+lists of each free-list half (Page lists and links) add about 22,000 more,
+so the top synthesizes to 97,474 cells (30,854 registers, run R44), within
+its limit of 120,000.
 
 Port p owns bank pair (p + t) mod 8 in core cycle t, so every port writes
 every pair, at most one word a cycle, and a page is burst at one word per

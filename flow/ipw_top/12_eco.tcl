@@ -8,7 +8,36 @@ set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 unset_dont_use [get_lib_cells */HB*]
 source $::env(FLOW_DIR)/ipw_top/outline.tcl
 source $::env(FLOW_DIR)/ipw_top/notch_guard.tcl
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# Every net is priced exactly. With the quick pricing of most nets, the
+# router read a BUFx12f into 22 fF toward u_port1's grant_second[1] at
+# 78 ps where sign-off read 103 ps, and the path at +22.1 ps where sign-off
+# read -3.6 ps (run R44).
+extract_parasitics -for_timing -exact -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# Port buffers with slow edges
+# Port buffers are kept from repair, so one whose wire to its pin came out
+# long is sized up here. In run R44 the header outputs of lane 7 beside the
+# notch corner read up to 352 ps of slew at SS in the router (336.6 ps in
+# sign-off, against 320) behind BUFx2.
+set block [ord::get_db_block]
+set sized_ports 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] ne $::env(IO_BUFFER)} continue
+    set slew 0.0
+    foreach property {slew_max_rise slew_max_fall} {
+      set slew [expr {max($slew, [get_property [get_pins [$inst getName]/Y] $property])}]
+    }
+    if {$slew <= $::env(PORT_BUFFER_SLEW)} continue
+    $inst setDoNotTouch 0
+    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$::env(PORT_BUFFER_STRONG)] 0]
+    [$block findInst [$inst getName]] setDoNotTouch 1
+    incr sized_ports
+  }
+}
+puts "eco: $sized_ports port buffers sized up for slew"
 
 # Hold buffers that setup needs back
 # Hold repair before the route, on estimated wires, left more delay on some
@@ -124,7 +153,7 @@ puts "eco: $antenna_violations antenna violations"
 detailed_route -check_only -output_drc $reports/12_route_check.rpt
 global_connect
 
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -for_timing -exact -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 report_corner_slack eco {slow fast}
 report_design_area
 report_checks -path_delay max -group_path_count 5 -format full -fields {fanout capacitance slew} -digits 1 > $reports/12_setup_paths.rpt
