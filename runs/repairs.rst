@@ -186,3 +186,26 @@ repair after it. R44 closes at the router, and its whole sign-off follows.
      - 0 violations
      - 0 violations
      - 0 violations
+
+R44's whole sign-off, stopped once its timing and electrical checks had
+run (lvs, crossings, equiv, gatesim, mutants, power and 20 others passed
+by then), failed two items:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed
+         fail slew/func/SS: 1 pins over; worst output35211/Y 0.3366 ns (at most 0.32)
+   OPEN  slack        41 of 42 items passed
+         fail setup/func/SS: -0.003593 ns (at least 0),
+         u_page_mgr.grant_second[11]$_DFF_P_/QN to u_port1/grant_second[1]; 2 of 69041 endpoints miss
+
+The slew is that of the port buffer of ``hdr7_data[27]`` beside the notch
+corner, which the repair may not touch; the router read 352 ps there too.
+The routed repair now sizes every output port buffer whose slew at SS
+exceeds 250 ps (eight of them) to BUFx4f. On the grant path the router and
+sign-off differ in one stage, a BUFx12f into 22 fF of wire: 78.4 ps in the
+router, 103.1 ps in sign-off. R45 prices every net exactly in the routed
+repair, and the router still reads 78.4 ps and +22.1 ps, so the difference
+lies in the delay calculation, not in the pricing. R46 therefore gives the
+partitions' clock pins 25 ps more setup uncertainty in the routed repair's
+constraints alone.

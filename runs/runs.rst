@@ -698,3 +698,25 @@ reaches the stage that measures them.
      - 0 (router's check)
      - not read
      - repairs (trial, not kept)
+   * - R45
+     - ipw_top
+     - as R44, routed repair again with port buffers sized for slew and
+       every net priced exactly, GDS
+     - -0.0 (router, against the repair's budgets)
+     - 0
+     - +11.4 (FF, router, shift)
+     - not read
+     - 0 (router's check)
+     - not read
+     - repairs (not signed off)
+   * - R46
+     - ipw_top
+     - as R45, 25 ps more setup margin at the partitions' pins in the
+       routed repair, GDS, whole sign-off
+     - -17.7 (router, inside the added margin; +7.3 without it)
+     - -0.018
+     - +12.4 (FF, router, both modes)
+     - not read
+     - 0 (router's check)
+     - not read
+     - repairs
