@@ -32,34 +32,32 @@ interfaces toward the rest of the chip. Chip integration sees only
      - ``u_port0`` to ``u_port7``
      - capture, clock crossing, header splitter, packer, page builder, four
        64x64 staging SRAMs
-     - 46,929 each
+     - 47,866 each
    * - top
      - ``ipw_top``
      - 1
      - sixteen 256x256 bank SRAMs, four 256x32 link banks, two 256x32 free
        lists, page manager, descriptor collector, APB registers
-     - 118,914 of its own
+     - 140,490 of its own
 
 The cell counts leave out taps, fill and decap. They come from ``make
 design-summary``, which runs ``flow/reports/design_summary.tcl`` on the final
 layouts and writes ``build/reports/design_summary.txt``. The whole block has
-494,346 placed cells (eight partitions and the top's own). That is 2.5 times
-the requirements' estimate of 196,000 and 1.36 times the corrected plan's
+523,418 placed cells (eight partitions and the top's own). That is 2.67 times
+the requirements' estimate of 196,000 and 1.44 times the corrected plan's
 364,000 (38,000 for each partition and 60,000 for the top, see
-``doc/plan.rst``). Synthesis gives 38,445 and 75,662 cells
+``doc/plan.rst``). Synthesis gives 38,454 and 97,474 cells
 (``build/ipw_port/reports/synth_results.txt`` and
 ``build/ipw_top/reports/synth_results.txt``), and scan, the clock trees and
-the repairs add the rest. SLVT cells are 0.9% of the partition, 1.4% of the
+the repairs add the rest. SLVT cells are 0.8% of the partition, 1.5% of the
 top and 1.0% of the whole block, against a limit of 35%.
 
-All figures in these notes come from the final layouts that ``make handoff``
-reads, ``build/ipw_port/11_eco.odb`` (partition run W) and
-``build/ipw_top/12_eco.odb`` (top run R35), as built from commit
-``27d2a3f``. The state of sign-off stands in the README. The top has not
-passed sign-off yet: its whole run misses setup by 4.3 ps at SS on one
-input and hold by 8.4 ps at FF in shift mode. Its SS view
-(``ipw_top_ss.lib``) gives ``core_clk`` a minimum period of 923.0 ps. The
-views must be written again from the layout that signs off.
+The cell counts above come from the final layouts of commit ``da3a6c8``
+(partition run Y, top run R46). The hand-off views, and the figures below
+that come from them or from a top's sign-off report (the views' minimum
+period, the top's IR drop), are those of partition run W and top run R35,
+built from commit ``27d2a3f``, and must be written again from Y and R46.
+The state of sign-off stands in the README.
 
 Clocks
 ------
