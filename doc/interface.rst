@@ -280,8 +280,8 @@ realigned to byte 0, in 2 to 4 words. Header words of one port leave in packet
 order and are never interleaved. A word may leave before the packet has ended.
 With ``hdr{p}_ready`` held high, each header word is on the pins at most 14
 core cycles after it is complete. A word is complete at the rx_clk edge that
-samples its last byte or the packet's end, or, for a packet cut by a lane
-reset, when ``rx_rst_n[p]`` falls.
+samples its last byte or the packet's end. The last word of a copy that a
+lane reset cut short is complete when ``rx_rst_n[p]`` falls.
 When ``hdr{p}_ready`` stays low, the header queue fills and new packets of that
 port are dropped at their start beat and counted in ``DROP``.
 
@@ -533,7 +533,8 @@ them. ``STATUS`` and the snapshot registers are updated at each ``SNAPSHOT``
 write; ``STATUS`` reads its value from the last snapshot.
 
 A ``PORT_EN`` write takes effect in the core within 40 core cycles of the
-access's end. A port that is disabled finishes the packet in progress and then
+access's end. From then on an enabled port admits packets, its first pages
+granted. A port that is disabled finishes the packet in progress and then
 admits none. Once idle, it sends its close if it has an open page, returns its
 unused pages to the free list, and sets its idle bit.
 
