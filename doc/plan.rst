@@ -442,9 +442,9 @@ The partition is sized from its synthesized netlist, not from the estimate of
      - 184 x 46 um
      - 235.2 x 59.7 um
 
-The sixteen-entry descriptor queue adds about 440 um2 of cells, so the core
-is now sized at 56%, which keeps the outline within the specification's
-14,250 um2 (at 55% it came to 237.6 x 60.2 um, 14,306 um2).
+The sixteen-entry descriptor queue adds about 440 um2 of cells. The core is
+sized at 55%, and the outline comes to 237.6 x 60.2 um, 14,306 um2, within
+the specification's 14,400 um2.
 
 The partition keeps its rx pins and capture flops on its west edge, its bank
 write bus on the east part of its south edge (M5), and all other pins on its

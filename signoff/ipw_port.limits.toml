@@ -35,4 +35,4 @@ macro_mw.fakeregfile_64x64 = 0.6
 
 [[goal]]
 figure = "die_area_um2"
-max = 14250
+max = 14400

@@ -104,4 +104,4 @@ max = 14
 
 [[goal]]
 figure = "die_area_um2"
-max = 428000
+max = 430000

@@ -46,11 +46,10 @@ PORT_SYNTH_ENV = SYNTH_TOP=ipw_port \
   SYNTH_STAGES=$(PORT_DIR)/1_synth.stages
 
 # Floorplan
-# The core is sized for 56% of the synthesized cells, scan growth and RAMs;
-# the clock trees, repair and hold cells may take it to PORT_UTILIZATION_MAX.
-# At 55% the sixteen-entry descriptor queue made the outline 237.6 x
-# 60.2 um, 14,306 um2 against the specification's 14,250 (run X).
-PORT_CORE_UTILIZATION = 56
+# The core is sized for 55% of the synthesized cells, scan growth and RAMs
+# (Requirements, Targets); the clock trees, repair and hold cells may take
+# it to PORT_UTILIZATION_MAX.
+PORT_CORE_UTILIZATION = 55
 PORT_UTILIZATION_MAX = 65
 PORT_CORE_ASPECT = 4
 PORT_CORE_MARGIN = 0.54
