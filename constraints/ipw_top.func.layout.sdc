@@ -1,4 +1,4 @@
-# Clavichord-IPW top, functional mode: output budgets that only the routed
+# Clavichord-IPW top, functional mode: input and output budgets that only the routed
 # repair reads, after ipw_top.func.sdc.
 #
 # Flat timing takes its port reference at the mean clock arrival of all
@@ -24,6 +24,18 @@ set_output_delay {*}$core -max [expr {425 + $layout_margin}] $read_outputs
 # descriptors and page returns
 set queue_outputs [get_ports "desc_data* desc_valid free_ready"]
 set_output_delay {*}$core -max [expr {470 + $layout_margin}] $queue_outputs
+
+# the top's core inputs
+# Flat timing counts them from a partition's register at the mean clock,
+# whose late derate takes a longer clock path than the top's own reference,
+# so flat timing read desc_ready and hdr7_ready up to 1.1 ps short where the
+# router passed them (run R47a, top and partitions' registers at a mean of
+# 470.1 and 471.6 ps). The routed repair times them 10 ps inside their
+# budgets.
+set input_margin 10
+set_input_delay {*}$core -max [expr {380 + $input_margin}] [get_ports hdr*_ready]
+set_input_delay {*}$core -max [expr {425 + $input_margin}] [get_ports -filter "direction == input" "rd* lnk*"]
+set_input_delay {*}$core -max [expr {470 + $input_margin}] [get_ports "desc_ready free_valid* free_page*"]
 
 # partitions' inputs
 # Sign-off read long nets into the partitions' pins up to 25 ps slower than

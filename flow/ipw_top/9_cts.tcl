@@ -269,19 +269,25 @@ dict for {net_name pins} $groups {
       lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
   }
-  dict set state $net_name [list $loads 0]
+  dict set state $net_name [list $loads 0 ""]
   lappend short $net_name
 }
 
 # One round puts a buffer ahead of every group still short, then times again.
+# A group stops once it is within the tolerance, or once one more buffer,
+# adding what its last one added, would take it more than the tolerance past
+# the target: in run R46 a third buffer of about 21 ps took the top's
+# registers from 10.6 ps short to 11.4 ps past the target, and their latest
+# to 603.4 ps of core_clk insertion in flat timing.
 set index 0
 set register_pads 0
 while {[llength $short]} {
   set still {}
   foreach net_name $short {
-    lassign [dict get $state $net_name] loads pads
+    lassign [dict get $state $net_name] loads pads previous
     set arrival [group_arrival [dict get $groups $net_name]]
     if {$arrival eq "" || $register_target - $arrival <= $::env(REGISTER_PAD_TOLERANCE)} continue
+    if {$previous ne "" && 2 * $arrival - $previous - $register_target > $::env(REGISTER_PAD_TOLERANCE)} continue
     if {$pads >= $::env(REGISTER_PAD_MAX)} {
       error "cts: registers on $net_name still at $arrival ps against $register_target ps after $pads buffers"
     }
@@ -295,7 +301,7 @@ while {[llength $short]} {
     set location [list [expr {$sum_x / [llength $loads] / $dbu}] [expr {$sum_y / [llength $loads] / $dbu}]]
     set buffer [insert_buffer -buffer_cell $::env(REGISTER_PAD_BUFFER) -load_pins $loads -location $location \
                   -buffer_name "register_clock_pad_$index"]
-    dict set state $net_name [list [list "[get_full_name $buffer]/A"] [expr {$pads + 1}]]
+    dict set state $net_name [list [list "[get_full_name $buffer]/A"] [expr {$pads + 1}] $arrival]
     incr index
     incr register_pads
     lappend still $net_name
@@ -387,17 +393,22 @@ puts [format "cts: registers at %.1f ps, %d SRAM clocks aimed at %.1f ps, worst 
 # the reset trunk, up to 200 um from their partitions, and their branch is
 # padded to the partitions' clock, so partition 6's input missed setup by
 # 26.2 ps at SS in run R33. Each copy is clocked from its own driver 50 ps
-# before the mean register clock. The paths into the copies and out of them
-# keep well over 100 ps of hold.
+# before the partitions' mean register clock, to within 8 ps. Aimed from the
+# top's mean instead, which stood 11 ps after the partitions', partition 7's
+# core_rst_n into its clock gates' enable missed flat timing by 2.0 ps (run
+# R46); aimed 60 ps before it, the earliest copy came 15 ps early and took
+# core_clk skew in flat timing to 105.2 ps against 100 (run R47a). The paths
+# into the copies and out of them keep well over 100 ps of hold.
 set reset_lead 50
 set reset_driver_delay 25
-set reset_target [expr {$register_mean - $reset_lead}]
+set reset_tolerance 8
+set reset_target [expr {$register_target - $::env(REGISTER_PAD_LAG) - $reset_lead}]
 set reset_copies 0
 foreach inst [$block getInsts] {
   if {![string match {u_clk_rst_test.port_rst_n*} [string map {\\ {}} [$inst getName]]]} continue
   set clock_pin [$inst findITerm CLK]
   lassign [$inst getLocation] copy_x copy_y
-  lassign [pick_tap $reset_target $reset_driver_delay $copy_x $copy_y $::env(RAM_CLOCK_TOLERANCE)] \
+  lassign [pick_tap $reset_target $reset_driver_delay $copy_x $copy_y $reset_tolerance] \
     miss distance tap_arrival tap_net
   set net [odb::dbNet_create $block "reset_copy_clk_$reset_copies"]
   $net setSigType CLOCK
