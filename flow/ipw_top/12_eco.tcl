@@ -140,6 +140,33 @@ foreach obstruction $guard {
   odb::dbObstruction_destroy $obstruction
 }
 
+# Clearance from the notch
+# The repair's guard stands off the edge on the header pins' layers, so a
+# net that it rerouted may end metal there within sign-off's clearance of
+# the notch (notch_crowded_nets). Those nets are routed again with the
+# route's own guard on the edge; the pins' contact with that guard reads as
+# shorts to the router alone, as in the route stage. The stage fails if a
+# net is still too close afterwards.
+set crowded [notch_crowded_nets $::env(NOTCH_CLEARANCE)]
+puts "eco: [llength $crowded] nets within $::env(NOTCH_CLEARANCE) um of the notch after the repair"
+if {[llength $crowded]} {
+  global_route -start_incremental
+  foreach net $crowded {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  set guard [notch_guard 0]
+  detailed_route -bottom_routing_layer $::env(ROUTE_BOTTOM_LAYER) -top_routing_layer $::env(ROUTE_TOP_LAYER) -verbose 1
+  foreach obstruction $guard {
+    odb::dbObstruction_destroy $obstruction
+  }
+  set still [notch_crowded_nets $::env(NOTCH_CLEARANCE)]
+  if {[llength $still]} {
+    error "eco: [llength $still] nets still within $::env(NOTCH_CLEARANCE) um of the notch"
+  }
+  puts "eco: [llength $crowded] nets routed again off the notch"
+}
+
 # Fill
 # Buffers taken out leave gaps in rows that the route's fill had found
 # packed. In run R29 two such gaps in the bottom rows, beside the descriptor
