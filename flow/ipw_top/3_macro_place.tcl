@@ -40,11 +40,13 @@ proc on_rows {value} {
   expr {floor($value / $::row_height + 1e-6) * $::row_height}
 }
 
-# partitions: lane 0 at the north, each above a channel of about 9.9 um
+# partitions: lane 0 at the north, each above a channel of 9.8 to 10 um
 # A partition's pins lie on its own M4, M5 and M6 tracks, which have the
 # top's offsets and pitches (48 and 64 nm), so every partition stands on a
-# multiple of 192 nm. The channel is the least from 9.9 um up that keeps the
-# lane pitch on that grid.
+# multiple of 192 nm. The channel is the least from 9.8 um up that keeps the
+# lane pitch on that grid, so that it stays within the requirements' 10 um
+# whatever the partition's height: from 9.9 um, the partition of run Z
+# (60.21 um) gave 10.062 um (run R47).
 set ports [instances_of ipw_port]
 if {[llength $ports] != 8} {
   error "expected 8 ipw_port partitions, found [llength $ports]"
@@ -52,7 +54,7 @@ if {[llength $ports] != 8} {
 set port_master [[lindex $ports 0] getMaster]
 set port_height [expr {double([$port_master getHeight]) / $dbu}]
 set track_grid 0.192
-set lane_pitch [expr {ceil(($port_height + 9.9) / $track_grid - 1e-6) * $track_grid}]
+set lane_pitch [expr {ceil(($port_height + 9.8) / $track_grid - 1e-6) * $track_grid}]
 set channel [expr {$lane_pitch - $port_height}]
 set port_x 4.032
 if {abs($lane_pitch / $track_grid - round($lane_pitch / $track_grid)) > 1e-6} {
