@@ -52,12 +52,13 @@ the requirements' estimate of 196,000 and 1.44 times the corrected plan's
 the repairs add the rest. SLVT cells are 0.8% of the partition, 1.5% of the
 top and 1.0% of the whole block, against a limit of 35%.
 
-The cell counts above come from the final layouts of commit ``da3a6c8``
-(partition run Y, top run R46). The hand-off views, and the figures below
-that come from them or from a top's sign-off report (the views' minimum
-period, the top's IR drop), are those of partition run W and top run R35,
-built from commit ``27d2a3f``, and must be written again from Y and R46.
-The state of sign-off stands in the README.
+The cell counts above and the wire-by-layer table below come from partition
+run Y and top run R46 (commit ``da3a6c8``) and were not built again. The
+hand-off views, and the clock, scan, outline and pin figures below, come
+from partition run Z and top run R47 (commit ``8eadc9d``). The partition
+placement and channel are those of top run R48 (commit ``ff4def1``), which
+moves the partitions to keep the channels within 10 um; R48's views were not
+written. The state of sign-off stands in the README.
 
 Clocks
 ------
@@ -109,19 +110,19 @@ on-chip variation. They include the trees inside the partitions.
      - FF (ps)
      - Limit
    * - ``core_clk``
-     - 446.9 to 570.1
-     - 357.9 to 449.3
-     - 309.8 to 387.0
+     - 402.2 to 511.3
+     - 320.3 to 409.1
+     - 275.7 to 358.4
      - 595 ps insertion, 100 ps skew
    * - ``rx_clk[p]``, every lane
-     - 97.3 to 195.5
-     - 75.7 to 152.9
-     - 64.2 to 130.4
+     - 101.2 to 204.6
+     - 78.1 to 157.6
+     - 65.3 to 133.3
      - 350 ps insertion
    * - ``pclk``
-     - 300.6 to 319.9
-     - 245.5 to 259.7
-     - 215.1 to 226.0
+     - 199.3 to 264.6
+     - 160.9 to 209.4
+     - 139.9 to 179.3
      -
    * - ``scan_clk``
      - shift mode only, no view
@@ -129,9 +130,9 @@ on-chip variation. They include the trees inside the partitions.
      -
      -
 
-The earliest ``core_clk`` sinks are the bank SRAMs' clock pins, which the
-top's tree clocks about 50 ps ahead of the registers on purpose, so the
-spread in the table is not the registers' skew. Flat timing
+The earliest ``core_clk`` sinks are SRAM clock pins, which both levels'
+trees clock ahead of the registers on purpose, so the spread in the table
+is not the registers' skew. Flat timing
 (``make flat-timing``) gives the skew at the registers. The runs that write
 the views also print ``report_clock_latency`` into ``build/handoff/logs/``,
 with the 5% derates.
@@ -149,13 +150,13 @@ than the block's clock pin, which is what the chip's tree must match.
      - TT (ps)
      - FF (ps)
    * - ``core_clk``
-     - 520.3
-     - 410.3
-     - 350.7
+     - 473.5
+     - 372.8
+     - 317.5
    * - ``pclk``
-     - 308.1
-     - 249.4
-     - 216.9
+     - 225.0
+     - 178.6
+     - 153.9
 
 The ``core_clk`` pin is on the south edge, on M5, under the spine. The lane
 clocks sit on the west edge among their lanes' pins, and ``pclk`` on the
@@ -350,16 +351,16 @@ the design summary and the top's abstract.
    * - Figure
      - Value
    * - bounding box
-     - 755.0 x 558.0 um
+     - 758.0 x 564.0 um
    * - notch
-     - x 319.0 to 755.0 um, y 260.0 to 558.0 um (31% of the box)
+     - x 322.0 to 758.0 um, y 260.0 to 564.0 um (31% of the box)
    * - partition outline
-     - 234.198 x 59.4 um, core 233.118 x 58.32 um (4.00:1), 60.9% used
+     - 237.6 x 60.21 um, core 236.52 x 59.13 um (4.00:1), 61.5% used
    * - partition placement
-     - x 4.032 um, lane 0 at y 496.512 um and each further lane 69.312 um
-       lower, down to 11.328 um for lane 7
+     - x 4.032 um, lane 0 at y 501.696 um and each further lane 70.08 um
+       lower, down to 11.136 um for lane 7
    * - channel between partitions
-     - 9.912 um
+     - 9.870 um
    * - top routing layers
      - M2 to M7 (M1 only inside the cells), supply pins on M7
    * - partition routing layers
@@ -411,11 +412,11 @@ notch, since a tool that reads the LEF alone takes the whole box for the
 block. In the layout itself the routing obstructions over the notch stand
 50 nm off its edges.
 
-The header pins on the notch's west edge touch the die's edge at x = 319.0 um,
+The header pins on the notch's west edge touch the die's edge at x = 322.0 um,
 as every other pin touches its own, so the packet processor's pins can abut
-them. Each lane's 272 header pins take their own stretch of about 36.7 um,
-on M4 and M6, from lane 7 at the corner (y 262.1 to 298.7 um) up to lane 0
-(y 519.3 to 556.0 um). The pin counts below are taken from the abstract.
+them. Each lane's 272 header pins take their own stretch of about 37.4 um,
+on M4 and M6, from lane 7 at the corner (y 262.1 to 299.5 um) up to lane 0
+(y 524.6 to 561.9 um). The pin counts below are taken from the abstract.
 
 .. list-table::
    :header-rows: 1
@@ -453,16 +454,14 @@ every 10.8 um, over the whole L. The abstract also marks where the lower
 supply wires end at the die's edges, but the chip connects on M7.
 
 Sign-off computes the static drop at the typical corner's 0.7 V. The
-partition drops 0.503% on its worse rail
-(``build/signoff/ipw_port/report.json``, on the partition that the views
-come from). The top drops 1.02% on VDD and 1.28% on VSS
-(``build/signoff/ipw_top/report.json``, run R35). The two levels add, so
-they take 1.78% of the supply together, against the specification's 3% per
-rail. By their shares the levels may take the whole 3% (2% for the top and
-1% for each partition), which leaves nothing to the chip. As measured,
-1.22% of the supply is left for the drop in the chip's grid down to the
-block's M7 straps. ``make design-summary`` sums the two levels from both
-sign-off reports.
+partition drops 0.75% on its worse rail (whole sign-off of run Z). The top
+drops 0.95% on VDD and 1.10% on VSS (sign-off of run R47b, stopped once its
+ir check had passed). The two levels add, so they take 1.85% of the supply
+together, against the specification's 3% per rail. By their shares the
+levels may take the whole 3% (2% for the top and 1% for each partition),
+which leaves nothing to the chip. As measured, 1.15% of the supply is left
+for the drop in the chip's grid down to the block's M7 straps. ``make
+design-summary`` sums the two levels from both sign-off reports.
 
 Scan
 ----
@@ -485,26 +484,26 @@ shift modes only.
      - Pins
    * - 8p to 8p + 7, p = 0 to 4
      - ``u_port{p}``
-     - 1,213 to 1,229
+     - 1,270 to 1,284
      - notch west edge, M4 and M6, level with the partition
    * - 8p to 8p + 7, p = 5 to 7
      - ``u_port{p}``
-     - 1,213 to 1,229
+     - 1,270 to 1,284
      - south edge under the partition column, M5 and M7
    * - 64 to 79
      - top
-     - 1,480 to 1,493
+     - 1,923 to 1,930
      - south edge under the spine, M5 and M7
 
 ``scan_clk``, ``scan_mode`` and ``scan_en`` are on the south edge, on M5,
-beside ``core_rst_n``. The chains of each partition pass through 9,808
-flops and 17 lockup latches, and those of the top through 23,844 flops and
-212 latches
+beside ``core_rst_n``. The chains of each partition pass through 10,254
+flops and 17 lockup latches, and those of the top through 30,850 flops and
+236 latches
 (``build/ipw_port/reports/scan_chains.txt`` and
 ``build/ipw_top/reports/scan_chains.txt``). ASAP7's scan flop has only an
 inverted output, so some chains shift out the complement of what was
-shifted in: chains 8p + 1, 8p + 3, 8p + 4 and 8p + 7 of every partition,
-and chains 64, 65, 69, 73, 78 and 79 of the top. The test program must
+shifted in: chains 8p + 3 and 8p + 7 of every partition, and chains 64,
+70, 75 and 79 of the top. The test program must
 expect that.
 
 The chains are stitched after the first global placement. Until then

@@ -209,3 +209,99 @@ repair, and the router still reads 78.4 ps and +22.1 ps, so the difference
 lies in the delay calculation, not in the pricing. R46 therefore gives the
 partitions' clock pins 25 ps more setup uncertainty in the routed repair's
 constraints alone.
+
+Runs Z, R47a and R47
+--------------------
+
+Run Z is Y with the partition's core sized at the requirements' 55% again,
+against the specification's die-area goal of 14,400 um2: a core of 236.52 x
+59.13 um, a die of 237.6 x 60.21 um (14,305.9 um2), 57.7% at placement and
+61.5% routed. Its whole sign-off passed (28 checks, setup +7.5 ps, hold
++19.9 ps, IR 0.75%), and its figures are recorded. Its core_clk insertion
+at SS is 202.5 ps (210.5 ps in Y).
+
+On Z the top's outline comes to 758.0 x 564.0 um, and the clock tree brings
+the partitions' clock pins in at 271 to 312 ps at SS after the tree (355 to
+377 ps in R46), so the whole block's core_clk insertion falls by about
+90 ps. R47a and R47 carry two changes to the tree for flat timing:
+
+- The top's register groups stop padding once one more buffer, adding what
+  the last one added, would take them more than the tolerance past the
+  partitions' mean register clock. In R46 a third buffer of about 21 ps had
+  taken them 11.4 ps past it, and the latest top registers to 603.4 ps.
+- R47a clocked the reset copies 60 ps before the top's mean register clock
+  (50 ps in R46). The earliest copy came 15 ps before that aim, and flat
+  core_clk skew read 105.2 ps against 100. R47 clocks them 50 ps before the
+  partitions' mean register clock instead, to within 8 ps, since the
+  partitions are what they drive.
+
+In R47a the top's registers and the partitions' stood at a mean of 470.1
+and 471.6 ps, and flat timing read desc_ready and hdr7_ready up to 1.1 ps
+short where the router passed them. Flat timing counts the top's inputs
+from a partition's register at the mean clock, whose derated clock path is
+longer than that of the top's own reference. R47's routed repair times
+those inputs 10 ps inside their budgets (``constraints/ipw_top.func.layout.sdc``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - R47a
+     - R47
+   * - setup at SS after the route
+     - -10.0 ps
+     - -73.4 ps (one end)
+   * - setup at SS after the routed repair, against its budgets
+     - -0.0 ps
+     - +5.4 ps
+   * - hold at FF after the routed repair, both modes
+     - +12.2 ps
+     - +12.5 ps
+   * - router's check
+     - 0 violations
+     - 0 violations
+   * - flat setup at SS, router's parasitics
+     - -1.1 ps (4 ends)
+     - +4.6 ps
+   * - flat core_clk insertion and skew at SS
+     - 501.0 ps, 105.2 ps
+     - 511.2 ps, 79.9 ps
+
+R47's whole sign-off passed 28 checks and failed one:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed, 6904 s
+         fail rules/Metal_Spacing/M4: 2 in .../routing/violations.txt:
+         hdr2_data[139] and obstruction at 321.975 469.356 um,
+         hdr2_data[149] and obstruction at 321.971 472.332 um
+   figures: setup_slack_ns=0.017971 hold_slack_ns=0.010952 power_mw=600.6
+            synth_cells=97179 die_area_um2=4.2751e+05
+   SIGNOFF FAIL ipw_top (not signed off): 28 passed; failed: routing
+
+Both markers are M4 landings 51 and 59 nm off the notch's west edge, beside
+port buffers that abut it. The routed repair's guard stands 80 nm inside the
+notch on the header pins' layers, so that the pins do not read as shorts,
+and the router's own check passed them. R47b adds a step to the repair: the
+nets with metal on those layers within 72 nm of the notch, outside their own
+pins, are routed again with the guard on the edge, and the stage fails if
+any is left. On R47's database the step lists exactly the two nets of the
+markers; R47b's route and repair figures equal R47's. R47b's whole sign-off
+was stopped after 21 checks had passed, slack, electrical, lvs and ir among
+them (IR 0.95% on VDD and 1.10% on VSS),
+before routing had reported, because of the next finding.
+
+The top's floorplan check, which CI runs, failed on R47 and R47b: the
+partitions' channels came to 10.062 um, over the requirements' 10 um at
+most. The lane pitch is the least multiple of 192 nm (the pins' track grid)
+from the partition's height plus 9.9 um up, and Z's partition is 60.21 um
+high. R48 takes the pitch from 9.8 um up, so the channels are 9.870 um.
+
+R48's routed repair left setup at SS at -38.8 ps against its own budgets
+(-0.322 ns in all): ``desc_data[217]`` from ``u_desc_collect.read_copy[7]``,
+timed 45 ps inside sign-off's output budget, partition 7's reset copy into
+``u_port7`` at -36.6 ps, timed 25 ps inside the partition's setup
+uncertainty, and ``u_port6`` into ``u_slot_alloc.pair_bank[13]`` at
+-21.1 ps. Hold at FF is +12.4 ps. The moved partitions changed the tree:
+the top's registers came to 531.5 ps after the tree (491.3 ps in R47).
+R48 has had no sign-off or flat timing run.

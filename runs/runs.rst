@@ -720,3 +720,57 @@ reaches the stage that measures them.
      - 0 (router's check)
      - not read
      - repairs
+   * - Z
+     - ipw_port
+     - as Y, core sized at 55% again, whole sign-off
+     - +7.5 (sign-off)
+     - 0
+     - +19.9 (FF, sign-off)
+     - not read
+     - 0 (router's check), DRC clean (36 windows)
+     - 7,599
+     - repairs (SIGNOFF PASS)
+   * - R47a
+     - ipw_top
+     - the top on Z, register padding that stops short of overshooting,
+       reset copies 60 ps early, GDS, flat timing
+     - -0.0 (router, against the repair's budgets); -1.1 flat
+     - 0
+     - +12.2 (FF, router)
+     - not read
+     - 0 (router's check)
+     - not read
+     - repairs (trial, not kept)
+   * - R47
+     - ipw_top
+     - as R47a, reset copies aimed at the partitions' clock, core inputs
+       timed 10 ps inside their budgets in the routed repair, GDS, whole
+       sign-off
+     - +5.4 (router, against the repair's budgets); +4.6 flat
+     - 0
+     - +12.5 (FF, router)
+     - not read
+     - 0 (router's check)
+     - not read
+     - repairs
+   * - R47b
+     - ipw_top
+     - as R47, nets within 72 nm of the notch routed again in the routed
+       repair, GDS, sign-off stopped after 21 checks
+     - +5.4 (router, against the repair's budgets)
+     - 0
+     - +12.5 (FF, router)
+     - not read
+     - 0 (router's check)
+     - not read
+     - repairs
+   * - R48
+     - ipw_top
+     - as R47b, partition channels from 9.8 um up (9.870 um), GDS
+     - -38.8 (router, against the repair's budgets, ``desc_data[217]``)
+     - -0.322
+     - +12.4 (FF, router)
+     - not read
+     - 0 (router's check)
+     - not read
+     - repairs (not closed)
