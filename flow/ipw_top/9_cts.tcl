@@ -387,12 +387,15 @@ estimate_parasitics -placement
 puts [format "cts: registers at %.1f ps, %d SRAM clocks aimed at %.1f ps, worst aim missed by %.1f ps" \
         $register_mean $index $ram_target $worst_miss]
 
-# Early clock for the partitions' reset copies
+# Reset copies beside their partitions, with an early clock
 # Each copy drives one partition's core_rst_n, whose budget leaves about
-# 70 ps of wire after the copy's clock-to-output. The copies stand beside
-# the reset trunk, up to 200 um from their partitions, and their branch is
-# padded to the partitions' clock, so partition 6's input missed setup by
-# 26.2 ps at SS in run R33. Each copy is clocked from its own driver 50 ps
+# 70 ps of wire after the copy's clock-to-output. Placed beside the reset
+# trunk, the copies stood up to 250 um from their partitions: partition 6's
+# input missed setup by 26.2 ps at SS in run R33, and partition 7's by
+# 11.6 ps in run R48 (36.6 ps against the routed repair's budget) on 156 ps
+# of wire. Each copy therefore moves beside its partition's core_rst_n pin,
+# RESET_COPY_OFFSET um outside the partition's edge, where the trunk's
+# longer wire into it has most of a cycle. Each copy is clocked from its own driver 50 ps
 # before the partitions' mean register clock, to within 8 ps. Aimed from the
 # top's mean instead, which stood 11 ps after the partitions', partition 7's
 # core_rst_n into its clock gates' enable missed flat timing by 2.0 ps (run
@@ -407,6 +410,45 @@ set reset_copies 0
 foreach inst [$block getInsts] {
   if {![string match {u_clk_rst_test.port_rst_n*} [string map {\\ {}} [$inst getName]]]} continue
   set clock_pin [$inst findITerm CLK]
+  if {![regexp {port_rst_n\\?\[([0-9]+)\\?\]} [$inst getName] -> port_index]} {
+    error "cts: no partition index in [$inst getName]"
+  }
+  set partition [$block findInst "u_port$port_index"]
+  if {$partition eq "NULL"} {
+    error "cts: no partition u_port$port_index for [$inst getName]"
+  }
+  set reset_box [[$partition findITerm core_rst_n] getBBox]
+  set partition_box [$partition getBBox]
+  set offset [expr {round($::env(RESET_COPY_OFFSET) * $dbu)}]
+  set reset_y [expr {([$reset_box yMin] + [$reset_box yMax]) / 2}]
+  if {[$reset_box xMin] >= [$partition_box xMax] - $dbu} {
+    set copy_x [expr {[$partition_box xMax] + $offset}]
+  } elseif {[$reset_box xMax] <= [$partition_box xMin] + $dbu} {
+    set copy_x [expr {[$partition_box xMin] - $offset - [[$inst getMaster] getWidth]}]
+  } else {
+    error "cts: u_port$port_index/core_rst_n is not on an east or west edge"
+  }
+  $inst setLocation $copy_x $reset_y
+  $inst setPlacementStatus PLACED
+  # the inverter and buffers between the copy and the pin come along
+  set net [[$partition findITerm core_rst_n] getNet]
+  set moved 0
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "cts: no driver on [$net getName] towards u_port$port_index/core_rst_n"
+    }
+    set cell [$driver getInst]
+    if {$cell eq $inst} break
+    if {![regexp {^(BUF|INV|HB)} [[$cell getMaster] getName]]} {
+      error "cts: [$cell getName] ([[$cell getMaster] getName]) between [$inst getName] and u_port$port_index"
+    }
+    $cell setLocation $copy_x $reset_y
+    $cell setPlacementStatus PLACED
+    incr moved
+    set net [[$cell findITerm A] getNet]
+  }
+  puts [format "cts: [$inst getName] moved beside u_port$port_index/core_rst_n with %d cells of its path" $moved]
   lassign [$inst getLocation] copy_x copy_y
   lassign [pick_tap $reset_target $reset_driver_delay $copy_x $copy_y $reset_tolerance] \
     miss distance tap_arrival tap_net

@@ -94,8 +94,12 @@ TOP_REGISTER_PAD_BUFFER = BUFx4_ASAP7_75t_SL
 TOP_REGISTER_PAD_TOLERANCE = 8
 TOP_REGISTER_PAD_MAX = 6
 TOP_REGISTER_PAD_LAG = 0
+# The partitions' reset copies stand this far (um) outside their
+# partition's edge, beside its core_rst_n pin.
+TOP_RESET_COPY_OFFSET = 2
 TOP_CTS_ENV = REGISTER_PAD_BUFFER=$(TOP_REGISTER_PAD_BUFFER) REGISTER_PAD_TOLERANCE=$(TOP_REGISTER_PAD_TOLERANCE) \
-  REGISTER_PAD_MAX=$(TOP_REGISTER_PAD_MAX) REGISTER_PAD_LAG=$(TOP_REGISTER_PAD_LAG)
+  REGISTER_PAD_MAX=$(TOP_REGISTER_PAD_MAX) REGISTER_PAD_LAG=$(TOP_REGISTER_PAD_LAG) \
+  RESET_COPY_OFFSET=$(TOP_RESET_COPY_OFFSET)
 
 # Routing: M2 to M7, M7 the only layer over the partitions. The cells' M1
 # pins are reached by vias from M2 alone: with M1 as the router's bottom
