@@ -136,6 +136,103 @@ puts "eco: $hold_removed hold buffers removed and $hold_swapped made smaller in 
 
 set guard [notch_guard 0.08]
 source $::env(ROUTED_REPAIR)
+
+# Later clocks for registers that setup still misses
+# The repair left top registers on early leaves of the tree short of setup:
+# in run R49 sign-off read u_port2/wr_addr[3] into u_slot_alloc.pair_bank[13]
+# at -10.1 ps where the router read +3.3 ps, with the register's clock at
+# 507 ps against a median of 531 ps for the pair registers; a trial that
+# timed the paths into the registers that partitions feed 20 ps inside the
+# uncertainty left the repair worse off (-36 ps on the same end). Each top
+# flip-flop whose setup slack at SS stays under SKEW_BELOW ps
+# gets a clock buffer of its own ahead of its clock pin, where the paths out
+# of it keep SKEW_SPARE ps of setup and the paths into it SKEW_HOLD ps of
+# hold (both modes, FF), so the buffer's delay comes off one side alone.
+extract_parasitics -for_timing -exact -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set skew_block [ord::get_db_block]
+set skew_dbu [$skew_block getDbUnitsPerMicron]
+set skew_registers {}
+foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 2000 -endpoint_path_count 1 \
+                -slack_max $::env(SKEW_BELOW)] {
+  set end_pin [get_property $path endpoint]
+  set cell [get_cells -quiet -of_objects $end_pin]
+  if {[llength $cell] == 0} continue
+  set name [get_full_name $cell]
+  set inst [$skew_block findInst $name]
+  # flip-flops alone: a lockup latch's slack of zero is time it borrows
+  if {$inst eq "NULL" || ![string match {*DF*} [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} continue
+  if {[$inst findITerm CLK] eq "NULL" || [lsearch -exact $skew_registers $name] >= 0} continue
+  set spare 1e9
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "INF"} { set spare [expr {min($spare, $slack)}] }
+  }
+  set hold 1e9
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[get_property $pin is_clock]} continue
+    set slack [get_property $pin slack_min]
+    if {$slack ne "INF"} { set hold [expr {min($hold, $slack)}] }
+  }
+  set setup [get_property $path slack]
+  if {$spare < $::env(SKEW_SPARE) || $hold < $::env(SKEW_HOLD)} {
+    puts [format "eco: %s at %.1f ps of setup keeps its clock (%.1f ps of setup after it, %.1f ps of hold before it)" \
+            $name $setup $spare $hold]
+    continue
+  }
+  puts [format "eco: %s at %.1f ps of setup gets a later clock (%.1f ps of setup after it, %.1f ps of hold before it)" \
+          $name $setup $spare $hold]
+  lappend skew_registers $name
+}
+if {[llength $skew_registers]} {
+  remove_fillers
+  global_route -start_incremental
+  set skew_nets {}
+  set skew_buffers {}
+  set index 0
+  foreach name $skew_registers {
+    set inst [$skew_block findInst $name]
+    set clock_iterm [$inst findITerm CLK]
+    lappend skew_nets [$clock_iterm getNet]
+    lassign [$inst getLocation] x y
+    set buffer [insert_buffer -buffer_cell $::env(SKEW_BUFFER) -load_pins [list "$name/CLK"] \
+                  -location [list [expr {double($x) / $skew_dbu}] [expr {double($y) / $skew_dbu}]] \
+                  -buffer_name "eco_clock_skew_$index"]
+    lappend skew_buffers [get_full_name $buffer]
+    lappend skew_nets [$clock_iterm getNet]
+    incr index
+  }
+  # only the new buffers move
+  set locked {}
+  foreach inst [$skew_block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $skew_buffers [$inst getName]] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach net $skew_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $::env(ROUTE_BOTTOM_LAYER) -top_routing_layer $::env(ROUTE_TOP_LAYER) -verbose 1
+  extract_parasitics -for_timing -exact -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  foreach name $skew_registers {
+    set worst 1e9
+    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+      if {[get_property $pin is_clock]} continue
+      set slack [get_property $pin slack_max]
+      if {$slack ne "INF"} { set worst [expr {min($worst, $slack)}] }
+    }
+    puts [format "eco: %s now at %.1f ps of setup" $name $worst]
+  }
+}
+puts "eco: [llength $skew_registers] registers clocked later"
+
 foreach obstruction $guard {
   odb::dbObstruction_destroy $obstruction
 }

@@ -230,6 +230,13 @@ $(TOP_DIR)/11_route.odb: $(TOP_DIR)/11_route.inputs
 # cell, where hold at FF keeps the aim (ps), and the cells within the strip
 # (um) beside the notch keep their wires. The repair times the top's outputs
 # within a margin for flat timing (TOP_LAYOUT_SDC).
+# Top registers still short of setup (ps) after the routed repair get a
+# clock buffer of their own where the paths out of them keep the spare
+# setup and the paths into them the hold (ps).
+TOP_SKEW_BELOW = 25
+TOP_SKEW_SPARE = 60
+TOP_SKEW_HOLD = 30
+TOP_SKEW_BUFFER = $(TOP_REGISTER_PAD_BUFFER)
 TOP_HOLD_RECOVER_ROUNDS = 3
 TOP_HOLD_RECOVER_KEEP = 12
 TOP_HOLD_RECOVER_SETUP = 60
@@ -242,6 +249,7 @@ TOP_PORT_BUFFER_STRONG = BUFx4f_ASAP7_75t_R
 # Sign-off reads the notch as wide metal and wants wires 72 nm off it (um).
 TOP_NOTCH_CLEARANCE = 0.072
 TOP_ECO_ENV = PORT_BUFFER_SLEW=$(TOP_PORT_BUFFER_SLEW) PORT_BUFFER_STRONG=$(TOP_PORT_BUFFER_STRONG) \
+  SKEW_BELOW=$(TOP_SKEW_BELOW) SKEW_SPARE=$(TOP_SKEW_SPARE) SKEW_HOLD=$(TOP_SKEW_HOLD) SKEW_BUFFER=$(TOP_SKEW_BUFFER) \
   NOTCH_CLEARANCE=$(TOP_NOTCH_CLEARANCE) ROUTE_BOTTOM_LAYER=$(TOP_ROUTE_BOTTOM_LAYER) ROUTE_TOP_LAYER=$(TOP_ROUTE_TOP_LAYER) \
   HOLD_RECOVER_ROUNDS=$(TOP_HOLD_RECOVER_ROUNDS) HOLD_RECOVER_KEEP=$(TOP_HOLD_RECOVER_KEEP) \
   HOLD_RECOVER_SETUP=$(TOP_HOLD_RECOVER_SETUP) HOLD_RECOVER_SMALL=$(TOP_HOLD_RECOVER_SMALL) \
