@@ -148,7 +148,21 @@ source $::env(ROUTED_REPAIR)
 # gets a clock buffer of its own ahead of its clock pin, where the paths out
 # of it keep SKEW_SPARE ps of setup and the paths into it SKEW_HOLD ps of
 # hold (both modes, FF), so the buffer's delay comes off one side alone.
+# The clock must also stay within SKEW_LATEST ps after the mean register
+# clock at SS, counting SKEW_DELAY ps for the buffer: in run R49c, without
+# that bound, sign-off's clock check read header slices, whose registers
+# drive the header pins, up to 55.8 ps after the port registers' mean,
+# against 47.1 ps (5% of the period).
 extract_parasitics -for_timing -exact -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+proc skew_arrival {pin} {
+  with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
+  if {[regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  error "eco: no core_clk arrival at $pin"
+}
+set skew_mean [mean_clock_arrival core_clk slow]
+puts [format "eco: mean register clock at SS %.1f ps" $skew_mean]
 set skew_block [ord::get_db_block]
 set skew_dbu [$skew_block getDbUnitsPerMicron]
 set skew_registers {}
@@ -174,13 +188,15 @@ foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 2
     if {$slack ne "INF"} { set hold [expr {min($hold, $slack)}] }
   }
   set setup [get_property $path slack]
-  if {$spare < $::env(SKEW_SPARE) || $hold < $::env(SKEW_HOLD)} {
-    puts [format "eco: %s at %.1f ps of setup keeps its clock (%.1f ps of setup after it, %.1f ps of hold before it)" \
-            $name $setup $spare $hold]
+  set arrival [skew_arrival [get_pins $name/CLK]]
+  set late [expr {$arrival + $::env(SKEW_DELAY) - $skew_mean}]
+  if {$spare < $::env(SKEW_SPARE) || $hold < $::env(SKEW_HOLD) || $late > $::env(SKEW_LATEST)} {
+    puts [format "eco: %s at %.1f ps of setup keeps its clock (%.1f ps of setup after it, %.1f ps of hold before it, clock %.1f ps)" \
+            $name $setup $spare $hold $arrival]
     continue
   }
-  puts [format "eco: %s at %.1f ps of setup gets a later clock (%.1f ps of setup after it, %.1f ps of hold before it)" \
-          $name $setup $spare $hold]
+  puts [format "eco: %s at %.1f ps of setup gets a later clock (%.1f ps of setup after it, %.1f ps of hold before it, clock %.1f ps)" \
+          $name $setup $spare $hold $arrival]
   lappend skew_registers $name
 }
 if {[llength $skew_registers]} {
