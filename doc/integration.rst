@@ -54,11 +54,12 @@ top and 1.0% of the whole block, against a limit of 35%.
 
 The cell counts above and the wire-by-layer table below come from partition
 run Y and top run R46 (commit ``da3a6c8``) and were not built again. The
-hand-off views, and the clock, scan, outline and pin figures below, come
-from partition run Z and top run R47 (commit ``8eadc9d``). The partition
-placement and channel are those of top run R48 (commit ``ff4def1``), which
-moves the partitions to keep the channels within 10 um; R48's views were not
-written. The state of sign-off stands in the README.
+hand-off views, and the clock figures below, come from partition run Z and
+top run R49c (commit ``49e9764``); the scan, outline and pin figures from
+runs Z and R47 (commit ``8eadc9d``), whose partitions' placement top runs
+R48 to R49d move by up to 1.3 um to keep the channels within 10 um. R49d
+(commit ``10c4a9c``) differs from R49c by clock buffers at six registers,
+and its views were not written. The state of sign-off stands in the README.
 
 Clocks
 ------
@@ -110,19 +111,19 @@ on-chip variation. They include the trees inside the partitions.
      - FF (ps)
      - Limit
    * - ``core_clk``
-     - 402.2 to 511.3
-     - 320.3 to 409.1
-     - 275.7 to 358.4
+     - 439.4 to 571.7
+     - 350.6 to 455.1
+     - 302.1 to 394.4
      - 595 ps insertion, 100 ps skew
    * - ``rx_clk[p]``, every lane
-     - 101.2 to 204.6
-     - 78.1 to 157.6
-     - 65.3 to 133.3
+     - 101.2 to 204.7
+     - 78.1 to 157.7
+     - 65.2 to 133.4
      - 350 ps insertion
    * - ``pclk``
-     - 199.3 to 264.6
-     - 160.9 to 209.4
-     - 139.9 to 179.3
+     - 200.4 to 264.8
+     - 162.0 to 209.4
+     - 140.4 to 178.8
      -
    * - ``scan_clk``
      - shift mode only, no view
@@ -150,13 +151,13 @@ than the block's clock pin, which is what the chip's tree must match.
      - TT (ps)
      - FF (ps)
    * - ``core_clk``
-     - 473.5
-     - 372.8
-     - 317.5
+     - 507.4
+     - 401.6
+     - 344.5
    * - ``pclk``
-     - 225.0
-     - 178.6
-     - 153.9
+     - 224.6
+     - 178.2
+     - 153.1
 
 The ``core_clk`` pin is on the south edge, on M5, under the spine. The lane
 clocks sit on the west edge among their lanes' pins, and ``pclk`` on the
@@ -455,11 +456,11 @@ supply wires end at the die's edges, but the chip connects on M7.
 
 Sign-off computes the static drop at the typical corner's 0.7 V. The
 partition drops 0.75% on its worse rail (whole sign-off of run Z). The top
-drops 0.95% on VDD and 1.10% on VSS (sign-off of run R47b, stopped once its
-ir check had passed). The two levels add, so they take 1.85% of the supply
-together, against the specification's 3% per rail. By their shares the
-levels may take the whole 3% (2% for the top and 1% for each partition),
-which leaves nothing to the chip. As measured, 1.15% of the supply is left
+drops 0.96% on VDD and 0.97% on VSS (whole sign-off of run R49c). The two
+levels add, so they take 1.72% of the supply together, against the
+specification's 3% per rail. By their shares the levels may take the whole
+3% (2% for the top and 1% for each partition), which leaves nothing to the
+chip. As measured, 1.28% of the supply is left
 for the drop in the chip's grid down to the block's M7 straps. ``make
 design-summary`` sums the two levels from both sign-off reports.
 

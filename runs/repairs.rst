@@ -305,3 +305,95 @@ uncertainty, and ``u_port6`` into ``u_slot_alloc.pair_bank[13]`` at
 -21.1 ps. Hold at FF is +12.4 ps. The moved partitions changed the tree:
 the top's registers came to 531.5 ps after the tree (491.3 ps in R47).
 R48 has had no sign-off or flat timing run.
+
+Runs R49, R49b and R49c
+-----------------------
+
+In R48 the partitions' reset copies stood beside the reset trunk, up to
+250 um from their partitions: ``u_clk_rst_test.port_rst_n[7]`` sat at
+(287.7, 256.8) um and ``u_port7/core_rst_n`` at (241.5, 52.4) um, with
+156 ps of wire between them. R49 moves each copy after the clock tree,
+with the inverter and buffers between it and its pin, to 2 um outside its
+partition's east edge at the pin, and then hangs it on its early tap as
+before. The routed repair now also takes rounds for any gain; in R48 it had
+stopped after its first round.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - R48
+     - R49
+   * - setup at SS after the route
+     - -54.7 ps
+     - -54.1 ps
+   * - setup at SS after the routed repair, against its budgets
+     - -38.8 ps (reset copies, ``desc_data``, ``pair_bank[13]``)
+     - -15.7 ps, ``desc_data`` outputs alone, which it times 45 ps inside
+       sign-off's budgets
+   * - hold at FF after the routed repair
+     - +12.4 ps
+     - +13.2 ps
+   * - flat timing, router's parasitics
+     - not run
+     - passes: core_clk setup at SS +4.6 ps (inside a partition), hold at
+       FF +13.2 ps, core_clk insertion 548.9 ps and skew 55.0 ps at SS
+
+Sign-off's timing of R49 (``--only slack,electrical``) passed electrical
+and failed slack on one end: ``u_port2/wr_addr[3]`` into
+``u_slot_alloc.pair_bank[13]`` at -10.1 ps, where the router read +3.3 ps.
+The path runs from partition 2 up to the write rotation and across the die
+to pair 6's write register, whose clock came at 507 ps, against a median
+of 531 ps for the pair registers. Three more ends lay within 7 ps:
+``pair_row[61]``, ``pair_bank[15]`` and a header slice of lane 7.
+
+R49b timed every path into the top registers that a partition's output
+reaches 20 ps inside the clock's uncertainty in the routed repair. The
+repair then ended worse: -56.1 ps against its budgets on the same end
+(-36.1 ps against sign-off's), and a path from ``u_page_mgr`` into
+``u_port0`` at -9.5 ps. It was not kept.
+
+R49c keeps R49's repair and adds a step after it: each top flip-flop whose
+setup slack at SS is still under 25 ps gets a clock buffer of its own
+ahead of its clock pin, where the paths out of it keep 60 ps of setup and
+the paths into it 30 ps of hold in both modes at FF. Only the new buffers
+move, and their nets are routed again. 55 flip-flops got the buffer and
+gained about 16 ps each (``pair_bank[13]`` at +19.4 ps in the router), and
+77 kept their clock for their hold, most of them header slices. The
+repair's other figures are R49's.
+
+R49c's whole sign-off passed 28 checks and failed one:
+
+.. code-block:: text
+
+   FAIL  clocks       10 of 13 items passed, 6996 s
+         fail port_skew/func/SS/core_clk: 0.055762 ns (at most 0.047059),
+         gen_hdr[3].u_hdr_slice.hdr_data[22]$_DFFE_PP_/CLK at 0.5852,
+         mean 0.5294; 32 of 4789 port registers over
+         (TT: 0.050827 ns, 21 over; FF: 0.049085 ns, 14 over)
+   PASS  slack        42 of 42 items passed, 1442 s
+   PASS  ir           2 of 2 items passed (0.96% VDD, 0.97% VSS)
+   PASS  routing      6 of 6 items passed, 7715 s
+   figures: synth_cells=97179 die_area_um2=4.2751e+05 power_mw=605.15
+            setup_slack_ns=0 hold_slack_ns=0.00838
+   SIGNOFF FAIL ipw_top (not signed off): 28 passed; failed: clocks
+
+Setup reads 0 on a scan lockup latch, whose slack is the time it borrows;
+the worst flip-flop end is ``pair_bank[13]`` at +6.2 ps. The step had given
+header slice registers, which drive the header pins, a later clock, and
+sign-off holds every port register to 5% of the period around the port
+registers' mean clock. Its figures were not recorded. Flat timing of R49c
+with Z, on sign-off's netlists and parasitics, passed at SS and FF in both
+modes with 0 failing endpoints: setup at SS +1.6 ps at the worst flip-flop
+(``u_port7`` into a header slice of lane 7; a scan lockup latch reads -0.0
+on borrowed time), hold +8.4 ps at FF in functional mode and +1.6 ps in
+shift mode (``rd7_data`` outputs), core_clk insertion 585.0 ps and skew
+81.2 ps at SS (408.3 and 73.4 ps at FF), every lane's capture clock at most
+118.3 ps with a capture skew of 4.2 ps.
+
+R49d gives a flip-flop a later clock only where its clock at SS, with 25 ps
+for the buffer, stays within 30 ps after the mean register clock (520.8 ps
+in the router). Six pair write registers get the buffer, among them
+``pair_bank[13]`` (+19.4 ps in the router), ``pair_bank[15]`` and
+``pair_row[61]``; the header slices keep their clocks. The routed repair's
+figures equal R49c's.

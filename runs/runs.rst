@@ -774,3 +774,51 @@ reaches the stage that measures them.
      - 0 (router's check)
      - not read
      - repairs (not closed)
+   * - R49
+     - ipw_top
+     - as R48, reset copies moved beside their partitions after the tree,
+       routed repair rounds for any gain, GDS, flat timing, sign-off's
+       timing
+     - -15.7 (router, against the repair's budgets, ``desc_data`` outputs);
+       -10.1 (sign-off, ``u_slot_alloc.pair_bank[13]``)
+     - -0.192
+     - +13.2 (FF, router); +9.7 (sign-off)
+     - not read
+     - 0 (router's check)
+     - not read
+     - repairs
+   * - R49b
+     - ipw_top
+     - as R49, paths into the top registers that partitions feed timed
+       20 ps inside the uncertainty in the routed repair
+     - -56.1 (router, against the repair's budgets,
+       ``u_slot_alloc.pair_bank[13]``)
+     - -0.254
+     - +13.2 (FF, router)
+     - not read
+     - 0 (router's check)
+     - not read
+     - repairs (trial, not kept)
+   * - R49c
+     - ipw_top
+     - as R49, top flip-flops still short of setup after the routed repair
+       clocked later (55), GDS, whole sign-off (clocks failed), flat
+       timing, hand-off views
+     - -15.7 (router, against the repair's budgets); +6.2 (sign-off)
+     - -0.192
+     - +13.3 (FF, router); +8.4 (FF, sign-off)
+     - not read
+     - 0 (router's check), DRC clean
+     - 23,980 (the top's own cells)
+     - repairs
+   * - R49d
+     - ipw_top
+     - as R49c, a later clock only within 30 ps of the mean register clock
+       (6 flip-flops), GDS
+     - -15.7 (router, against the repair's budgets)
+     - -0.192
+     - +13.3 (FF, router)
+     - not read
+     - 0 (router's check)
+     - not read
+     - repairs
