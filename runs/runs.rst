@@ -814,10 +814,10 @@ reaches the stage that measures them.
    * - R49d
      - ipw_top
      - as R49c, a later clock only within 30 ps of the mean register clock
-       (6 flip-flops), GDS
-     - -15.7 (router, against the repair's budgets)
+       (6 flip-flops), GDS, whole sign-off (not ended when recorded)
+     - -15.7 (router, against the repair's budgets); +6.2 (sign-off)
      - -0.192
-     - +13.3 (FF, router)
+     - +13.3 (FF, router); +9.7 (FF, sign-off)
      - not read
      - 0 (router's check)
      - not read
