@@ -397,3 +397,10 @@ in the router). Six pair write registers get the buffer, among them
 ``pair_bank[13]`` (+19.4 ps in the router), ``pair_bank[15]`` and
 ``pair_row[61]``; the header slices keep their clocks. The routed repair's
 figures equal R49c's.
+
+Flat timing of R49d with Z, on sign-off's netlists and parasitics, passed
+at SS and FF in both modes with 0 failing endpoints: setup at SS +1.6 ps at
+the worst flip-flop, hold +8.3 ps at FF in functional mode and +1.3 ps in
+shift mode, core_clk insertion 571.7 ps and skew 67.8 ps at SS (407.4 and
+72.6 ps at FF), every lane's capture clock at most 118.3 ps with a capture
+skew of 4.2 ps.
