@@ -32,34 +32,32 @@ interfaces toward the rest of the chip. Chip integration sees only
      - ``u_port0`` to ``u_port7``
      - capture, clock crossing, header splitter, packer, page builder, four
        64x64 staging SRAMs
-     - 47,866 each
+     - 47,592 each
    * - top
      - ``ipw_top``
      - 1
      - sixteen 256x256 bank SRAMs, four 256x32 link banks, two 256x32 free
        lists, page manager, descriptor collector, APB registers
-     - 140,490 of its own
+     - 142,380 of its own
 
 The cell counts leave out taps, fill and decap. They come from ``make
 design-summary``, which runs ``flow/reports/design_summary.tcl`` on the final
 layouts and writes ``build/reports/design_summary.txt``. The whole block has
-523,418 placed cells (eight partitions and the top's own). That is 2.67 times
+523,116 placed cells (eight partitions and the top's own). That is 2.67 times
 the requirements' estimate of 196,000 and 1.44 times the corrected plan's
 364,000 (38,000 for each partition and 60,000 for the top, see
-``doc/plan.rst``). Synthesis gives 38,454 and 97,474 cells
+``doc/plan.rst``). Synthesis gives 38,454 and 97,209 cells
 (``build/ipw_port/reports/synth_results.txt`` and
 ``build/ipw_top/reports/synth_results.txt``), and scan, the clock trees and
-the repairs add the rest. SLVT cells are 0.8% of the partition, 1.5% of the
+the repairs add the rest. SLVT cells are 0.8% of the partition, 1.4% of the
 top and 1.0% of the whole block, against a limit of 35%.
 
-The cell counts above and the wire-by-layer table below come from partition
-run Y and top run R46 (commit ``da3a6c8``) and were not built again. The
-hand-off views, and the clock figures below, come from partition run Z and
-top run R49c (commit ``49e9764``); the scan, outline and pin figures from
-runs Z and R47 (commit ``8eadc9d``), whose partitions' placement top runs
-R48 to R49d move by up to 1.3 um to keep the channels within 10 um. R49d
-(commit ``10c4a9c``) differs from R49c by clock buffers at six registers,
-and its views were not written. The state of sign-off stands in the README.
+The cell counts above, the wire-by-layer table, the hand-off views and the
+clock figures below come from partition run Z and top run R49d (commit
+``10c4a9c``), both signed off; the scan, outline and pin figures from runs Z
+and R47 (commit ``8eadc9d``), whose partitions' placement top runs R48 to
+R49d move by up to 1.3 um to keep the channels within 10 um. The state of
+sign-off stands in the README.
 
 Clocks
 ------
@@ -111,9 +109,9 @@ on-chip variation. They include the trees inside the partitions.
      - FF (ps)
      - Limit
    * - ``core_clk``
-     - 439.4 to 571.7
-     - 350.6 to 455.1
-     - 302.1 to 394.4
+     - 439.4 to 551.5
+     - 350.6 to 446.2
+     - 302.1 to 390.0
      - 595 ps insertion, 100 ps skew
    * - ``rx_clk[p]``, every lane
      - 101.2 to 204.7
@@ -380,26 +378,26 @@ out).
      - Partition
      - Top
    * - M2
-     - 17.6%
-     - 8.4%
+     - 18.7%
+     - 7.8%
    * - M3
-     - 22.1%
-     - 13.8%
+     - 21.7%
+     - 14.9%
    * - M4
-     - 28.7%
-     - 19.5%
+     - 28.1%
+     - 20.0%
    * - M5
-     - 13.4%
-     - 17.5%
+     - 13.2%
+     - 18.9%
    * - M6
      - 18.3%
-     - 28.1%
+     - 25.8%
    * - M7
      -
      - 12.6%
    * - in all
-     - 332 mm
-     - 3,273 mm
+     - 327 mm
+     - 3,653 mm
 
 ASAP7's technology LEF defines no overlap layer, so the top's abstract
 (``ipw_top.lef``, written by ``flow/handoff/top_abstract.tcl``) is a
@@ -456,7 +454,7 @@ supply wires end at the die's edges, but the chip connects on M7.
 
 Sign-off computes the static drop at the typical corner's 0.7 V. The
 partition drops 0.75% on its worse rail (whole sign-off of run Z). The top
-drops 0.96% on VDD and 0.97% on VSS (whole sign-off of run R49c). The two
+drops 0.96% on VDD and 0.97% on VSS (whole sign-off of run R49d). The two
 levels add, so they take 1.72% of the supply together, against the
 specification's 3% per rail. By their shares the levels may take the whole
 3% (2% for the top and 1% for each partition), which leaves nothing to the

@@ -398,6 +398,42 @@ in the router). Six pair write registers get the buffer, among them
 ``pair_row[61]``; the header slices keep their clocks. The routed repair's
 figures equal R49c's.
 
+R49d's whole sign-off, on the layout built again from an empty build folder
+at commit ``4fe4089`` (``signoff run signoff/ipw_top.toml --record -j 12``,
+2 h 14 min), as printed, notes left out, with four items of its report:
+
+.. code-block:: text
+
+   PASS  lock, size, design, structure, bench, coverage, grid, equiv,
+         crossings, rtl, gatesim, placement, macros, power, mutants,
+         parasitics, electrical, corners, lvs, ir, exceptions, constrained,
+         sdc, levels, goals
+   PASS  slack        42 of 42 items passed, 1612 s
+   PASS  drc          3 of 3 items passed, 4564 s
+   PASS  clocks       13 of 13 items passed, 7668 s
+   PASS  routing      6 of 6 items passed, 8009 s
+   figures: synth_cells=97179 die_area_um2=4.2751e+05 cell_area_um2=23975
+     wire_length_um=3.7361e+06 power_mw=604.97 period_ns=0.94118
+     setup_slack_ns=0 hold_slack_ns=0.009654
+   SIGNOFF PASS ipw_top: 29 passed; not applicable: frozen, antenna,
+     rebuilt, faults, record
+
+   port_skew/func/SS/core_clk: 0.030014 ns (at most 0.047059),
+     gen_hdr[3].u_hdr_slice.hdr_data[22]$_DFFE_PP_/CLK at 0.5594,
+     mean 0.5294; 0 of 4789 port registers over
+   setup/func/SS: 0 ns (at least 0), gen_pair[2].u_rd_chan.request_addr[6]
+     to scan_lockup_8_0/D
+   hold/shift/FF: 0.009654 ns (at least 0), hdr0_ready to
+     gen_hdr[0].u_hdr_slice.hdr_data[198]/D
+   drop/VSS: 0.96914 % (at most 2)
+
+Setup reads 0 on the scan lockup latch, whose slack is the time it borrows;
+the worst flip-flop end in ``timing/func/SS/setup.rpt`` is
+``u_slot_alloc.pair_bank[13]`` at +6.2 ps. Hold in functional mode at FF is
++12.7 ps. The header slice register that ended 55.8 ps after the mean in
+R49c, without its own clock buffer, is 30.0 ps after it. The partition's
+whole sign-off of the same rebuild gave run Z's recorded figures unchanged.
+
 Flat timing of R49d with Z, on sign-off's netlists and parasitics, passed
 at SS and FF in both modes with 0 failing endpoints: setup at SS +1.6 ps at
 the worst flip-flop, hold +8.3 ps at FF in functional mode and +1.3 ps in

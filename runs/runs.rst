@@ -722,7 +722,9 @@ reaches the stage that measures them.
      - repairs
    * - Z
      - ipw_port
-     - as Y, core sized at 55% again, whole sign-off
+     - as Y, core sized at 55% again, whole sign-off; built again from an
+       empty build folder at commit ``4fe4089`` and signed off again with
+       the same figures
      - +7.5 (sign-off)
      - 0
      - +19.9 (FF, sign-off)
@@ -814,11 +816,13 @@ reaches the stage that measures them.
    * - R49d
      - ipw_top
      - as R49c, a later clock only within 30 ps of the mean register clock
-       (6 flip-flops), GDS, whole sign-off (not ended when recorded)
+       (6 flip-flops), GDS, whole sign-off (SIGNOFF PASS, recorded), flat
+       timing, hand-off views, design summary; built again from an empty
+       build folder at commit ``4fe4089``
      - -15.7 (router, against the repair's budgets); +6.2 (sign-off)
      - -0.192
      - +13.3 (FF, router); +9.7 (FF, sign-off)
      - not read
-     - 0 (router's check)
-     - not read
+     - 0 (router's check), DRC clean
+     - 23,975 (the top's own cells)
      - repairs
